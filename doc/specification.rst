@@ -1,0 +1,368 @@
+Lakeshore-GRD specification
+===========================
+
+Lakeshore-GRD is the visibility gridder of a radio-telescope imaging
+processor. It takes calibrated visibilities, spreads each one over an 8x8
+footprint with a separable anti-aliasing kernel, and adds it into a 32x32
+subgrid for each Taylor term of a multi-frequency synthesis. Term ``t`` is
+weighted by the ``t``-th power of the channel's fractional frequency offset.
+When a subgrid is complete it is sent out and cleared in the same pass. The
+chip carries 16 of these subsystems, each at one visibility per 16 cycles
+of a 1.125 GHz core clock, so the chip grids 1.125 G visibilities/s.
+
+The subsystem is built in ASAP7 as one top level, ``gridder_top``, with two
+kinds of hardened partition: the front end ``gridder_frontend``, placed
+once, and the accumulator tile ``gridder_tile``, placed four times. The
+number of Taylor terms, ``TERMS``, is the sizing parameter (2 to 4). What is
+seen at the ports and registers is in the interface document, which this
+one does not repeat.
+
+Data flow
+---------
+
+A visibility enters on the 128-bit AXI4-Stream input in the fabric clock
+domain and crosses into the core domain through an 8-entry asynchronous
+FIFO in the front end. The front end issues one visibility every 16 core
+cycles. For each, it reads the Taylor weights of the channel and the kernel
+entries of the u and v phases, forms the Taylor samples ``V_t``, then the
+eight row products ``P_t[j] = V_t * Cv[j]`` of each term, and broadcasts
+them with the column taps over 16 cycles to the four tiles.
+
+Tile ``k`` owns the grid columns ``u`` with ``u mod 4 = k``, which is 8
+columns by 32 rows. In every visibility it does 16 taps, one per cycle: the
+two footprint columns that it owns, each over the 8 rows. Each tap multiplies
+the row products of every term by one column tap and adds them into the grid
+point. The grid of each term lives in two 128x64 register-file banks per
+tile.
+
+When the last visibility of a subgrid has passed every tile, the top's
+drain controller steps the four tiles in lockstep through all points. Each
+step reads one point per tile, sends the four points as one 256-bit beat,
+and writes zero back. The beats cross to the fabric clock through four
+64x64 two-clock register files and leave on the 256-bit AXI4-Stream output.
+
+The AHB-Lite slave on the fabric clock holds the control and status
+registers and carries table and counter accesses to the core clock.
+
+Number formats
+--------------
+
+The arithmetic is fixed in the interface document (Gridding). The widths
+follow from the operands: a Q1.15 weight or kernel tap has a magnitude of at
+most 1.0, so
+
+- ``V_t`` has a magnitude of at most 2^15 and fits 17 bits,
+- ``P_t[j]`` is scaled by 2^1 (shift 14) and fits 18 bits, and
+- each tap ``A_t`` is at most 2^19 in magnitude, so a grid point can take
+  4096 full-scale taps before it wraps at 32 bits.
+
+Every shift rounds toward minus infinity. The reference model
+(``model/gridder_model.sv``) computes the same values.
+
+Front end
+---------
+
+Input FIFO
+~~~~~~~~~~
+
+The FIFO holds 8 records of 73 bits (the 72 record bits and TLAST) in flops
+written on the fabric clock. Its write and read pointers are 4-bit Gray
+counts, each synchronized into the other domain by two flops. The storage
+flops are the input registers behind the visibility pins. ``vis_tready``
+is a flop whose next value is 1 when the FIFO will have a free entry in
+the next cycle, the crossing is not held, ``ctl_accept`` is 1 and the input
+is not discarding.
+
+Issue
+~~~~~
+
+A 16-cycle slot counter runs in the core domain. A visibility is popped
+into the issue register (stage ``s0``) when the counter is at 0, the FIFO is
+not empty, ``ctl_stop`` is 0, ``ctl_tiles_ready`` is 1 and no drain is
+awaited. After popping a record with TLAST the front end awaits
+``ctl_drain_done`` before it pops again. The counter then free-runs, so
+issue cycles are 16 apart as long as records are available.
+
+Pipeline
+~~~~~~~~
+
+The weight entry is read ahead of the kernel entries, so that the Taylor
+products are ready when the kernel taps arrive. Every multiplier is split
+into two stages: two 8-bit partial products of the 16-bit operand in the
+first, their sum in the second.
+
+=======  ===================  =============================================================
+Stage    Kernel cycle         Work
+=======  ===================  =============================================================
+s0                            pop the FIFO into the issue register
+s1                            weight table read at ``channel``
+s2                            weight data registered (``w1``, ``w2``)
+s3                            ``V*w1``, ``V*w2`` and ``w1*w2``, first stage
+s4       K0                   second stage: ``V_1``, ``V_2``, ``T_3`` registered; kernel read at ``u_phase``
+s5       K1                   ``V*T_3`` first stage; kernel read at ``v_phase``; ``Cu`` registered
+s6       K2                   ``V_3`` registered; ``Cv`` registered
+s7       K3                   ``V_t * Cv[0]`` first stage
+s8       K4                   ``P_t[0]`` written to the row-product file
+s9       K5                   row 0 loaded into the bus output register
+s10      K6                   ``c = 0`` on ``bcast_*``
+=======  ===================  =============================================================
+
+Row ``j`` follows row 0 by ``j`` cycles, and rows 0 to 7 are put on the bus
+again for slot 1 in cycles 8 to 15. The row-product file holds 8 rows for
+every term. Row ``j`` of the next visibility is written 16 cycles after
+row ``j`` of this one, later than its second use, so the file needs no
+second copy.
+
+``Cu``, ``u_origin``, the row origin and TLAST are copied into a broadcast
+register when row 0 is loaded into the output register. The issue register
+of the next visibility changes in the meantime, and the broadcast register
+keeps the bus consistent for all 16 cycles.
+
+Tables
+~~~~~~
+
+The kernel table is one ``fakeram_256x128`` and the weight table one
+``fakeram7_256x32``, both single-port on the core clock. A visibility uses
+the kernel table in K0 and K1 and the weight table in ``s1``. In every
+other cycle a table request from the bridge is served, so a request waits
+at most 2 cycles and a visibility never waits for one. The read data is
+registered and acknowledged on ``tbl_ack``.
+
+The front end also counts dropped taps and issued visibilities. The
+dropped count of a visibility is ``64 - columns_in_range * rows_in_range``.
+
+Tile
+----
+
+Ownership
+~~~~~~~~~
+
+Tile ``k`` handles column ``u = u_origin + i_k + 4*s`` in slot ``s`` with
+``i_k = (k - u_origin) mod 4``. Within the tile a column is known by
+``u[4:2]``. The point ``(row, u)`` of term ``t`` sits in bank ``2*t + u[2]``
+at address ``{row[4:0], u[4:3]}``. Slot 0 and slot 1 of one visibility
+differ in ``u[2]``, so they use different banks.
+
+Pipeline
+~~~~~~~~
+
+Cycle ``c0`` is the cycle in which a broadcast cycle is at the tile's ports.
+
+=======  =============================================================================
+Stage    Work
+=======  =============================================================================
+c0       input register
+c1       column, range check, bank and address; select ``Cu[4*s + i_k]``
+c2       tap multiply, first stage (two 18x8 partial products per part and term)
+c3       tap multiply, second stage: ``A_t`` registered
+c4       bank read at the tap's address
+c5       read data registered; forwarding compare
+c6       add: ``sum <= (forward ? forwarded : read) + A_t`` for each of the ``2*TERMS`` lanes
+c7       bank write of ``sum``
+c8       history
+=======  =============================================================================
+
+A tap that is out of range, or that arrives while the bus is idle, flows
+down the pipeline as a bubble: it reads and writes nothing and matches
+nothing.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+The add in ``c6`` is the one-cycle loop: a 32-bit adder and a 4-input
+forwarding mux, flop to flop, repeated for every lane. The bank is read in
+``c4`` and written in ``c7``, so three taps can be between the read and the
+write of one point. A tap in ``c5`` is compared with the taps in ``c6``,
+``c7`` and ``c8``, on bank and address, and the result is registered:
+
+============================  =====================================  ===============================
+Match in ``c5`` against       Distance of the earlier tap            Operand taken in ``c6``
+============================  =====================================  ===============================
+tap in ``c6``                 1 cycle                                sum register
+tap in ``c7``                 2 cycles                               sum, delayed by 1
+tap in ``c8``                 3 cycles                               sum, delayed by 2
+none                                                                 registered bank read data
+============================  =====================================  ===============================
+
+The nearest match wins. A tap 4 or more cycles behind reads the bank after
+the earlier write has landed. Since the tap in ``c8`` was written in the
+same edge as the later tap's read, the bank's read-during-write behaviour
+is never relied on. The taps flow every cycle, so the history empties by
+itself when the bus is idle, as it is during a drain.
+
+Drain and clear
+~~~~~~~~~~~~~~~
+
+A drain step at the ports in cycle ``d0`` is registered, reads its bank in
+``d1``, registers the read data into ``drain_lane`` in ``d2`` while writing
+zero to the same point, and shows ``drain_lane_valid`` in ``d3``. A clear
+writes zero to every address of every bank at once, one address per cycle,
+in 128 cycles.
+
+``ctl_last_done`` is raised in the cycle after the TLAST cycle leaves
+``c7``, whether or not its tap was dropped, so a footprint that misses the
+tile entirely still ends the subgrid.
+
+Top
+---
+
+Broadcast and drain distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top adds one register stage on each of the four broadcast branches,
+placed in the middle channel, so that all tiles see a broadcast cycle
+together. Drain steps get one register stage on the way out, and the lanes
+one on the way back, so a step's beat reaches the FIFO write 5 cycles after
+the step leaves the controller.
+
+Drain controller
+~~~~~~~~~~~~~~~~
+
+The controller keeps a done flag per tile. When all four are set it clears
+them and issues steps 0 to 767 in term, row, column group order, one per
+cycle while credits allow. A step is issued only while the FIFO entries in
+use, as seen through the synchronized read pointer, plus the steps in
+flight are under 64. When the last lane has been written it pulses
+``ctl_drain_done`` to the front end.
+
+Output
+~~~~~~
+
+Lane ``k`` of each beat is written to drain FIFO macro ``k`` at the write
+pointer. The fabric side reads all four macros at the read pointer into a
+staging register and then into the 256-bit output register. ``drain_tready``
+drives the output register's load enable and the read enable of the macros
+directly, which leaves it about 520 ps. The beat count (0 to 767) runs on
+the fabric side and makes ``drain_tlast``.
+
+AHB slave and bridge
+~~~~~~~~~~~~~~~~~~~~
+
+The address-phase inputs decode into the first flops and into the next
+value of ``ahb_hreadyout``, which leaves them about 420 ps. Fabric-side
+registers answer with no wait state. For a core-side access the slave
+raises a request level with held address, data and select. The bridge's
+core half synchronizes it, presents it on ``tbl_*`` and, after ``tbl_ack``,
+raises an acknowledge level with held read data. The fabric half
+synchronizes that, ends the transfer and drops the request, and the core
+half then drops the acknowledge. The slave and the bridge's fabric half
+are reset by the fabric reset only.
+
+Reset controller
+~~~~~~~~~~~~~~~~
+
+A controller in the fabric domain runs the reset handshake of every
+crossing. It has three states:
+
+=========  ===================================================================  ========================================
+State      Outputs                                                              Leaves to
+=========  ===================================================================  ========================================
+HOLD       crossings held in both domains; core reset requested if a core      RELEASE when the fabric reset has ended,
+           event (``core_rst_n`` or ``lock`` low) was seen during this HOLD     ``core_rst_n`` and ``lock`` are high and
+                                                                                the core acknowledges the hold
+RELEASE    core-side hold and core reset request dropped; fabric side held      RUN when the core's acknowledge falls;
+                                                                                HOLD on any event
+RUN        nothing held                                                         HOLD on a fabric reset, ``core_rst_n``
+                                                                                or ``lock`` low, or a core acknowledge
+=========  ===================================================================  ========================================
+
+The fabric reset puts it in HOLD. In the core domain, a flag ``core_down``
+is set by the synchronized ``core_rst_n`` or ``lock`` being low, or by the
+controller's reset request, and it is cleared only after the core has seen
+the hold rise and fall again. ``core_down`` is the core domain's reset. The
+core's acknowledge is ``core_down`` or the synchronized hold, registered.
+This closes the loop in every case: a short glitch of ``lock`` that only
+the core sees still sets ``core_down``, which the controller sees as an
+acknowledge in RUN, so it goes round HOLD and RELEASE and lets the core go
+only when both halves of every crossing have been cleared.
+
+When the core domain sees the hold without ``core_down`` (a fabric reset
+alone), it abandons the subgrid: ``ctl_stop`` stops issue, the drain is
+stopped, done reports are discarded for 48 cycles while the issued
+visibilities leave the tiles, then ``ctl_clear`` clears every tile and
+``ctl_drain_done`` releases the front end.
+
+Clocks
+------
+
+=============  ========================================  =========  ===========================================
+Clock          Source                                    Period     Reaches
+=============  ========================================  =========  ===========================================
+core_clk       ``u_pll/clk_out`` through the core mux    888.8 ps   front end core side, tiles, drain write side,
+                                                                    bridge core half
+fabric_clk     port, through the fabric mux              1000 ps    FIFO write side, AHB slave, PLL control,
+                                                                    drain read side, output
+ref_clk        port                                      10 ns      ``u_pll`` only
+scan_clk       port                                      10 ns      every register when ``test_mode`` is 1
+=============  ========================================  =========  ===========================================
+
+Core and fabric clocks are asynchronous. The crossings are the two FIFOs,
+the bridge handshake, the reset-state and reset synchronizers, and the
+lock synchronizer. The fabric clock mux sits beside the ``fabric_clk`` pin
+on the west edge, so that the AHB slave and the input FIFO get a short tree
+and the output budgets are not eaten by a trip across the die. The core mux
+sits beside the PLL.
+
+The PLL's ``cfg[15:0]`` pins need 150 ps setup and 40 ps hold against the
+fabric clock at its ``cfg_clk`` pin, and ``lock`` is valid 300 ps after that
+edge. ``PLL_CONFIG`` is placed beside the PLL and drives the pins from
+flops.
+
+Test
+----
+
+Every functional flop is a scan flop (``SDFHx1_ASAP7_75t_R``), stitched by
+placement into chains of at most 500 flops within one level. The level's
+chain count is 8, so each level can hold 4,000 flops. Clock gates are
+``gridder_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test
+enable on ``scan_en``. Synchronizer flops are kept out of the chains, and
+the reset synchronizers are bypassed when ``test_mode`` is 1.
+
+Memories
+--------
+
+==================  ====================  =====  ====================  ===========================
+Use                 Macro                 Count  Clocks                Wrapper
+==================  ====================  =====  ====================  ===========================
+kernel table        ``fakeram_256x128``   1      core                  ``gridder_kernel_ram``
+weight table        ``fakeram7_256x32``   1      core                  ``gridder_weight_ram``
+grid banks          ``fakeregfile_128x64``  2 x TERMS per tile   core on both ports    ``gridder_bank_ram``
+drain FIFO          ``fakeregfile_64x64`` 4      write core, read      ``gridder_drain_ram``
+                                                 fabric
+==================  ====================  =====  ====================  ===========================
+
+The kit's views of these macros are typical only, so they get a 10% derate
+and every figure that rests on them is an estimate. Their read data is
+taken to be valid only in the cycle after a read, so every read is
+registered.
+
+Latency budget
+--------------
+
+Kernel-table read to grid write in the farthest tile:
+
+=====================================  ======
+Step                                   Cycles
+=====================================  ======
+kernel reads (u, v)                    2
+row product, two stages                2
+row-product file to output register    1
+front-end output register              1
+top register stage                     1
+tile input register                    1
+column select and tap multiply         3
+bank read to add                       2
+write                                  1
+total                                  14
+=====================================  ======
+
+Each level asserts its own share in its RTL (front end 6, top 1, tile 7).
+
+Throughput
+----------
+
+The front end issues every 16 cycles and nothing in the pipeline stalls, so
+the rate is one visibility per 16 core cycles for any coordinates and any
+table traffic. Only a drain and a clear pause the input. The testbench
+measures ``core_cycles_per_visibility`` at the input port inside one
+subgrid, once the FIFO is full, over at least 1,000 intervals.

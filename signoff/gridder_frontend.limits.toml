@@ -1,0 +1,33 @@
+# Front end, placed once: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x32 = 1.5
