@@ -22,7 +22,7 @@ module gridder_multiply #(
   end
 
   always_ff @(posedge clk) begin
-    product <= $signed({high_q, {LOW_BITS{1'b0}}}) + low_q;
+    product <= $signed({high_q, {LOW_BITS{1'b0}}}) + (A_BITS+B_BITS)'(low_q);
   end
 
 endmodule

@@ -1,0 +1,29 @@
+# gridder_tile, functional mode (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name core_clk -period 888.8 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# scan stays off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set data_inputs [remove_from_collection [all_inputs] [get_ports core_clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# broadcast, drain, control: every port is a flop at both ends, so each side gets 40% of the period
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 355 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 355 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# on-chip variation, and more on the typical-only bank views
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]

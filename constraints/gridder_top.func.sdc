@@ -1,0 +1,63 @@
+# gridder_top, functional mode (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# clocks: the core clock starts at the PLL output, the fabric clock at its pin
+create_clock -name core_clk -period 888.8 [get_pins u_pll/clk_out]
+create_clock -name fabric_clk -period 1000 [get_ports fabric_clk]
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks {fabric_clk ref_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk ref_clk}]
+
+# functional clocks through both test muxes, scan off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set fabric_side [at_mean_arrival fabric_clk]
+
+# visibility input, 40% of the fabric period
+set vis_inputs [get_ports {vis_tdata[*] vis_tvalid vis_tlast}]
+set_input_delay {*}$fabric_side -max 400 $vis_inputs
+set_input_delay {*}$fabric_side -min 0 $vis_inputs
+set_output_delay {*}$fabric_side -max 400 [get_ports vis_tready]
+set_output_delay {*}$fabric_side -min 0 [get_ports vis_tready]
+
+# AHB-Lite, 55%
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fabric_side -max 550 $ahb_inputs
+set_input_delay {*}$fabric_side -min 0 $ahb_inputs
+set_output_delay {*}$fabric_side -max 550 $ahb_outputs
+set_output_delay {*}$fabric_side -min 0 $ahb_outputs
+
+# drain output, 45%
+set drain_outputs [get_ports {drain_tdata[*] drain_tvalid drain_tlast}]
+set_input_delay {*}$fabric_side -max 450 [get_ports drain_tready]
+set_input_delay {*}$fabric_side -min 0 [get_ports drain_tready]
+set_output_delay {*}$fabric_side -max 450 $drain_outputs
+set_output_delay {*}$fabric_side -min 0 $drain_outputs
+
+# resets, test and scan ports, 40%: the resets are synchronized in each domain
+set other_inputs [get_ports {fabric_rst_n core_rst_n test_mode scan_en scan_in[*]}]
+set_input_delay {*}$fabric_side -max 400 $other_inputs
+set_input_delay {*}$fabric_side -min 0 $other_inputs
+set_output_delay {*}$fabric_side -max 400 [get_ports scan_out[*]]
+set_output_delay {*}$fabric_side -min 0 [get_ports scan_out[*]]
+
+# clock crossings: Gray pointers, the bridge handshake with held data, reset-state, reset and lock
+# synchronizers. A bound of one core period keeps pointer bits and held data within one sampling
+# edge; hold has no meaning between asynchronous clocks.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# on-chip variation, and more on the typical-only macro views
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, each fault shown with a concrete failing case. A second reading added
+DR-14 to DR-17. Every row has been fixed in the specification, and each is
+covered by the testbench run, assertion or flow check named. Runs are the
+top-level testbench's ``+test=`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - Visibility A with TLAST issues at cycle 0 and B of the next subgrid
+       issues at 16. B writes the banks while A's drain reads and zeroes the
+       same rows, so B's taps leave in A's packet.
+     - After a TLAST visibility the front end issues nothing until the drain
+       and clear are done in every tile (``ctl_drain_done``).
+     - ``subgrids``: two subgrids back to back with the input never empty,
+       B at v_origin 10 and 0, both packets against the model.
+   * - DR-02
+     - high
+     - The TLAST visibility has u_origin 29, so tile 0 owns no column of it,
+       never writes, and the drain never starts.
+     - ``bcast_last`` travels down every tile's pipeline whatever the drop
+       decision, and ``ctl_last_done`` follows it out of the write stage.
+     - ``subgrids`` and ``edges``: TLAST at u_origin 29, v_origin 25 and a
+       corner overhang, 768 beats, DROPPED right.
+   * - DR-03
+     - medium
+     - The next visibility's column taps and origin land while this one is
+       still on the bus, so up to 20 of its 64 taps use the wrong tap or
+       column.
+     - Column taps, origins and TLAST are copied into a broadcast register
+       when row 0 goes on the bus.
+     - ``workload`` (back-to-back visibilities against the model).
+   * - DR-04
+     - medium
+     - An AHB write to one word of a kernel entry overwrites the other 96
+       bits, because the kernel macro has no write mask.
+     - 128-bit staging register in the AHB slave. The word-3 write commits
+       the entry in one table slot.
+     - ``tables``: all four words written and read back while visibilities
+       run at full rate, grid unchanged.
+   * - DR-05
+     - medium
+     - A throughput figure taken from reset includes the clear and the
+       drain and reads 16.08 to 16.43 cycles.
+     - The figure is measured at the input port inside one subgrid with the
+       FIFO full, over at least 1,000 intervals. Fill, drain and clear are
+       reported apart.
+     - ``workload`` prints ``FIGURE core_cycles_per_visibility``.
+   * - DR-06
+     - high
+     - A fabric reset alone returns the input FIFO's write pointer to 0
+       while the read side keeps its pointer, so old visibilities are
+       gridded again.
+     - Every crossing is reset by a handshake through the reset controller.
+       Both halves are held and cleared before either is released. A fabric
+       reset abandons the open subgrid.
+     - ``fabric_reset``, ``core_reset``, ``reset_sweep``.
+   * - DR-07
+     - high
+     - A core reset or lock loss at beat 300 of a packet drops TVALID
+       without a handshake and the packet runs into the next one.
+     - The output's fabric side holds the presented beat, then closes the
+       packet to 768 beats with zero data and TLAST and sets
+       ``drain_closed``. A fabric reset starts the next packet at beat 0.
+     - ``core_reset``, ``lock_loss``, ``fabric_reset`` with the AXI4-Stream
+       checker.
+   * - DR-08
+     - high
+     - A core-side AHB access waits on the bridge when lock falls, and
+       either completes with reset data or waits forever.
+     - The slave is outside the core reset. A waiting access ends with
+       ERROR within 8 fabric cycles, and the core side discards requests
+       raised before its release.
+     - ``core_reset``, ``lock_loss``, ``reset_sweep``.
+   * - DR-09
+     - medium
+     - A fabric reset alone returns ``PLL_CONFIG`` to its default, so the
+       PLL retunes and the core loses its subgrid.
+     - ``PLL_CONFIG`` resets only when both resets are asserted together.
+     - ``fabric_reset`` with a non-default setting, ``both_resets``.
+   * - DR-10
+     - high
+     - The grid cut over the PLL leaves its shared VSS pins unconnected.
+     - Only VDD is cut. VSS stays whole and reaches the PLL through its own
+       via stack.
+     - Floorplan check in CI, placement (unconnected supply), sign-off
+       ``grid`` and ``lvs``.
+   * - DR-11
+     - high
+     - With one source point per bump the top's IR drop reads about 2.5%,
+       over its 1.5% share.
+     - Each bump is modelled as its pad area on the M9 straps, with a VDD
+       bump on each side of the PLL ring.
+     - Sign-off ``ir`` at each level.
+   * - DR-12
+     - high
+     - With every budgeted port registered behind its pin, HREADYOUT and
+       TREADY can't follow the protocol at full rate.
+     - The AHB address phase decodes into the first flops and HREADYOUT's
+       next value (about 420 ps). ``drain_tready`` drives the output and
+       read enables (about 520 ps). Outputs stay registered.
+     - ``tables`` (AHB-Lite checker), ``backpressure`` (TREADY toggling
+       every cycle), port timing in sign-off.
+   * - DR-13
+     - medium
+     - An extra register in the front end makes the latency 15 cycles, and
+       a check at the tile's ports alone still passes.
+     - Each level asserts its own share in its RTL: front end 6, top 1,
+       tile 7.
+     - The three SVA assertions, active on every run.
+   * - DR-14
+     - high
+     - A core reset in mid-subgrid clears the banks, the stream engine sends
+       the rest of the subgrid, and a 768-beat packet holding only part of
+       it goes out as good.
+     - The input's fabric side tracks the open subgrid. After a loss of core
+       service it discards beats through the subgrid's TLAST and sets
+       ``vis_lost`` whenever accepted visibilities are lost.
+     - ``core_reset``, ``lock_loss``.
+   * - DR-15
+     - high
+     - A two-cycle loss of lock resets the core for less than the crossing
+       handshake needs, so stale beats in the output FIFO start the next
+       packet.
+     - The core's reset flag stays set until it has seen the controller's
+       hold rise and fall, and the controller goes round HOLD and RELEASE on
+       any core event, so every loss of lock resets every crossing.
+     - ``lock_loss`` (short loss during a drain with about 40 beats queued).
+   * - DR-16
+     - high
+     - A fabric reset just after a TLAST visibility was issued lets the
+       ``last`` flag reach the write stage, and the drain controller sends a
+       packet of cleared data after the reset.
+     - On a fabric reset the core stops issue, discards done reports for 48
+       cycles while the issued visibilities leave the tiles, and then
+       clears the tiles.
+     - ``fabric_reset`` (reset right after a TLAST beat is taken).
+   * - DR-17
+     - medium
+     - The fabric clock mux in the east strip sends the fabric clock across
+       the die and back to the AHB slave, eating the 420 ps output budget.
+     - The fabric clock mux is placed beside the ``fabric_clk`` pin on the
+       west edge.
+     - Floorplan script and check, top-level port timing in sign-off.

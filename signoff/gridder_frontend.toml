@@ -1,0 +1,58 @@
+# Front end: implementation side of the sign-off configuration
+include = "signoff/gridder_frontend.limits.toml"
+design = "designs/gridder_frontend.json"
+
+[files]
+synth = "build/gridder_frontend/1_synth.v"
+odb = "build/gridder_frontend/6_final.odb"
+gds = "build/gridder_frontend/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gridder_frontend.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gridder_frontend.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/macros/fakeram7_256x32.sv"]
+
+# Port budgets: the visibility pins sit right outside, the rest is a flop in the top or a tile
+[[timing.port]]
+name = "vis_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+[power]
+workload = "test=workload +seed=1"
