@@ -289,6 +289,13 @@ domains, which takes at most 16 fabric cycles after the pins are released.
 The grid clear then takes 128 core cycles. ``STATUS.ready`` shows when the
 input takes visibilities again.
 
+Both pins are synchronized by two flops, so the fabric domain leaves reset
+at the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises.
+A master on the fabric clock that is released by the same reset must keep
+AHB-Lite and the visibility input idle until then: the first address phase
+or beat may be presented at the third edge. The same holds for the core
+counters and tables, which answer only once ``STATUS.in_service`` is 1.
+
 At power-up both resets are asserted together, with ``fabric_clk`` and
 ``ref_clk`` running, until ``lock`` is high.
 
