@@ -9,7 +9,7 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk}]
 
-# scan stays off in functional mode
+# scan enable held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
@@ -34,7 +34,7 @@ set_output_delay {*}$fabric_side -min 0 $fabric_outputs
 
 # core side: control, table access, broadcast and scan, 40% each
 set core_side [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n ctl_core_hold ctl_stop ctl_tiles_ready ctl_drain_done tbl_* scan_en scan_in[*]}]
+set core_inputs [get_ports {core_rst_n ctl_core_hold ctl_stop ctl_tiles_ready ctl_drain_done tbl_req tbl_write tbl_sel[*] tbl_index[*] tbl_wdata[*] scan_en scan_in[*]}]
 set core_outputs [get_ports {tbl_ack tbl_rdata[*] bcast_* scan_out[*]}]
 set_input_delay {*}$core_side -max 355 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs

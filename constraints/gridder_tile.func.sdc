@@ -7,11 +7,11 @@ create_clock -name core_clk -period 888.8 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# scan stays off in functional mode
+# scan enable held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set data_inputs [remove_from_collection [all_inputs] [get_ports core_clk]]
+set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 

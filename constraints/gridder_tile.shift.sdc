@@ -7,11 +7,11 @@ create_clock -name scan_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# shifting
+# scan enable held high while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set data_inputs [remove_from_collection [all_inputs] [get_ports core_clk]]
+set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 

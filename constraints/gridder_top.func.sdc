@@ -10,8 +10,10 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks {fabric_clk ref_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk ref_clk}]
 
-# functional clocks through both test muxes, scan off
+# functional clocks through both test muxes
 set_case_analysis 0 [get_ports test_mode]
+
+# scan enable held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
@@ -56,8 +58,9 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
-# on-chip variation, and more on the typical-only macro views
+# on-chip variation, and more on the typical-only macro views and the PLL,
+# whose figures are the same at every corner
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */core_pll}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */core_pll}]

@@ -1290,6 +1290,10 @@ module gridder_tb;
                      response.rdata, response.waits));
     end
     if (vis_queue.size() == 0) fail("visibility taken in the first cycles after reset");
+    // The grid clear takes 128 core cycles (about 114 fabric cycles) after the core is
+    // released, and the input must not take a visibility before it ends.
+    cycles(90);
+    if (vis_queue.size() == 0) fail("visibility taken before the grid clear could have ended");
   endtask
 
   task automatic test_both_resets();

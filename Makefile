@@ -1,0 +1,127 @@
+# Lakeshore-GRD implementation flow, one level at a time (make place LEVEL=gridder_tile)
+
+LEVEL ?= gridder_tile
+NUM_THREADS ?= 4
+PARTITIONS := gridder_tile gridder_frontend
+LEVELS := $(PARTITIONS) gridder_top
+
+BUILD := build/$(LEVEL)
+STAMP := flow/hash_stamp.sh
+OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
+
+# Yosys's abc hangs with a dumb terminal or a long TMPDIR.
+export TMPDIR := /tmp
+ifeq ($(filter-out dumb,$(TERM)),)
+export TERM := xterm
+endif
+export LEVEL NUM_THREADS
+
+ifeq ($(LEVEL),gridder_top)
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),build/$(p)/$(p).lef $(foreach c,slow typical fast,build/$(p)/$(p)_$(c).lib))
+PLL_VIEWS := views/core_pll/core_pll.lef $(foreach c,ss tt ff,views/core_pll/core_pll_$(c).lib)
+endif
+
+RTL = $(shell tclsh flow/rtl_files.tcl $(LEVEL))
+SETTINGS = $(sort $(wildcard flow/settings/*.tcl))
+SDC := constraints/$(LEVEL).func.sdc
+TOOLS := $(BUILD)/tools.version
+LEVEL_INPUTS = $(TOOLS) flow/common.tcl $(SETTINGS) $(SDC) $(PARTITION_VIEWS) $(PLL_VIEWS)
+
+.PHONY: all all-place synth floorplan pdn place views partition-views tools clean
+
+all: all-place
+
+all-place:
+	$(MAKE) --no-print-directory place LEVEL=gridder_tile
+	$(MAKE) --no-print-directory place LEVEL=gridder_frontend
+	$(MAKE) --no-print-directory place LEVEL=gridder_top
+
+# tool versions, part of every stage's inputs
+tools:
+	@mkdir -p $(BUILD)
+	@{ yosys -V; openroad -version; } > $(TOOLS).new
+	@if cmp -s $(TOOLS).new $(TOOLS); then rm $(TOOLS).new; else mv $(TOOLS).new $(TOOLS); fi
+
+synth: tools
+	@mkdir -p $(BUILD)
+	@$(STAMP) $(BUILD)/1_synth.stamp \
+	  "$(BUILD)/1_synth.v $(BUILD)/1_synth.stat" \
+	  "$(TOOLS) flow/synth.tcl flow/rtl_files.tcl $(RTL)" \
+	  sh -c 'yosys -c flow/synth.tcl -l $(BUILD)/1_synth.log > /dev/null || { tail -20 $(BUILD)/1_synth.log; exit 1; }; cat $(BUILD)/1_synth.stat'
+
+ifeq ($(LEVEL),gridder_top)
+floorplan: partition-views
+endif
+
+partition-views:
+	@for partition in $(PARTITIONS); do $(MAKE) --no-print-directory views LEVEL=$$partition || exit 1; done
+
+floorplan: synth
+	@$(STAMP) $(BUILD)/2_floorplan.stamp \
+	  "$(BUILD)/2_floorplan.odb" \
+	  "$(LEVEL_INPUTS) $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_insert.tcl" \
+	  env CHECKPOINT=$(BUILD)/1_synth.v $(OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAMP) $(BUILD)/3_pdn.stamp \
+	  "$(BUILD)/3_pdn.odb" \
+	  "$(LEVEL_INPUTS) $(BUILD)/2_floorplan.odb flow/pdn.tcl" \
+	  env CHECKPOINT=$(BUILD)/2_floorplan.odb $(OPENROAD) -log $(BUILD)/3_pdn.log flow/pdn.tcl
+
+place: pdn
+	@$(STAMP) $(BUILD)/4_place.stamp \
+	  "$(BUILD)/4_place.odb $(BUILD)/scan_chains.txt" \
+	  "$(LEVEL_INPUTS) $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl" \
+	  env CHECKPOINT=$(BUILD)/3_pdn.odb $(OPENROAD) -log $(BUILD)/4_place.log flow/place.tcl
+
+# A partition's abstract and timing views, one corner per session.
+VIEW_CHECKPOINT := $(BUILD)/4_place.odb
+
+views: place
+	@$(STAMP) $(BUILD)/views.stamp \
+	  "$(BUILD)/$(LEVEL).lef $(foreach c,slow typical fast,$(BUILD)/$(LEVEL)_$(c).lib)" \
+	  "$(LEVEL_INPUTS) $(VIEW_CHECKPOINT) flow/views.tcl" \
+	  sh -c 'for corner in slow typical fast; do \
+	    CORNERS=$$corner CHECKPOINT=$(VIEW_CHECKPOINT) $(OPENROAD) -log $(BUILD)/views_$$corner.log flow/views.tcl || exit 1; \
+	  done'
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),build/$(l))
+
+# Continuous integration: sign-off's source checks and mutants on the top,
+# the tile through placement with its floorplan check, and sign-off's early
+# checks on every level. Each step's verdict is counted, and every step runs
+# even after one fails.
+CI_OUT := build/ci
+.PHONY: ci ci-bench ci-place ci-early ci-floorplan
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/results
+	@$(MAKE) --no-print-directory ci-bench || echo "fail bench" >> $(CI_OUT)/results
+	@$(MAKE) --no-print-directory ci-place || echo "fail place" >> $(CI_OUT)/results
+	@$(MAKE) --no-print-directory ci-floorplan || echo "fail floorplan" >> $(CI_OUT)/results
+	@$(MAKE) --no-print-directory ci-early || echo "fail early" >> $(CI_OUT)/results
+	@passed=$$(grep -c '^pass' $(CI_OUT)/results || true); failed=$$(grep -c '^fail' $(CI_OUT)/results || true); \
+	  cat $(CI_OUT)/results; echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+ci-bench:
+	signoff run signoff/gridder_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
+	@echo "pass bench" >> $(CI_OUT)/results
+
+ci-place:
+	$(MAKE) --no-print-directory place LEVEL=gridder_tile
+	@echo "pass place" >> $(CI_OUT)/results
+
+ci-floorplan:
+	LEVEL=gridder_tile $(OPENROAD) flow/checks/floorplan_check.tcl
+	bash tests/floorplan_check_fails.sh
+	@echo "pass floorplan" >> $(CI_OUT)/results
+
+ci-early:
+	$(MAKE) --no-print-directory synth LEVEL=gridder_frontend
+	$(MAKE) --no-print-directory synth LEVEL=gridder_top
+	signoff run signoff/gridder_tile.toml --early build/gridder_tile/4_place.odb --out $(CI_OUT)/tile_early
+	signoff run signoff/gridder_frontend.toml --early build/gridder_frontend/1_synth.v --out $(CI_OUT)/frontend_early
+	signoff run signoff/gridder_top.toml --early build/gridder_top/1_synth.v --out $(CI_OUT)/top_early
+	@echo "pass early" >> $(CI_OUT)/results

@@ -1,0 +1,52 @@
+# gridder_tile settings
+
+# floorplan: size
+set utilization 0.52
+set utilization_tolerance 0.02
+# Buffers from repair and timing-driven placement, and taps, come after the
+# netlist is read, so the core is sized for the synthesized area (scan flops
+# counted at full size) times this factor.
+set area_growth 1.04
+set aspect_ratio 1.0
+set core_margin 2.16
+# The die height snaps to 2.16 um, a multiple of the row height and of every
+# track pitch up to M6, so that a mirrored copy at the top keeps to the top's
+# rows and tracks. The width snaps to 0.432 um, eight sites.
+set die_grid 2.16
+
+# floorplan: pins
+set pin_layers {horizontal M4 vertical M5}
+set pin_sides {
+  north {bcast_* drain_* ctl_* tile_id* scan_* core_clk core_rst_n}
+}
+
+# floorplan: banks
+# Banks stand in facing pairs along the south edge, pin edges toward the
+# channel between them, which holds the hold buffers of both pin columns.
+set bank_pattern fakeregfile_*
+set macro_channel 10.0
+set bank_pair_gap 0.0
+set macro_halo 1.08
+
+# floorplan: taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power
+set rail_layers {M1 M2}
+set strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+set supply_pin_layer M6
+set cut_pitches {}
+
+# placement: scan chains, stitched after global placement
+set scan_chains 8
+set scan_max_length 500
+
+# placement
+set signal_layers {M1 M6}
+set place_density 0.62
+set slow_corner slow
+set fast_corner fast

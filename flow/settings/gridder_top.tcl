@@ -1,0 +1,101 @@
+# gridder_top settings
+
+# floorplan: outline
+# The outline is a 3:2 rectangle round the west column (front end and AHB
+# slave), the tile quad and the east strip (PLL, clocks, drain FIFOs).
+set aspect_ratio 1.5
+set core_margin 2.16
+set die_grid 2.16
+set channel 10.0
+# Room for the top's own cells outside the partitions and macros, at this density
+set top_cell_density 0.45
+set area_growth 1.25
+
+# floorplan: partitions
+set frontend_pattern gridder_frontend
+set tile_pattern gridder_tile
+# Tiles in name order go north-west, north-east, south-west, south-east. The
+# north row is mirrored so that every tile faces the middle channel.
+set tile_slots {
+  {0 1 MX}
+  {1 1 MX}
+  {0 0 R0}
+  {1 0 R0}
+}
+
+# floorplan: PLL and its keep-out
+set pll_pattern core_pll
+set pll_ring 4.0
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+# Corridors through the ring are left open on each PLL signal pin's layer,
+# this far either side of the pin.
+set pll_corridor 0.4
+set min_row_width 5.0
+
+# floorplan: drain FIFOs, in facing pairs in the south of the east strip
+set fifo_pattern fakeregfile_64x64
+set macro_channel 10.0
+set macro_halo 1.08
+
+# floorplan: clock and PLL control cells, fenced beside their pins
+# The PLL configuration fence also takes the drivers of the PLL's data pins,
+# since synthesis names the configuration flops after the top's nets.
+set fabric_mux_pattern {u_fabric_clock_mux?*}
+set core_mux_pattern {u_core_clock_mux?*}
+set pll_config_pattern {u_control?u_pll?*}
+set fence_size 8.0
+
+# floorplan: pins
+# Named spans are worked out from the floorplan: above_frontend is the west
+# edge over the front end, drain_span the south edge east of the quad's
+# middle, below_pll the east edge under the PLL ring, pll the north edge
+# over the PLL's ref_clk pin. The visibility pins face the front end's own.
+set pin_layers {horizontal M4 vertical M5}
+set pin_sides {
+  {west facing_frontend} {vis_*}
+  {west above_frontend} {ahb_* fabric_clk fabric_rst_n core_rst_n}
+  {south drain_span} {drain_*}
+  {north pll} {ref_clk}
+  {east below_pll} {scan_* test_mode}
+}
+
+# floorplan: taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power
+# M7 straps cross the partitions' M6 supply pins; M8 and M9 carry the mesh
+# that the bumps feed. VDD is cut over the PLL and its ring, VSS is not.
+set rail_layers {M1 M2}
+set strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+  M8 {width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
+  M9 {width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
+}
+# The kit's via arrays break the V6 and V8 spacing rules at their default pitch.
+set cut_pitches {
+  {M6 M7} 0.078
+  {M8 M9} 0.114
+}
+# M8 and M9 have no resistance in the platform; the extraction rules give these.
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# power: bumps
+# One bump per rail every 40 um in both directions, VSS offset by half a
+# pitch, each a 16 um pad over the M9 straps of its rail. Sources for the
+# drop analysis are points on those straps under the pad, every 4 um.
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_source_step 4.0
+
+# placement: scan chains, stitched after global placement
+set scan_chains 8
+set scan_max_length 500
+
+# placement
+set signal_layers {M1 M7}
+set place_density 0.55
+set slow_corner slow
+set fast_corner fast
