@@ -366,3 +366,84 @@ the rate is one visibility per 16 core cycles for any coordinates and any
 table traffic. Only a drain and a clear pause the input. The testbench
 measures ``core_cycles_per_visibility`` at the input port inside one
 subgrid, once the FIFO is full, over at least 1,000 intervals.
+
+Sizing
+------
+
+``TERMS`` was set from the cell counts of the first full-size synthesis and
+placement (run record "First placement of every level"). With three terms
+the subsystem places 112,300 cells (tile 19,278 four times, front end
+27,291, top 7,881, taps not counted). The other sizes were synthesized
+once, with an earlier four-slice multiplier: 90,045 cells for two terms and
+170,996 for four, against 129,397 for three. Scaled to the placed count of
+three terms, two terms give about 78,000 placed cells and four about
+148,000. Three is the nearest to the 118,000 of the requirements, so
+``TERMS`` stays at 3, with 30 macros, a broadcast of 190 bits and a drain of
+768 beats.
+
+Floorplan
+---------
+
+Every size below is derived by the floorplan scripts from the synthesized
+area and the utilization target, so these figures are the current run's.
+
+========================  ====================  ===========  ============================================
+Level                     Die (um)              Utilization  Placement
+========================  ====================  ===========  ============================================
+gridder_tile              95.04 x 95.04         52.3%        six banks in facing pairs along the south
+                                                             edge, pin edges toward a 10 um channel;
+                                                             every signal pin on the north edge
+gridder_frontend          75.60 x 149.04        52.8%        kernel and weight RAMs facing the logic;
+                                                             visibility pins west, broadcast east
+gridder_top               345.60 x 231.12                    3:2 outline, see below
+========================  ====================  ===========  ============================================
+
+Utilization counts cells, taps and macros over the core, as sign-off does.
+At the top, the front end stands against the west edge with the AHB slave
+above it. The four tiles form a quad with 10 um channels, the north row
+mirrored about the x axis so that every tile's pins face the middle
+channel, which carries the broadcast. The east strip holds the PLL in the
+north-east corner inside its 4 um keep-out ring, the core clock mux and the
+PLL configuration register fenced beside the PLL's pins, and the four drain
+FIFO macros and the output register in the south-east, over the drain pins
+on the south edge. The fabric clock mux is fenced beside the ``fabric_clk``
+pin on the west edge. Scan pins are on the east edge below the PLL, and
+``ref_clk`` on the north edge above it.
+
+The keep-out ring has a placement blockage, cut rows and routing blockages
+on M1 to M7, with corridors only at the PLL's own pins.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and
+carry their supply pins on M6. The top adds M7 straps at 10.8 um over the
+partitions' M6 pins and an M8 and M9 mesh at a 20 um pitch. VDD is cut over
+the PLL and its ring on every layer. VSS stays whole and drops onto the
+PLL's M7 VSS pins. Inside the PLL outline the M8 and M9 straps belong to
+VDDA, which reaches the PLL's four VDDA pins and nothing else. Bumps stand
+every 40 um per rail, VSS offset by half a pitch, each modelled for the
+drop analysis as points every 4 um on the M9 straps under its 16 um pad,
+with a VDD bump on each side of the PLL ring. The 2% drop limit is split as
+0.5% inside each partition and 1.5% at the top.
+
+Budgets
+-------
+
+===========================  ==================================================
+Item                         Figure
+===========================  ==================================================
+cells, placed                tile 19,278, front end 27,291, top 7,881
+utilization                  tiles 52%, front end 54%
+SLVT share                   at most 35% of the cells of each level
+setup uncertainty            27 ps core, 30 ps fabric
+hold uncertainty             10 ps
+derates                      5% on cells and nets, 10% on typical-only macro and PLL views
+corners                      SS 0.63 V 100 C for setup, FF for hold as well
+latency, kernel to grid      14 core cycles
+throughput                   16 core cycles per visibility
+===========================  ==================================================
+
+Partition ports are registered at both ends, so each side of a partition
+boundary gets 40% of the period (355 ps at the core clock). The front end's
+visibility ports take the top's 400 ps and 20 ps of wire from the west edge.

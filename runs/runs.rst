@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something. Setup is at the slow corner (SS,
+0.63 V, 100 C) and hold at the fast corner, both with ideal clocks until a
+clock tree is built. Overflow and DRC need global and detailed routing and
+are blank where the run stopped earlier. Area is the standard-cell area
+without macros and taps.
+
+==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
+Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Record
+==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
+2026-12-24  gridder_tile      placement   -125.5     -4218       -22.6                         2459        First placement of every level
+2026-12-24  gridder_frontend  placement   -384.1     -57389      -11.1                         3501        First placement of every level
+2026-12-24  gridder_tile      placement   +16.5      0           -9.6                          2570        First placement of every level
+2026-12-24  gridder_frontend  placement   +15.5      0           -8.5                          3644        First placement of every level
+2026-12-24  gridder_top       placement   -18.6      -18.6       -13.8                         1261        First placement of every level
+==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
+
+The top's row is its fabric clock; its core clock has +100.0 ps of setup
+and +9.0 ps of hold. The top is timed with the partitions' Liberty views
+written from their placed databases, so its paths inside the partitions
+are not in these figures.
