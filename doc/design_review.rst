@@ -152,4 +152,7 @@ top-level testbench's ``+test=`` names.
        the die and back to the AHB slave, eating the 420 ps output budget.
      - The fabric clock mux is placed beside the ``fabric_clk`` pin on the
        west edge.
-     - Floorplan script and check, top-level port timing in sign-off.
+     - Floorplan check item ``fabric_clock_mux`` (seen to fail with a
+       tighter limit), and sign-off's port timing and ``clocks`` check,
+       whose budgets count from the mean clock arrival at the registers
+       and so include the insertion delay.

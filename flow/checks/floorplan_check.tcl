@@ -298,6 +298,27 @@ if {$level eq "gridder_top"} {
   result channels [expr {[llength $wide] == 0}] "at most $channel um between partitions [join $wide {, }]"
 }
 
+# fabric clock mux beside its pin, so that the AHB slave's outputs get a short branch
+if {$level eq "gridder_top"} {
+  set clock_pin [lindex [[$block findBTerm fabric_clk] getBPins] 0]
+  set pin_box [rect [$clock_pin getBBox]]
+  set pin_x [expr {([lindex $pin_box 0] + [lindex $pin_box 2]) / 2}]
+  set pin_y [expr {([lindex $pin_box 1] + [lindex $pin_box 3]) / 2}]
+  set mux_cells 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $fabric_mux_pattern [$inst getName]]} {
+      incr mux_cells
+      set box [rect [$inst getBBox]]
+      set distance [expr {abs(([lindex $box 0] + [lindex $box 2]) / 2 - $pin_x) + abs(([lindex $box 1] + [lindex $box 3]) / 2 - $pin_y)}]
+      set farthest [expr {max($farthest, [microns $distance])}]
+    }
+  }
+  set limit [expr {2 * $fence_size}]
+  result fabric_clock_mux [expr {$mux_cells > 0 && $farthest <= $limit}] \
+    "$mux_cells cells, the farthest [format %.1f $farthest] um from the fabric_clk pin (at most $limit)"
+}
+
 # PLL keep-out and supplies
 if {$level eq "gridder_top"} {
   set pll_nets {}
