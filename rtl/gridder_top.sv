@@ -229,105 +229,32 @@ module gridder_top
     .scan_out         (scan_out[15:8])
   );
 
-  // broadcast stage, tile 0
-  gridder_bcast_stage u_bcast_stage0 (
-    .core_clk     (core_clock),
-    .core_rst_n   (core_reset_n),
-    .scan_en      (scan_en),
-    .in_valid     (frontend_bcast_valid),
-    .in_first     (frontend_bcast_first),
-    .in_last      (frontend_bcast_last),
-    .in_slot      (frontend_bcast_slot),
-    .in_row       (frontend_bcast_row),
-    .in_row_ok    (frontend_bcast_row_ok),
-    .in_origin    (frontend_bcast_origin),
-    .in_taps      (frontend_bcast_taps),
-    .in_products  (frontend_bcast_products),
-    .out_valid    (tile_bcast_valid[0]),
-    .out_first    (tile_bcast_first[0]),
-    .out_last     (tile_bcast_last[0]),
-    .out_slot     (tile_bcast_slot[0]),
-    .out_row      (tile_bcast_row[0]),
-    .out_row_ok   (tile_bcast_row_ok[0]),
-    .out_origin   (tile_bcast_origin[0]),
-    .out_taps     (tile_bcast_taps[0]),
-    .out_products (tile_bcast_products[0])
-  );
-
-  // broadcast stage, tile 1
-  gridder_bcast_stage u_bcast_stage1 (
-    .core_clk     (core_clock),
-    .core_rst_n   (core_reset_n),
-    .scan_en      (scan_en),
-    .in_valid     (frontend_bcast_valid),
-    .in_first     (frontend_bcast_first),
-    .in_last      (frontend_bcast_last),
-    .in_slot      (frontend_bcast_slot),
-    .in_row       (frontend_bcast_row),
-    .in_row_ok    (frontend_bcast_row_ok),
-    .in_origin    (frontend_bcast_origin),
-    .in_taps      (frontend_bcast_taps),
-    .in_products  (frontend_bcast_products),
-    .out_valid    (tile_bcast_valid[1]),
-    .out_first    (tile_bcast_first[1]),
-    .out_last     (tile_bcast_last[1]),
-    .out_slot     (tile_bcast_slot[1]),
-    .out_row      (tile_bcast_row[1]),
-    .out_row_ok   (tile_bcast_row_ok[1]),
-    .out_origin   (tile_bcast_origin[1]),
-    .out_taps     (tile_bcast_taps[1]),
-    .out_products (tile_bcast_products[1])
-  );
-
-  // broadcast stage, tile 2
-  gridder_bcast_stage u_bcast_stage2 (
-    .core_clk     (core_clock),
-    .core_rst_n   (core_reset_n),
-    .scan_en      (scan_en),
-    .in_valid     (frontend_bcast_valid),
-    .in_first     (frontend_bcast_first),
-    .in_last      (frontend_bcast_last),
-    .in_slot      (frontend_bcast_slot),
-    .in_row       (frontend_bcast_row),
-    .in_row_ok    (frontend_bcast_row_ok),
-    .in_origin    (frontend_bcast_origin),
-    .in_taps      (frontend_bcast_taps),
-    .in_products  (frontend_bcast_products),
-    .out_valid    (tile_bcast_valid[2]),
-    .out_first    (tile_bcast_first[2]),
-    .out_last     (tile_bcast_last[2]),
-    .out_slot     (tile_bcast_slot[2]),
-    .out_row      (tile_bcast_row[2]),
-    .out_row_ok   (tile_bcast_row_ok[2]),
-    .out_origin   (tile_bcast_origin[2]),
-    .out_taps     (tile_bcast_taps[2]),
-    .out_products (tile_bcast_products[2])
-  );
-
-  // broadcast stage, tile 3
-  gridder_bcast_stage u_bcast_stage3 (
-    .core_clk     (core_clock),
-    .core_rst_n   (core_reset_n),
-    .scan_en      (scan_en),
-    .in_valid     (frontend_bcast_valid),
-    .in_first     (frontend_bcast_first),
-    .in_last      (frontend_bcast_last),
-    .in_slot      (frontend_bcast_slot),
-    .in_row       (frontend_bcast_row),
-    .in_row_ok    (frontend_bcast_row_ok),
-    .in_origin    (frontend_bcast_origin),
-    .in_taps      (frontend_bcast_taps),
-    .in_products  (frontend_bcast_products),
-    .out_valid    (tile_bcast_valid[3]),
-    .out_first    (tile_bcast_first[3]),
-    .out_last     (tile_bcast_last[3]),
-    .out_slot     (tile_bcast_slot[3]),
-    .out_row      (tile_bcast_row[3]),
-    .out_row_ok   (tile_bcast_row_ok[3]),
-    .out_origin   (tile_bcast_origin[3]),
-    .out_taps     (tile_bcast_taps[3]),
-    .out_products (tile_bcast_products[3])
-  );
+  // broadcast stages, one per tile branch
+  for (genvar k = 0; k < TILES; k++) begin : g_bcast
+    gridder_bcast_stage u_bcast_stage (
+      .core_clk     (core_clock),
+      .core_rst_n   (core_reset_n),
+      .scan_en      (scan_en),
+      .in_valid     (frontend_bcast_valid),
+      .in_first     (frontend_bcast_first),
+      .in_last      (frontend_bcast_last),
+      .in_slot      (frontend_bcast_slot),
+      .in_row       (frontend_bcast_row),
+      .in_row_ok    (frontend_bcast_row_ok),
+      .in_origin    (frontend_bcast_origin),
+      .in_taps      (frontend_bcast_taps),
+      .in_products  (frontend_bcast_products),
+      .out_valid    (tile_bcast_valid[k]),
+      .out_first    (tile_bcast_first[k]),
+      .out_last     (tile_bcast_last[k]),
+      .out_slot     (tile_bcast_slot[k]),
+      .out_row      (tile_bcast_row[k]),
+      .out_row_ok   (tile_bcast_row_ok[k]),
+      .out_origin   (tile_bcast_origin[k]),
+      .out_taps     (tile_bcast_taps[k]),
+      .out_products (tile_bcast_products[k])
+    );
+  end
 
   // tile 0
   gridder_tile u_tile0 (
