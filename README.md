@@ -16,9 +16,10 @@ sign-off run are the next work. What is open stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs in `runs/runs.rst` (record "First placement of
-every level") and from sign-off's bench check, at the commit that adds
-this table.
+Placement figures are from the runs in `runs/runs.rst` (record "First
+placement of every level"), made with the RTL, constraints and flow of
+commit a408b6b. Bench and mutant figures are sign-off's, on that RTL and
+again after the later change to the top's broadcast stages.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
