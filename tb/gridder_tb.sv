@@ -1265,6 +1265,23 @@ module gridder_tb;
       wait_packets();
     end
 
+    if (!by_lock) begin : g_clear_window
+      // The input takes nothing while the core clears its grid, which takes 128 core cycles
+      // (about 114 fabric cycles) after the core is released, and the core is released no
+      // sooner than the pin.
+      int released;
+      wait_packets();
+      core_reset(RESET_MIN_CYCLES);
+      released = cycle;
+      stimulus::push_subgrid(1, PLACE_RANDOM);
+      while (vis_queue.size() > 0) @(posedge fabric_clk);
+      if (last_accept_cycle - released < 100) begin
+        fail($sformatf("visibility taken %0d fabric cycles after a core reset, before the grid clear could end",
+                       last_accept_cycle - released));
+      end
+      wait_packets();
+    end
+
     stimulus::push_subgrid(20, PLACE_RANDOM);
     end_run();
   endtask
