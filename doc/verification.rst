@@ -1,0 +1,75 @@
+Verification
+============
+
+The design is checked by one self-checking testbench at the top level,
+written from the specification and the interface document, with a
+bit-exact reference model (``model/gridder_model.sv``) as its scoreboard.
+Everything is judged at the top's ports: every output packet beat against
+the model, the AHB-Lite and AXI4-Stream protocols throughout, and the
+registers over AHB. The partitions are tested where they stand in the top.
+Each level's RTL also carries the SVA assertions of its latency share.
+
+Runs
+----
+
+The runs are the ``plusargs`` entries of ``design.json``. All ten take about
+5 s of Verilator time together.
+
+==================  ===========================================================================
+Run                 What it covers
+==================  ===========================================================================
+workload            sustained input with back-to-back hits on one grid point and AHB table
+                    traffic; prints ``core_cycles_per_visibility`` (16.00), the fill time and
+                    the drain length
+subgrids            subgrids back to back across TLAST, TLAST footprints that miss tiles
+edges               footprints over every edge and corner, ``DROPPED`` and ``VISIBILITIES``
+tables              kernel staging, table write and read-back at full rate, register map,
+                    ERROR responses, AHB-Lite sequences
+backpressure        ``drain_tready`` low for 1,000 cycles, toggling every cycle, random, high
+fabric_reset        ``fabric_rst_n`` alone at minimum length in every input and drain state
+core_reset          ``core_rst_n`` alone in mid-subgrid, mid-drain and during an AHB wait; the
+                    input takes nothing while the grid clears
+lock_loss           loss of lock in the same places, and a two-cycle loss during a drain
+both_resets         both resets from a random start and from traffic, with a transfer in the
+                    first cycle after the fabric domain leaves reset
+reset_sweep         each reset at every offset across a core-side AHB transfer and an input
+                    FIFO transfer
+==================  ===========================================================================
+
+Mutants
+-------
+
+Sign-off's mutant check passes (run of commit "Check that the input takes
+nothing while the grid clears after a core reset"). Five mutants survive,
+each with the reason no port shows it:
+
+==========================================================  ===================================================
+Mutant                                                      Why it survives
+==========================================================  ===================================================
+``last_c2`` inverted in one tile's decode                   The drain waits for all four tiles, which report
+                                                            done in the same cycle, so one tile reporting early
+                                                            changes nothing.
+``core_rst_n`` stuck in the bridge core half's clear        ``core_hold`` already contains the core reset.
+reset stuck off in one drain-pointer synchronizer           The synchronized pointers are also cleared by the
+                                                            crossing hold before any release.
+core-side ``core_rst_n`` test stuck off in ``core_down``    The fabric side sees the pin too and requests the
+                                                            core reset, so the core still goes down.
+``hold_seen_q`` stuck at 1                                  Only a loss of lock that the core sees and the
+                                                            fabric does not would show it; the PLL model
+                                                            changes ``lock`` only at fabric edges.
+==========================================================  ===================================================
+
+Known weaknesses
+----------------
+
+- A visibility beat taken in the very cycle in which a loss of core service
+  reaches the fabric side is dropped. If it was a one-beat subgrid (TLAST
+  with no subgrid open), ``vis_lost`` is not set for it.
+- Sizes of 2 and 4 Taylor terms were run only on the workload, subgrids,
+  edges and core_reset runs, with a scratch copy of the package.
+- The 32-bit counters are not run to their wrap, ``drain_tvalid`` between
+  packets is checked only by the AXI4-Stream checker, and nothing measures
+  the PLL's output period in the testbench (the throughput figure uses the
+  nominal 888.9 ps).
+- Scan shift and the four-state start-up are checked by scripts of their
+  own, not by this testbench.
