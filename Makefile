@@ -74,6 +74,26 @@ place: pdn
 	  "$(LEVEL_INPUTS) $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl" \
 	  env CHECKPOINT=$(BUILD)/3_pdn.odb $(OPENROAD) -log $(BUILD)/4_place.log flow/place.tcl
 
+cts: place
+	@$(STAMP) $(BUILD)/5_cts.stamp \
+	  "$(BUILD)/5_cts.odb" \
+	  "$(LEVEL_INPUTS) $(BUILD)/4_place.odb flow/cts.tcl" \
+	  env CHECKPOINT=$(BUILD)/4_place.odb $(OPENROAD) -log $(BUILD)/5_cts.log flow/cts.tcl
+
+route: cts
+	@$(STAMP) $(BUILD)/6_route.stamp \
+	  "$(BUILD)/6_route.odb" \
+	  "$(LEVEL_INPUTS) $(BUILD)/5_cts.odb flow/route.tcl" \
+	  env CHECKPOINT=$(BUILD)/5_cts.odb $(OPENROAD) -log $(BUILD)/6_route.log flow/route.tcl
+
+finish: route
+	@$(STAMP) $(BUILD)/6_final.stamp \
+	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds" \
+	  "$(LEVEL_INPUTS) $(BUILD)/6_route.odb flow/finish.tcl" \
+	  env CHECKPOINT=$(BUILD)/6_route.odb $(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
+
+.PHONY: cts route finish
+
 # A partition's abstract and timing views, one corner per session.
 VIEW_CHECKPOINT := $(BUILD)/4_place.odb
 
@@ -125,3 +145,15 @@ ci-early:
 	signoff run signoff/gridder_frontend.toml --early build/gridder_frontend/1_synth.v --out $(CI_OUT)/frontend_early
 	signoff run signoff/gridder_top.toml --early build/gridder_top/1_synth.v --out $(CI_OUT)/top_early
 	@echo "pass early" >> $(CI_OUT)/results
+
+# Scan shift through every chain of a level's netlist (make scan-shift
+# LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb), and the RTL's four-state
+# reset check.
+SCAN_CHECKPOINT ?= 4_place.odb
+.PHONY: scan-shift four-state
+
+scan-shift:
+	CHECKPOINT=$(SCAN_CHECKPOINT) bash tests/scan_shift/scan_shift.sh $(LEVEL)
+
+four-state:
+	bash tests/four_state/four_state.sh

@@ -68,7 +68,8 @@
       "rtl/gridder_tile_lane.sv",
       "rtl/gridder_tile_write.sv",
       "rtl/gridder_top.sv",
-      "views/core_pll/core_pll_stub.sv",
+      "tb/gridder_pll_stimulus_pkg.sv",
+      "views/core_pll/core_pll.sv",
       "model/gridder_model.sv",
       "tb/gridder_tb_pkg.sv",
       "tb/gridder_tb_scoreboard.sv",

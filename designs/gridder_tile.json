@@ -57,7 +57,8 @@
       "rtl/gridder_sync.sv",
       "rtl/gridder_top.sv",
       "rtl/gridder_weight_ram.sv",
-      "views/core_pll/core_pll_stub.sv",
+      "tb/gridder_pll_stimulus_pkg.sv",
+      "views/core_pll/core_pll.sv",
       "model/gridder_model.sv",
       "tb/gridder_tb_pkg.sv",
       "tb/gridder_tb_scoreboard.sv",

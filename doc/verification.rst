@@ -72,4 +72,23 @@ Known weaknesses
   the PLL's output period in the testbench (the throughput figure uses the
   nominal 888.9 ps).
 - Scan shift and the four-state start-up are checked by scripts of their
-  own, not by this testbench.
+  own, not by this testbench (below).
+
+Own checks
+----------
+
+``make scan-shift LEVEL=...`` writes the level's netlist from its placed
+database, shifts a pseudo-random pattern through every chain at once in
+Icarus with the kit's cell models, and compares each ``scan_out`` with the
+pattern delayed by the chain's length and inverted by its parity. It
+passed on the tile and the front end (8 chains each) and on the top with
+both partition netlists linked (48 chains). It failed, as it should, on
+copies of the tile netlist with two chain links swapped and with one scan
+input tied off. The LVT and SLVT cells are simulated as their RVT twins,
+because the kit ships Verilog models for RVT only.
+
+``make four-state`` runs the RTL in Icarus from an all-X start, applies
+both resets until the PLL locks and checks the top's control outputs for
+4,000 fabric cycles (run record "Four-state start-up of the RTL"). The
+data outputs are checked only while their qualifiers are high, and in this
+idle run they never are.

@@ -84,10 +84,18 @@ module gridder_core_reset (
   // so that the fabric synchronizer sees every change. Without this a glitch seen only
   // by the core could drop and raise the acknowledge unseen while the controller waits
   // in RELEASE, and the two halves would wait on each other.
+  // The reset pin sets the acknowledge and its history at once. The fabric side sees the
+  // pin itself and holds, so no change is hidden from it, and the flops get a known value
+  // from the first reset on.
   always_ff @(posedge core_clk) begin
-    acknowledge_history_q <= {acknowledge_history_q[0], acknowledge_q};
-    if (acknowledge_history_q == {2{acknowledge_q}}) begin
-      acknowledge_q <= down_q || hold;
+    if (!pin_high) begin
+      acknowledge_history_q <= 2'b11;
+      acknowledge_q         <= 1'b1;
+    end else begin
+      acknowledge_history_q <= {acknowledge_history_q[0], acknowledge_q};
+      if (acknowledge_history_q == {2{acknowledge_q}}) begin
+        acknowledge_q <= down_q || hold;
+      end
     end
   end
 

@@ -23,6 +23,15 @@ model = ["views/macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["views/macros/fakeram7_256x32.sv"]
 
+# memories elsewhere in the top, for the testbench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/macros/fakeregfile_64x64.sv"]
+
 # Port budgets: the visibility pins sit right outside, the rest is a flop in the top or a tile
 [[timing.port]]
 name = "vis_*"

@@ -19,6 +19,19 @@ sdc = ["constraints/gridder_tile.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["views/macros/fakeregfile_128x64.sv"]
 
+# memories elsewhere in the top, for the testbench
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/macros/fakeregfile_64x64.sv"]
+
 # Port budget: every port is a flop inside and a flop in the top's branch stage, 40% of the period outside
 [[timing.port]]
 name = "*"

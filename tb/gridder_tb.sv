@@ -163,7 +163,10 @@ module gridder_tb;
   // clocks
   initial begin
     real period;
-    if ($value$plusargs("period_ns=%f", period)) period_ns = period;
+    // The fabric clock is 1 ns in every run. Sign-off appends +period_ns with the first
+    // clock of the level under test, which is the core clock when a partition is judged
+    // through this bench, so the fabric period has a plusarg of its own.
+    if ($value$plusargs("fabric_period_ns=%f", period)) period_ns = period;
     forever #(period_ns / 2.0) fabric_clk = ~fabric_clk;
   end
 

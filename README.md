@@ -26,6 +26,9 @@ again after the later change to the top's broadcast stages.
 | Throughput | at most 16 core cycles per visibility | 16.00 | bench, run `test=workload` |
 | Bench runs | all pass | 10 of 10 | `signoff run --only bench` |
 | Mutants | 26 of 30 and 14 of 20 caught | pass | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.1% lines, 96.6% branches | `signoff run --only coverage` on the top |
+| Scan shift | every chain shifts | 8 of 8 chains in the tile and the front end, 48 of 48 at the top | `make scan-shift`, placed netlists |
+| Four-state start-up | no control output unknown after reset | none unknown over 4,000 cycles | `make four-state` |
 | Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +16.5 ps, front end +15.5 ps, top +100.0 ps after placement, ideal clocks | placement |
 | Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +189.5 ps, top -18.6 ps after placement | placement |
 | Hold | 10 ps uncertainty, SS and FF | -9.6 to -13.8 ps before the clock tree | placement |
