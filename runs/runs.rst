@@ -15,6 +15,7 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-24  gridder_tile      placement   +16.5      0           -9.6                          2570        First placement of every level
 2026-12-24  gridder_frontend  placement   +15.5      0           -8.5                          3644        First placement of every level
 2026-12-24  gridder_top       placement   -18.6      -18.6       -13.8                         1261        First placement of every level
+2026-12-24  gridder_tile      finish      +9.2       0           +1.2        0         0                  First route of the tile
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 The top's row is its fabric clock; its core clock has +100.0 ps of setup

@@ -50,3 +50,41 @@ set signal_layers {M1 M6}
 set place_density 0.62
 set slow_corner slow
 set fast_corner fast
+
+# clock tree
+# Clock wires are estimated as M5, which carries the trunks; the platform's
+# default clock RC is more than twice M5's resistance.
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_buffer_distance 60
+# Clock-pin slew must stay under 60 ps at the typical corner. The tree is
+# repaired to this limit at the slow corner, which is about 1.3 times slower.
+set cts_max_slew 75
+# The banks' clock pins leave the tree builder's macro tree, which clocks
+# them well ahead of the flops, and are hung on the nearest register leaf.
+set cts_detached_macros {fakeregfile_*}
+set cts_setup_margin 10
+# A tile timed flat at the top loses 4 to 6 ps of hold.
+set cts_hold_margin 8
+
+# routing
+# M1 is left to pin access, so global routes start on M2.
+set route_layers {M2 M6}
+set clock_route_layers {M4 M6}
+set route_adjustment 0.25
+
+# finish
+# Only fillers go in after routing, because decap cells can break spacing
+# to the wires already there. The placer needs fillers of every Vt, to
+# match the implant on either side of a gap.
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+set gds_files {asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
+# The kit's register files have no layout, so their cells stay empty.
+set gds_empty_cells {fakeregfile_*}

@@ -99,3 +99,42 @@ set signal_layers {M1 M7}
 set place_density 0.55
 set slow_corner slow
 set fast_corner fast
+
+# clock tree
+# Clock wires are estimated as M5, which carries the trunks; the platform's
+# default clock RC is more than twice M5's resistance.
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_buffer_distance 60
+# Clock-pin slew must stay under 60 ps at the typical corner. The tree is
+# repaired to this limit at the slow corner, which is about 1.3 times slower.
+set cts_max_slew 75
+# The drain FIFOs' clock pins leave the tree builder's macro tree and are
+# hung on the nearest register leaf. The partitions stay on the tree.
+set cts_detached_macros {fakeregfile_64x64}
+set cts_setup_margin 10
+set cts_hold_margin 8
+
+# routing
+# M1 is left to pin access, so global routes start on M2.
+set route_layers {M2 M7}
+set clock_route_layers {M4 M7}
+set route_adjustment 0.25
+
+# finish
+# Only fillers go in after routing, because decap cells can break spacing
+# to the wires already there. The placer needs fillers of every Vt, to
+# match the implant on either side of a gap.
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+set gds_files {asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
+set gds_blocks {build/gridder_frontend/6_final.gds build/gridder_tile/6_final.gds}
+# The kit's register files and the PLL views have no layout, so their cells
+# stay empty.
+set gds_empty_cells {fakeregfile_* core_pll}

@@ -1,0 +1,292 @@
+# Clock tree of one level
+source flow/common.tcl
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+set_thread_count $::env(NUM_THREADS)
+
+set block [ord::get_db_block]
+set build_dir build/$level
+set report_file $build_dir/5_cts.rpt
+set failures {}
+set cts_start [clock seconds]
+
+proc fail {message} {
+  upvar #0 failures failures
+  lappend failures $message
+  puts "cts: FAIL $message"
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set_wire_rc -clock -layer $cts_wire_layer
+set_max_transition $cts_max_slew -clock_path [all_clocks]
+
+# detached macro clock pins
+set detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set matched 0
+  foreach pattern $cts_detached_macros {
+    if {[string match $pattern [$master getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} {
+      continue
+    }
+    lappend detached [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $detached] macro clock pins detached"
+
+# tree
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets
+
+# Each detached macro gets a buffer of its own, a twin of the nearest
+# register leaf buffer and driven from the same net, so that the macro is
+# clocked at the flops' depth. Hung on the leaf net itself, the macro's pins
+# (25 fF each) pushed the leaf's slew past 150 ps.
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_register 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set has_register 1
+      } elseif {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$has_register && $current ne $net} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set detached_by_macro {}
+foreach entry $detached {
+  lassign $entry iterm root_name
+  dict lappend detached_by_macro [list [$iterm getInst] $root_name] $iterm
+}
+set macro_index 0
+dict for {key iterms} $detached_by_macro {
+  lassign $key inst root_name
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set pin_x [expr {$sum_x / [llength $iterms]}]
+  set pin_y [expr {$sum_y / [llength $iterms]}]
+
+  set best NULL
+  set best_distance 0
+  foreach leaf [clock_leaves [$block findNet $root_name]] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no register leaf of $root_name for [$inst getName]"
+    foreach iterm $iterms {
+      $iterm connect [$block findNet $root_name]
+    }
+    continue
+  }
+
+  set leaf_buffer [$best getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_index]
+  set net [odb::dbNet_create $block clknet_macro_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+
+  # just outside the macro edge that holds the pins; legalized below
+  set box [$inst getBBox]
+  set width [[$leaf_buffer getMaster] getWidth]
+  set gap [expr {[$block getDbUnitsPerMicron] / 2}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $width - $gap}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s from %s, beside %s" [$inst getName] [$buffer getName] \
+    [$parent getName] [$leaf_buffer getName]]
+  incr macro_index
+}
+detailed_placement
+
+# constraints against the built tree
+# Port delays count from the registers' mean clock arrival, which the SDC
+# finds only once the tree is built and the clocks propagated.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_max_transition $cts_max_slew -clock_path [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+write_db $build_dir/5_cts.odb
+
+# reports
+estimate_parasitics -placement
+set channel [open $report_file w]
+
+proc report {channel text} {
+  puts $channel $text
+  puts $text
+}
+
+proc path_slacks {corner delay group} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -path_group $group \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend slacks [get_property $path slack]
+  }
+  return $slacks
+}
+
+report $channel "level $level"
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set setup [path_slacks $slow_corner max $name]
+  set hold [path_slacks $fast_corner min $name]
+  set tns 0.0
+  foreach slack $setup {
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+    }
+  }
+  set worst_setup [expr {[llength $setup] ? [format %.1f [tcl::mathfunc::min {*}$setup]] : "none"}]
+  set worst_hold [expr {[llength $hold] ? [format %.1f [tcl::mathfunc::min {*}$hold]] : "none"}]
+  report $channel [format "clock %-11s setup_wns_ps %s tns_ps %.1f hold_wns_ps %s endpoints %d" \
+    $name $worst_setup $tns $worst_hold [llength $setup]]
+
+  # insertion delay and skew over the register clock pins, macros included
+  lassign [::clock_arrival::measure $name] measured pins means
+  foreach corner $corners {
+    set times {}
+    dict for {pin by_corner} $pins {
+      if {[dict exists $by_corner $corner]} {
+        lappend times [sta::time_sta_ui [dict get $by_corner $corner]]
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    report $channel [format "clock %-11s corner %-5s insertion_ps min %.1f mean %.1f max %.1f skew_ps %.1f sinks %d" \
+      $name $corner $low [mean_clock_arrival $name $corner] $high [expr {$high - $low}] [llength $times]]
+  }
+}
+
+utl::redirectStringBegin
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+set totals [string map {"\n" ", "} [string trim [utl::redirectStringEnd]]]
+report $channel "all groups: $totals"
+
+# clock-pin slew at the slow corner, the worst case of the typical limit
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+report $channel [format "clock_pin_slew_ps slow %.1f at %s" $worst_slew $worst_pin]
+if {$worst_slew > $cts_max_slew} {
+  fail [format "clock-pin slew %.1f ps at %s over %s ps" $worst_slew $worst_pin $cts_max_slew]
+}
+
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr buffers
+  }
+}
+report $channel "clock_buffers $buffers"
+report $channel "run_time_s [expr {[clock seconds] - $cts_start}]"
+close $channel
+
+report_clock_skew -setup -digits 1 >> $report_file
+report_clock_skew -hold -digits 1 >> $report_file
+report_checks -path_delay max -corner $slow_corner -group_path_count 3 -format full_clock_expanded \
+  > $build_dir/5_cts_setup.rpt
+report_checks -path_delay min -corner $fast_corner -group_path_count 3 -format full_clock_expanded \
+  > $build_dir/5_cts_hold.rpt
+
+if {[llength $failures] > 0} {
+  puts "cts: [llength $failures] failures"
+  exit 1
+}

@@ -11,8 +11,11 @@ an accumulator tile.
 ![Placed top level](runs/gridder_top_place.png)
 
 The design is **not signed off**. Every level has been synthesized at full
-size and placed on its floorplan; clock trees, routing, GDS and the full
-sign-off run are the next work. What is open stands in `signoff/pending`.
+size and placed on its floorplan, and the tile has been routed once to GDS
+(setup +9.2 ps, hold +1.2 ps after extraction, no router violations; run
+record "First route of the tile"). The other levels' trees and routes and
+the full sign-off runs are the next work. What is open stands in
+`signoff/pending`.
 
 ## Targets and results
 
