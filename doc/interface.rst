@@ -225,6 +225,9 @@ order. A kernel read returns the addressed word of the entry as stored.
 
 ``PLL_CONFIG`` resets to ``0x00B4`` only when both resets are asserted
 together. A reset of one domain alone leaves it, and the PLL, as they were.
+A write reaches the ``cfg`` pins one fabric cycle after its data phase; a
+read of ``PLL_CONFIG`` at any time after the data phase returns the written
+value.
 
 Requests that meet on one resource
 ----------------------------------

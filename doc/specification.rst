@@ -306,7 +306,10 @@ sits beside the PLL.
 The PLL's ``cfg[15:0]`` pins need 150 ps setup and 40 ps hold against the
 fabric clock at its ``cfg_clk`` pin, and ``lock`` is valid 300 ps after that
 edge. ``PLL_CONFIG`` is placed beside the PLL and drives the pins from
-flops.
+flops. A write is staged beside the AHB slave in its data phase and reaches
+the register, and the pins, one fabric cycle later, so that no path runs
+from the AHB pins across the die within a cycle; a read in that cycle
+returns the staged value.
 
 Test
 ----

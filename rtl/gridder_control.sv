@@ -63,6 +63,9 @@ module gridder_control
   logic [2:0]   error_clear;
   logic [2:0]   error_next;
   logic         pll_write;
+  logic         pll_commit;
+  logic [15:0]  pll_staged;
+  logic [15:0]  pll_value;
 
   logic         core_wait;
   logic         core_write;
@@ -120,11 +123,31 @@ module gridder_control
   // PLL
   assign full_rst_n = fabric_rst_n || core_pin_high;
 
+  // The configuration register stands beside the PLL, across the die from
+  // the AHB pins, so a write is staged here in its data phase and loaded a
+  // cycle later. Only a reset of both domains drops a staged write, since it
+  // also restores the default. Reads see the staged value.
+  always_ff @(posedge fabric_clk) begin
+    if (!full_rst_n) begin
+      pll_commit <= 1'b0;
+    end else begin
+      pll_commit <= pll_write;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (pll_write) begin
+      pll_staged <= ahb_hwdata[15:0];
+    end
+  end
+
+  assign pll_value = pll_commit ? pll_staged : pll_config;
+
   gridder_control_pll u_pll (
     .fabric_clk   (fabric_clk),
     .full_rst_n   (full_rst_n),
-    .config_write (pll_write),
-    .config_data  (ahb_hwdata[15:0]),
+    .config_write (pll_commit),
+    .config_data  (pll_staged),
     .pll_lock     (pll_lock),
     .pll_config   (pll_config),
     .lock         (lock)
@@ -170,7 +193,7 @@ module gridder_control
     .ahb_hrdata    (ahb_hrdata),
     .status        ({subgrid_open, accept, service, lock}),
     .error_next    (error_next),
-    .pll_config    (pll_config),
+    .pll_config    (pll_value),
     .error_clear   (error_clear),
     .pll_write     (pll_write),
     .service       (service),
