@@ -1,7 +1,8 @@
 # Lakeshore-GRD implementation flow, one level at a time (make place LEVEL=gridder_tile)
 
 LEVEL ?= gridder_tile
-NUM_THREADS ?= 4
+# Results repeat exactly only at one thread count.
+NUM_THREADS ?= 7
 PARTITIONS := gridder_tile gridder_frontend
 LEVELS := $(PARTITIONS) gridder_top
 
@@ -88,19 +89,19 @@ route: cts
 
 finish: route
 	@$(STAMP) $(BUILD)/6_final.stamp \
-	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds" \
+	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds $(foreach c,slow typical fast,$(BUILD)/6_final_$(c).spef)" \
 	  "$(LEVEL_INPUTS) $(BUILD)/6_route.odb flow/finish.tcl" \
 	  env CHECKPOINT=$(BUILD)/6_route.odb $(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
 
 .PHONY: cts route finish
 
 # A partition's abstract and timing views, one corner per session.
-VIEW_CHECKPOINT := $(BUILD)/4_place.odb
+VIEW_CHECKPOINT := $(BUILD)/6_final.odb
 
-views: place
+views: finish
 	@$(STAMP) $(BUILD)/views.stamp \
 	  "$(BUILD)/$(LEVEL).lef $(foreach c,slow typical fast,$(BUILD)/$(LEVEL)_$(c).lib)" \
-	  "$(LEVEL_INPUTS) $(VIEW_CHECKPOINT) flow/views.tcl" \
+	  "$(LEVEL_INPUTS) $(VIEW_CHECKPOINT) $(foreach c,slow typical fast,$(BUILD)/6_final_$(c).spef) flow/views.tcl" \
 	  sh -c 'for corner in slow typical fast; do \
 	    CORNERS=$$corner CHECKPOINT=$(VIEW_CHECKPOINT) $(OPENROAD) -log $(BUILD)/views_$$corner.log flow/views.tcl || exit 1; \
 	  done'
@@ -108,7 +109,7 @@ views: place
 clean:
 	rm -rf $(foreach l,$(LEVELS),build/$(l))
 
-# Continuous integration: sign-off's source checks and mutants on the top,
+# Continuous integration: sign-off's source checks, mutants and coverage on the top,
 # the tile through placement with its floorplan check, and sign-off's early
 # checks on every level. Each step's verdict is counted, and every step runs
 # even after one fails.
@@ -126,7 +127,7 @@ ci:
 	  cat $(CI_OUT)/results; echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
 
 ci-bench:
-	signoff run signoff/gridder_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
+	signoff run signoff/gridder_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_bench
 	@echo "pass bench" >> $(CI_OUT)/results
 
 ci-place:
@@ -157,3 +158,45 @@ scan-shift:
 
 four-state:
 	bash tests/four_state/four_state.sh
+
+# Sign-off of every level from committed files: each level to GDS (the
+# partitions with their views), the whole sign-off run in every mode, the
+# scan shift on the final netlist, our own target checks, and flat timing
+# across both levels. Every step runs even after one fails, and the summary
+# counts them. SIGNOFF OPEN (every miss on the pending list) counts as a
+# pass of the step, and the verdict of each level is printed.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff signoff-level targets ir-split targets-test
+
+targets: finish
+	$(OPENROAD) -log $(BUILD)/targets.log flow/checks/targets.tcl
+
+ir-split:
+	python3 flow/checks/ir_split.py --top $(SIGNOFF_OUT)/gridder_top/report.json \
+	  $(foreach p,$(PARTITIONS),--partition $(SIGNOFF_OUT)/$(p)/report.json)
+
+targets-test:
+	bash tests/targets_fail.sh
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/results
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || echo "fail $$level" >> $(SIGNOFF_OUT)/results; \
+	done
+	@$(MAKE) --no-print-directory flat-timing || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory ir-split || echo "fail IR split" >> $(SIGNOFF_OUT)/results
+	@passed=$$(grep -c '^pass' $(SIGNOFF_OUT)/results || true); failed=$$(grep -c '^fail' $(SIGNOFF_OUT)/results || true); \
+	  cat $(SIGNOFF_OUT)/results; echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+signoff-level:
+	@if [ $(LEVEL) = gridder_top ]; then $(MAKE) --no-print-directory finish; else $(MAKE) --no-print-directory views; fi
+	@signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) > $(SIGNOFF_OUT)/$(LEVEL).log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$(LEVEL).log; \
+	  if tail -1 $(SIGNOFF_OUT)/$(LEVEL).log | grep -q -e '^SIGNOFF PASS' -e '^SIGNOFF OPEN'; then \
+	    echo "pass $(LEVEL) sign-off: $$(tail -1 $(SIGNOFF_OUT)/$(LEVEL).log)" >> $(SIGNOFF_OUT)/results; \
+	  else echo "fail $(LEVEL) sign-off: $$(tail -1 $(SIGNOFF_OUT)/$(LEVEL).log)" >> $(SIGNOFF_OUT)/results; fi
+	@$(MAKE) --no-print-directory scan-shift SCAN_CHECKPOINT=6_final.odb > $(SIGNOFF_OUT)/$(LEVEL)_scan.log 2>&1 \
+	  && echo "pass $(LEVEL) scan shift" >> $(SIGNOFF_OUT)/results || echo "fail $(LEVEL) scan shift" >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory targets > $(SIGNOFF_OUT)/$(LEVEL)_targets.log 2>&1 \
+	  && echo "pass $(LEVEL) targets" >> $(SIGNOFF_OUT)/results || echo "fail $(LEVEL) targets" >> $(SIGNOFF_OUT)/results

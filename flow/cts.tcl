@@ -177,7 +177,7 @@ detailed_placement
 # Port delays count from the registers' mean clock arrival, which the SDC
 # finds only once the tree is built and the clocks propagated.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_flow_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_transition $cts_max_slew -clock_path [all_clocks]
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 source flow/common.tcl
 set level $::env(LEVEL)
 source flow/settings/$level.tcl
-set_thread_count 4
+set_thread_count $::env(NUM_THREADS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

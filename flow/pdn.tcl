@@ -2,7 +2,7 @@
 source flow/common.tcl
 set level $::env(LEVEL)
 source flow/settings/$level.tcl
-set_thread_count 4
+set_thread_count $::env(NUM_THREADS)
 
 set block [ord::get_db_block]
 set build_dir build/$level
@@ -311,10 +311,12 @@ if {$level eq "gridder_top"} {
   }
   close $channel
 
-  # Sign-off's power sources, as a fragment for its configuration
+  # Sign-off's power sources, as a file that its configuration includes
   set channel [open $build_dir/3_pdn.sources.toml w]
+  puts $channel "# Bump feed points of $level for the drop analysis, written by flow/pdn.tcl"
+  puts $channel "\[power\]"
   dict for {name points} $sources {
-    puts $channel "power.sources.$name = \[[join $points {, }]\]"
+    puts $channel "sources.$name = \[[join $points {, }]\]"
   }
   close $channel
   puts "pdn: [llength $bumps] bumps written to $build_dir/3_pdn.bumps"

@@ -2,7 +2,7 @@
 source flow/common.tcl
 set level $::env(LEVEL)
 source flow/settings/$level.tcl
-set_thread_count 4
+set_thread_count $::env(NUM_THREADS)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -25,7 +25,7 @@ proc fail {message} {
 # The SDC is read again with its messages captured, because an object that
 # matches nothing only shows up as a warning.
 utl::teeStringBegin
-read_sdc $sdc_file
+read_flow_sdc $sdc_file
 set sdc_messages [utl::teeStringEnd]
 foreach line [split $sdc_messages "\n"] {
   if {[regexp {WARNING STA-\d+.* not found} $line]} {
@@ -116,6 +116,10 @@ global_placement -routability_driven -density $place_density -pad_left 1 -pad_ri
 # pass starts from the placed cells; -incremental would skip it, since every
 # cell is placed.
 source flow/scan_stitch.tcl
+
+# A buffer at every port that switches, the scan ports among them; clock
+# ports keep their tree.
+buffer_ports -inputs -outputs
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 foreach box $blockages {

@@ -82,7 +82,7 @@ global_route -end_incremental -congestion_report_file $build_dir/6_route_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

@@ -64,4 +64,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
 
 [power]
-workload = "test=workload +seed=1"
+workload = "test=workload,seed=1"

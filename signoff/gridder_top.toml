@@ -1,5 +1,5 @@
 # Gridder top level: implementation side of the sign-off configuration
-include = "signoff/gridder_top.limits.toml"
+include = ["signoff/gridder_top.limits.toml", "signoff/gridder_top.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -60,4 +60,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
 
 [power]
-workload = "test=workload +seed=1"
+workload = "test=workload,seed=1"
+
+# The bump feed points are written by the power-grid stage; the committed
+# copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/gridder_top.sources.toml"
+built = "build/gridder_top/3_pdn.sources.toml"

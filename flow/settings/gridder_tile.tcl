@@ -75,6 +75,9 @@ set cts_hold_margin 8
 set route_layers {M2 M6}
 set clock_route_layers {M4 M6}
 set route_adjustment 0.25
+# Extraction took 7 ps of hold from the tile's global-route estimate, and
+# flat timing at the top takes another 4 to 6 ps.
+set route_hold_margin 18
 
 # finish
 # Only fillers go in after routing, because decap cells can break spacing
