@@ -80,15 +80,15 @@ if {![info exists sdc_file]} {
 }
 # The flow leaves the scan enable free, so that its net gets buffers and
 # the shift paths get hold repair; sign-off's modes hold it by case analysis.
-# Its own paths get four cycles here, because sign-off times them only in
-# shift mode, at a tenth of the core clock's speed.
+# Its own paths get 3 ns here, whichever clock they end on, because
+# sign-off times them only in shift mode, at a tenth of the core clock's
+# speed. The bound overrides the crossings' one-period bound.
 proc read_flow_sdc {sdc_file} {
   read_sdc $sdc_file
   set scan_enable [get_ports -quiet scan_en]
   if {[llength $scan_enable] > 0} {
     unset_case_analysis $scan_enable
-    set_multicycle_path 4 -setup -from $scan_enable
-    set_multicycle_path 3 -hold -from $scan_enable
+    set_max_delay 3000 -from $scan_enable
   }
 }
 read_flow_sdc $sdc_file

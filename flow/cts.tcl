@@ -54,6 +54,19 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $detached] macro clock pins detached"
 
 # tree
+# With the core clock starting on the PLL's output pin, the tree builder's
+# latency balancing finds no clock path to the gated registers and then
+# crashes, so while the tree is built the clock starts at the mux's output.
+# The SDC read after the tree puts it back on the PLL.
+if {[info exists core_mux_pattern]} {
+  set core_mux_output [get_pins -of_objects [get_cells $core_mux_pattern -filter "ref_name =~ AO22*"] \
+    -filter "direction == output"]
+  if {[llength $core_mux_output] != 1} {
+    fail "core clock mux output not found ([llength $core_mux_output] pins)"
+  } else {
+    create_clock -name core_clk -period [get_property [get_clocks core_clk] period] $core_mux_output
+  }
+}
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
