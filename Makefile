@@ -166,7 +166,14 @@ four-state:
 # counts them. SIGNOFF OPEN (every miss on the pending list) counts as a
 # pass of the step, and the verdict of each level is printed.
 SIGNOFF_OUT := build/signoff
-.PHONY: signoff signoff-level targets ir-split targets-test
+.PHONY: signoff signoff-level targets ir-split targets-test flat-timing flat-timing-test
+
+# The Makefile exports LEVEL, so flat timing names the top itself.
+flat-timing:
+	LEVEL=gridder_top bash flow/flat_timing.sh
+
+flat-timing-test:
+	LEVEL=gridder_top bash tests/flat_timing_fails.sh
 
 targets: finish
 	$(OPENROAD) -log $(BUILD)/targets.log flow/checks/targets.tcl

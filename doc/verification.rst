@@ -92,3 +92,32 @@ both resets until the PLL locks and checks the top's control outputs for
 4,000 fabric cycles (run record "Four-state start-up of the RTL"). The
 data outputs are checked only while their qualifiers are high, and in this
 idle run they never are.
+
+``make targets LEVEL=...`` measures on the final layout what sign-off does
+not: partition utilization (judged on the placed database, which the core
+is sized for, within 2 points of 52% for the tile and 54% for the front
+end), the SLVT share (at most 35% of the cells), insertion delay and skew
+of every clock at each corner, with a skew limit of 60 ps at the slow
+corner, the slew at every pin of the clock network in both modes at every
+corner (75 ps at slow, 60 ps at typical and fast), and at the top the PLL
+keep-out ring, its routing blockage on M1 to M7 and VDDA reaching only the
+PLL. ``make ir-split`` reads the three sign-off reports and holds each
+partition's drop to 0.5% and the top's to 1.5%, on VDD and VDDA, with their
+sum at most 2%. ``tests/targets_fail.sh`` shows every one of these items
+failing on a bad input (tightened limits, a cell and a wire moved into the
+keep-out, a tap on VDDA, reports with a drop too high or a figure missing).
+
+``make flat-timing`` times the top flat in OpenSTA with both partitions'
+routed netlists linked in place of their views, and each level's extracted
+parasitics read onto its instances, in both modes at the slow and fast
+corners, one session each. It fails on any negative slack, an unannotated
+net, an unconstrained endpoint, or a PLL ``cfg`` pin without its setup and
+hold check against the fabric clock. In shift mode the scan enable is freed
+of its case analysis, because OpenSTA passes no clock edge through an ICG
+whose test enable is held at 1; shift and capture paths are then both timed
+at the shift clock. ``tests/flat_timing_fails.sh`` shows it failing on a
+missing SPEF, tightened clocks, an unknown cell, a dropped net and missing
+output delays.
+
+The scripts that read final layouts are not part of CI, which stops at
+placement; ``make signoff`` runs them.

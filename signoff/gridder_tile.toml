@@ -57,3 +57,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 
 [power]
 workload = "test=workload,seed=1"
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_first"]
+reason = "bcast_first marks the first tap of a visibility for the tile's latency assertion only; synthesis removes that pipeline, so the netlist never reads the port"
