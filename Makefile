@@ -166,6 +166,12 @@ four-state:
 # counts them. SIGNOFF OPEN (every miss on the pending list) counts as a
 # pass of the step, and the verdict of each level is printed.
 SIGNOFF_OUT := build/signoff
+.PHONY: picture
+
+# picture of the final layout, for the run records
+picture: finish
+	klayout -zz -r flow/picture.py -rd level=$(LEVEL)
+
 .PHONY: signoff signoff-level targets ir-split targets-test flat-timing flat-timing-test
 
 # The Makefile exports LEVEL, so flat timing names the top itself.

@@ -76,15 +76,19 @@ if {$overflow eq ""} {
 estimate_parasitics -global_routing
 set before_repair [slack_summary "global_route"]
 repair_design
+
+# At the top, long-wire buffers land over the partitions, where there are no
+# rows, and the default search stops short of the nearest channel.
+set placement_reach {200 100}
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $placement_reach
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $placement_reach
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_timing.rpt -verbose
 set incremental_log [utl::teeStringEnd]

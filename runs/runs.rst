@@ -16,9 +16,18 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-24  gridder_frontend  placement   +15.5      0           -8.5                          3644        First placement of every level
 2026-12-24  gridder_top       placement   -18.6      -18.6       -13.8                         1261        First placement of every level
 2026-12-24  gridder_tile      finish      +9.2       0           +1.2        0         0                  First route of the tile
+2026-12-25  gridder_tile      placement   +17.9      0           -8.8                          2591        First full pass
+2026-12-25  gridder_frontend  placement   +16.6      0           +1.4                          3673        First full pass
+2026-12-25  gridder_top       placement   +14.7      0           0.0                           1268        First full pass
+2026-12-25  gridder_tile      finish      +6.4       0           +3.7        0         0       2867        First full pass
+2026-12-25  gridder_frontend  finish      +11.5      0           -4.7        0         0       4029        First full pass
+2026-12-25  gridder_top       clock tree  -86.3      -4249       -5.6                          1268        First full pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
-The top's row is its fabric clock; its core clock has +100.0 ps of setup
-and +9.0 ps of hold. The top is timed with the partitions' Liberty views
+The top's rows are its fabric clock; at its first placement its core clock
+had +100.0 ps of setup and +9.0 ps of hold, in the first full pass +145.0
+ps at placement and +40.2 ps after the tree. Area at finish is sign-off's
+cell area, which counts the clock and hold buffers; DRC is sign-off's deck
+run on the GDS. The top is timed with the partitions' Liberty views
 written from their placed databases, so its paths inside the partitions
 are not in these figures.

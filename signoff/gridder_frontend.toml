@@ -65,3 +65,30 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 
 [power]
 workload = "test=workload,seed=1"
+
+# clock crossings of the input FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_read.read_binary_q[3]_reg", "u_fifo_read.read_pointer[*]_reg"]
+to = ["u_fifo_write.g_read_sync[*].u_sync.stage_q[*]_reg"]
+gated_by = ["ctl_fabric_hold"]
+reason = "Gray read pointer into the fabric side, two stages, cleared by the fabric side's crossing hold"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_write.write_binary_q[3]_reg", "u_fifo_write.write_pointer[*]_reg"]
+to = ["u_fifo_read.g_write_sync[*].u_sync.stage_q[*]_reg"]
+gated_by = ["ctl_core_hold"]
+reason = "Gray write pointer into the core side, two stages, cleared by the core side's crossing hold"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_write.g_entry[*].entry_q[*]_reg"]
+to = ["u_issue.drain_wait_q_reg", "u_issue.record[*]_reg", "u_issue.record_last_reg"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["u_fifo_write.g_entry[*].entry_q[*]_reg"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives scan_out, which carries data only while shifting on the one scan clock"

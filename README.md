@@ -8,40 +8,41 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Placed top level](runs/gridder_top_place.png)
+![Routed tile](runs/gridder_tile_final.png)
 
-The design is **not signed off**. Every level has been synthesized at full
-size and placed on its floorplan, and the tile has been routed once to GDS
-(setup +9.2 ps, hold +1.2 ps after extraction, no router violations; run
-record "First route of the tile"). The other levels' trees and routes and
-the full sign-off runs are the next work. What is open stands in
-`signoff/pending`.
+The design is **not signed off**. Both partitions have been routed to GDS
+and taken through sign-off's whole run, and the top has been placed and
+given a clock tree (run record "First full pass"). The top's routing, its
+sign-off run and the flat timing across both levels are the next work.
+What is open stands in `signoff/pending`.
 
 ## Targets and results
 
-Placement figures are from the runs in `runs/runs.rst` (record "First
-placement of every level"), made with the RTL, constraints and flow of
-commit a408b6b. Bench and mutant figures are sign-off's, on that RTL and
-again after the later change to the top's broadcast stages.
+Figures are from the runs of the first full pass (`runs/runs.rst`): the
+partitions were built by the flow of commit f73af3b, the top's placement
+and tree by the same flow, and sign-off ran on those databases.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput | at most 16 core cycles per visibility | 16.00 | bench, run `test=workload` |
-| Bench runs | all pass | 10 of 10 | `signoff run --only bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | pass | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 99.1% lines, 96.6% branches | `signoff run --only coverage` on the top |
-| Scan shift | every chain shifts | 8 of 8 chains in the tile and the front end, 48 of 48 at the top | `make scan-shift`, placed netlists |
+| Bench runs | all pass | 10 of 10 | sign-off `bench` |
+| Mutants | 26 of 30 and 14 of 20 caught | pass | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.1% lines, 96.7% branches | sign-off `coverage`, in CI |
+| Scan shift | every chain shifts | 8 of 8 chains on the final tile and front end | `make scan-shift SCAN_CHECKPOINT=6_final.odb` |
 | Four-state start-up | no control output unknown after reset | none unknown over 4,000 cycles | `make four-state` |
-| Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +16.5 ps, front end +15.5 ps, top +100.0 ps after placement, ideal clocks | placement |
-| Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +189.5 ps, top -18.6 ps after placement | placement |
-| Hold | 10 ps uncertainty, SS and FF | -9.6 to -13.8 ps before the clock tree | placement |
-| Utilization | tiles 52%, front end 54% | 52.3%, 52.8% | placement |
-| SLVT share | at most 35% per level | 18.2%, 21.6%, 1.3% | placement |
-| Cells | about 118,000 placed | 112,300 (tile 19,278 x 4, front end 27,291, top 7,881) | placement |
+| Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +6.4 ps, front end +11.5 ps after extraction; top +40.2 ps after its tree | sign-off `slack`; top: clock-tree stage |
+| Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +86.6 ps; top -86.3 ps after its tree | as above |
+| Hold | 10 ps uncertainty, SS and FF | tile +6.7 ps; front end -4.7 ps (func), -47 ps (shift) | sign-off `slack` |
+| Gate-level simulation | every run from every start | fails from two of three random starts (assertion before the first reset) | sign-off `gatesim` |
+| Utilization | tiles 52%, front end 54% | 52.6%, 53.1% placed | `make targets` |
+| SLVT share | at most 35% per level | 18.2%, 22.6%, top 1.5% placed | `make targets`, placement |
+| Clock slew | 60 ps at typical | register pins 41 ps (tile), 39 ps (front end); tile trunk 121.5 ps | sign-off `clocks`, `make targets` |
+| Cells | about 118,000 placed | tile 22,738 x 4, front end 31,396, top 8,214 before its tree | sign-off `placement`, placement |
 | Top outline | 3:2 | 345.60 x 231.12 um | floorplan |
-| Static IR drop | 2% (0.5% per partition, 1.5% top) | not measured yet | |
-| Layers | partitions M1-M6, top M7, M8/M9 power | set in the flow, not routed yet | |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | not timed with a clock tree yet | |
+| Static IR drop | 0.5% per partition, 1.5% top | tile 0.90%, front end 0.43% | sign-off `ir` |
+| DRC, LVS | clean | clean on both partitions | sign-off `drc`, `lvs` |
+| Layers | partitions M1-M6, top M7, M8/M9 power | partitions routed on M2-M6 | routing |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | not timed with a routed top yet | |
 
 ## Layout of the repository
 
@@ -66,7 +67,11 @@ installed `signoff` command, which the project needs and does not wrap.
 ## Use
 
     make place LEVEL=gridder_tile          # synthesis, floorplan, power grid, placement
-    make all-place                         # tile, front end, then the top
+    make finish LEVEL=gridder_tile         # on to the clock tree, routing, fill and GDS
+    make views LEVEL=gridder_tile          # LEF and Liberty of a routed partition
+    make finish LEVEL=gridder_top          # the top, after both partitions' views
+    make signoff                           # every level to GDS, sign-off, own checks, flat timing
+    make targets LEVEL=gridder_tile        # own target checks of a routed level
     signoff run signoff/gridder_top.toml --only lock,design,bench --out build/signoff/bench
 
 `build/` is a link to a folder outside the checkout. Each stage reruns only
@@ -76,7 +81,7 @@ when the content of its inputs changes.
 
     make ci
 
-This is what `.ci/run` calls: sign-off's lock, design, bench and mutant
-checks on the top, the tile through placement with the floorplan check
+This is what `.ci/run` calls: sign-off's lock, design, bench, mutant and
+coverage checks on the top, the tile through placement with the floorplan check
 (and a test that the check fails on bad input), and sign-off's early
 constraint checks on every level.
