@@ -76,10 +76,45 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 
-# Each detached macro gets a buffer of its own, a twin of the nearest
-# register leaf buffer and driven from the same net, so that the macro is
-# clocked at the flops' depth. Hung on the leaf net itself, the macro's pins
-# (25 fF each) pushed the leaf's slew past 150 ps.
+# leaf buffers
+# Below about 200 sinks the builder skips clustering and ends the H-tree in
+# sixteen tree buffers on one net, whose inputs made it the slowest net of
+# the tree. Leaves that drive only registers and dummy loads are swapped to
+# the smaller leaf buffer.
+if {[info exists cts_leaf_buffer]} {
+  set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst getMaster] eq $leaf_master} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set registers_only 1
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clkload* [$load getName]]} {
+        continue
+      }
+      if {![[$load getMaster] isSequential]} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      $inst swapMaster $leaf_master
+      incr resized
+    }
+  }
+  puts "cts: $resized leaf buffers resized to $cts_leaf_buffer"
+}
+
+# Each detached macro clock pin gets a buffer of its own, a twin of the
+# nearest register leaf buffer and driven from the same net, so that the
+# macro is clocked at the flops' depth. Hung on the leaf net itself, the
+# macro's pins (25 fF each) pushed the leaf's slew past 150 ps, and a bank's
+# two pins on one twin still took its output to 77 ps at slow.
 proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -118,31 +153,32 @@ proc net_driver {net} {
   return NULL
 }
 
-set detached_by_macro {}
+# register leaves, found before any twin joins them
+set leaf_drivers {}
+foreach entry $detached {
+  set root_name [lindex $entry 1]
+  if {[dict exists $leaf_drivers $root_name]} {
+    continue
+  }
+  set drivers {}
+  foreach leaf [clock_leaves [$block findNet $root_name]] {
+    set driver [net_driver $leaf]
+    if {$driver ne "NULL"} {
+      lappend drivers $driver
+    }
+  }
+  dict set leaf_drivers $root_name $drivers
+}
+
+set macro_index 0
 foreach entry $detached {
   lassign $entry iterm root_name
-  dict lappend detached_by_macro [list [$iterm getInst] $root_name] $iterm
-}
-set macro_index 0
-dict for {key iterms} $detached_by_macro {
-  lassign $key inst root_name
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set pin_x [expr {$sum_x / [llength $iterms]}]
-  set pin_y [expr {$sum_y / [llength $iterms]}]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
 
   set best NULL
   set best_distance 0
-  foreach leaf [clock_leaves [$block findNet $root_name]] {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL"} {
-      continue
-    }
+  foreach driver [dict get $leaf_drivers $root_name] {
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -151,10 +187,8 @@ dict for {key iterms} $detached_by_macro {
     }
   }
   if {$best eq "NULL"} {
-    fail "no register leaf of $root_name for [$inst getName]"
-    foreach iterm $iterms {
-      $iterm connect [$block findNet $root_name]
-    }
+    fail "no register leaf of $root_name for [$iterm getName]"
+    $iterm connect [$block findNet $root_name]
     continue
   }
 
@@ -165,11 +199,9 @@ dict for {key iterms} $detached_by_macro {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  $iterm connect $net
 
-  # just outside the macro edge that holds the pins; legalized below
+  # just outside the macro edge that holds the pin; legalized below
   set box [$inst getBBox]
   set width [[$leaf_buffer getMaster] getWidth]
   set gap [expr {[$block getDbUnitsPerMicron] / 2}]
@@ -180,7 +212,7 @@ dict for {key iterms} $detached_by_macro {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s from %s, beside %s" [$inst getName] [$buffer getName] \
+  puts [format "cts: %s clocked by %s from %s, beside %s" [$iterm getName] [$buffer getName] \
     [$parent getName] [$leaf_buffer getName]]
   incr macro_index
 }

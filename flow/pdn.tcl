@@ -74,6 +74,8 @@ for {set i 0} {$i < [llength $stack] - 1} {incr i} {
 
 # macro grids
 # The kit macros carry their supplies on M4, reached from the M5 straps above.
+# A level that sets macro_strap_layers gives each macro straps of its own,
+# which replace the core straps there and drop onto the core M6 straps.
 set kit_macros {}
 foreach name [macro_masters] {
   if {[string match fake* $name]} {
@@ -81,9 +83,19 @@ foreach name [macro_masters] {
   }
 }
 if {[llength $kit_macros] > 0} {
+  # Macro straps clear the core straps out of the grid's halo as well, so
+  # those grids get none. The rails still stop short, at the cut rows.
+  set halo $macro_halo
+  if {[info exists macro_strap_layers]} {
+    set halo 0
+  }
   define_pdn_grid -name kit_macros -macro -cells $kit_macros -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $halo]
   add_pdn_connect -grid kit_macros -layers {M4 M5}
+  if {[info exists macro_strap_layers]} {
+    add_straps kit_macros $macro_strap_layers {VDD VSS}
+    add_pdn_connect -grid kit_macros -layers {M5 M6}
+  }
 }
 
 # The partitions' M6 supply pins are reached from the M7 straps above.

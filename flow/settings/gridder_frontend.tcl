@@ -14,10 +14,13 @@ set die_grid 2.16
 
 # floorplan: pins
 set pin_layers {horizontal M4 vertical M5}
+# The fabric clock enters on the north edge, beside the top's fabric clock
+# mux; on the west edge it sat at the die's edge, and the top's tree reached
+# it through a 150 um net (214 ps of slew).
 set pin_sides {
-  west {vis_* fabric_clk}
+  west {vis_*}
   east {bcast_*}
-  north {tbl_* ctl_* core_clk core_rst_n fabric_rst_n scan_*}
+  north {fabric_clk tbl_* ctl_* core_clk core_rst_n fabric_rst_n scan_*}
 }
 
 # floorplan: tables

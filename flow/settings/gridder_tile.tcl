@@ -39,6 +39,12 @@ set strap_layers {
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
 set supply_pin_layer M6
+# A bank draws its supply through M4 rails, which the core M5 straps cross
+# only once or twice. Each bank gets four pairs of its own instead, kept
+# 1.3 um in from both edges to leave its pin column free.
+set macro_strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 1.8 offset 1.38}
+}
 set cut_pitches {}
 
 # placement: scan chains, stitched after global placement
@@ -56,10 +62,13 @@ set fast_corner fast
 # default clock RC is more than twice M5's resistance.
 set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_leaf_buffer BUFx8_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-set cts_buffer_distance 60
+# At 60 um the gated clocks' H-trees had no buffer inside the tile, and
+# their root nets reached 115 ps across 55 um.
+set cts_buffer_distance 30
 # Clock-pin slew must stay under 60 ps at the typical corner. The tree is
 # repaired to this limit at the slow corner, which is about 1.3 times slower.
 set cts_max_slew 75
