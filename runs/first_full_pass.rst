@@ -4,8 +4,7 @@ First full pass
 Every level was taken again from synthesis, this time on to a clock tree,
 routing and GDS, and each partition through sign-off's whole run. The pass
 was meant to show where closure has to work, not to pass. It found the
-faults listed at the end, and the top did not get through routing within
-the session.
+faults listed below, and the top did not get through routing.
 
 Changes that went into the pass
 -------------------------------
@@ -75,6 +74,11 @@ equiv, rtl        pass                                         pass
 structure         pass once ``bcast_first`` was allowed        pass
 ================  ===========================================  ===========================================
 
+The tile's drop is local to its banks. Sign-off gives each bank 8.7 mW:
+6.2 mW from its power analysis and the 2.5 mW of ``macro_mw``, which it
+adds on top, so the banks draw 52 of the tile's 61.5 mW. The front end
+passes at 0.43%.
+
 The scan shift passes on both final netlists (8 chains each, ``make
 scan-shift SCAN_CHECKPOINT=6_final.odb``). Our own targets pass on the
 front end (17 of 17). On the tile, utilization (52.6% placed), SLVT share
@@ -111,13 +115,42 @@ hold buffers. The scan ports, timed on the fabric clock in the flow, also
 pull the repair into scan paths that cross into the core domain (-528 ps,
 path-delay group); sign-off does not time those paths in either mode.
 
-Routing was started by hand from the tree's database
-(``build/logs/top_route_by_hand.sh`` in the build folder, the Makefile's
-commands). Global routing took 15 minutes of extra iterations to reach no
+Routing was started by hand from the tree's database, with the
+Makefile's route and finish commands, since the tree stage had failed. Global routing took 15 minutes of extra iterations to reach no
 overflow. The first attempt then stopped in detailed placement
 (DPL-0036): repair had put 61 long-wire buffers over the partitions, where
 there are no rows; the route stage now lets legalization reach 200 um.
-The second attempt was still in timing repair at the end of the session.
+The second attempt legalized, but its repair on global routes did not
+converge. Setup repair left -500.9 ps in the path-delay group (scan ports
+into chains that cross into the core domain) and stopped. Hold repair then
+found 640 endpoints, worst -61.4 ps at ``u_frontend/vis_tdata[18]`` (the
+visibility inputs go straight to the front end's FIFO flops, whose clock
+arrives late against the top's fabric mean), and legalized every buffer
+it added with a full detailed placement, about one a minute. It was
+stopped after 35 minutes and 32 buffers. The top has no routed database
+from this pass::
+
+   Iter | Removed | Resized | Inserted |  WNS     |  StTNS   | Viol | Worst
+      0 |       0 |       0 |        0 | -528.616 | -70353.1 |  384 | scan_out[8]
+  final |      64 |     532 |       38 | -500.850 |  -9662.4 |   75 | u_frontend/scan_in[4]
+  [INFO RSZ-0046] Found 640 endpoints with hold violations.
+        0 |  -61.373 | -2319.714 | u_frontend/vis_tdata[18]
+
+Fixes for the next pass
+-----------------------
+
+Committed after this pass and tried only on copies of its databases:
+four pairs of M5 straps over each bank (tile drop 0.90% to 0.33% in a
+grid-only analysis with sign-off's powers), a 30 um buffer distance, a
+BUFx16f root and BUFx8 leaves in the tile's tree (worst estimated slew
+inside the tree 114 to 46 ps at slow, skew 41.6 to 25.6 ps), and the front
+end's fabric clock pin on its north edge, beside the top's fabric clock
+mux. Still to do: an ECO stage on the routed database for the last hold
+misses, hold repair in shift mode (the crossings' hold false paths hid the
+front end's synchronizer inputs, -47 ps), the scan ports' budgets in the
+flow, the top's fabric tree (AHB port registers 48 ps before the mean),
+hold at the front end's visibility inputs, and the assertions that fire
+before the first reset in gate-level runs from a random start.
 
 Not done in this pass
 ---------------------
@@ -125,5 +158,5 @@ Not done in this pass
 - The top was not routed, so its sign-off run, its targets, the flat timing
   across both levels, the IR split and the PLL pin timing with a built tree
   were not run.
-- The ECO stage for the last hold misses was written and tried on a copy of
-  the front end, not yet in the flow's run.
+- The top's scan shift, four-state run on the final netlist and the RTL
+  freeze wait for the routed top.
