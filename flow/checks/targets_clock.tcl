@@ -55,7 +55,7 @@ proc result {item ok message} {
 }
 
 # insertion delay and skew
-# The sign-off helper's measure leaves macros out; its register latencies
+# Sign-off's own measure in sdc.tcl leaves macros out; its register latencies
 # with an empty skip list keep the macros' clock pins.
 set latencies [::clock_arrival::latencies {}]
 set macro_cells [::clock_arrival::macros]
