@@ -23,7 +23,8 @@ PLL_VIEWS := views/core_pll/core_pll.lef $(foreach c,ss tt ff,views/core_pll/cor
 endif
 
 RTL = $(shell tclsh flow/rtl_files.tcl $(LEVEL))
-SETTINGS = $(sort $(wildcard flow/settings/*.tcl))
+# A level's stages read only its own settings.
+SETTINGS = flow/settings/$(LEVEL).tcl
 SDC := constraints/$(LEVEL).func.sdc
 TOOLS := $(BUILD)/tools.version
 LEVEL_INPUTS = $(TOOLS) flow/common.tcl $(SETTINGS) $(SDC) $(PARTITION_VIEWS) $(PLL_VIEWS)

@@ -83,7 +83,12 @@ if {![info exists sdc_file]} {
 # Its own paths get 3 ns here, whichever clock they end on, because
 # sign-off times them only in shift mode, at a tenth of the core clock's
 # speed. The bound overrides the crossings' one-period bound.
+# Crossings get a hold check in the stages for shift mode, where one clock
+# drives both sides; the timing views keep sign-off's functional exceptions.
 proc read_flow_sdc {sdc_file} {
+  if {![info exists ::timing_views]} {
+    set ::flow_crossing_hold 1
+  }
   read_sdc $sdc_file
   set scan_enable [get_ports -quiet scan_en]
   if {[llength $scan_enable] > 0} {

@@ -86,7 +86,11 @@ global_route -end_incremental -congestion_report_file $build_dir/6_route_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
+# A level can leave hold to the tree stage: at the top each hold buffer on
+# global routes cost a legalization pass of about a minute.
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin $route_hold_margin
+}
 global_route -start_incremental
 detailed_placement -max_displacement $placement_reach
 utl::teeStringBegin

@@ -22,6 +22,7 @@ set channel [open $sdc_file w]
 puts $channel [join $lines "\n"]
 close $channel
 
+set timing_views 1
 source flow/common.tcl
 
 # parasitics

@@ -186,10 +186,19 @@ module gridder_drain_ctrl
   end
 
   // checks
-  lanes_agree: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  lanes_agree: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     (lane_valid == '0) || (lane_valid == '1));
 
-  fifo_not_overrun: assert property (@(posedge core_clk) disable iff (!core_rst_n || core_hold)
+  fifo_not_overrun: assert property (@(posedge core_clk) disable iff (!core_rst_n || core_hold || !reset_seen)
     (write_pointer - read_pointer) <= POINTER_BITS'(DRAIN_FIFO_WORDS));
 
 endmodule

@@ -190,10 +190,19 @@ module gridder_drain_output
   end
 
   // checks
-  read_lands: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_lands: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n || !reset_seen)
     !(fetch_valid && stage_valid && !normal_load && !flush && !closing));
 
-  beat_held: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+  beat_held: assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n || !reset_seen)
     !(drain_tvalid && !drain_tready && (normal_load || zero_load)));
 
 endmodule

@@ -233,16 +233,25 @@ module gridder_frontend
   assign scan_out = '0;
   assign scan_unused = ^scan_in;
 
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // u-phase kernel read to the first bus cycle, both ways
   a_latency_first : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !(bcast_valid && bcast_first) || $past(u_read, FRONTEND_LATENCY)
   );
 
   // A reset inside the window restarts the slot counter, so the counter check
   // skips reads whose visibility was cut off by the reset.
   a_latency_read : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !($past(u_read, FRONTEND_LATENCY) && stage == $past(stage, FRONTEND_LATENCY) + 4'(FRONTEND_LATENCY))
       || (bcast_valid && bcast_first)
   );

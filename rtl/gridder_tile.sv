@@ -377,13 +377,22 @@ module gridder_tile
     end
   end
 
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_first_write_latency : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !write_first || $past(bcast_valid && bcast_first, TILE_LATENCY)
   );
 
   a_first_taken_latency : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
     !((run_cycles >= 4'(TILE_LATENCY)) && $past(bcast_valid && bcast_first && ctl_ready, TILE_LATENCY)) || write_first
   );
 

@@ -476,9 +476,18 @@ module gridder_top
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
   assign unused_inputs = ^{vis_tdata[127:RECORD_BITS], scan_in[TOP_SCAN_CHAINS-1:0]};
 
+  // The checks start at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // broadcast latency share
   for (genvar k = 0; k < TILES; k++) begin : g_latency_check
-    bcast_latency: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    bcast_latency: assert property (@(posedge core_clock) disable iff (!core_reset_n || !reset_seen)
       (tile_bcast_first[k] && tile_bcast_valid[k]) == $past(frontend_bcast_first && frontend_bcast_valid, TOP_LATENCY));
   end
 
