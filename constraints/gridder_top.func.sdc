@@ -55,18 +55,12 @@ set_output_delay {*}$fabric_side -min 0 [get_ports scan_out[*]]
 # edge; hold has no meaning between asynchronous clocks.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# In shift mode both sides run on scan_clk, so the flow, which sets
-# flow_crossing_hold, repairs their hold against the two trees' latencies.
-if {[info exists ::flow_crossing_hold]} {
-  set_min_delay 0 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-  set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-} else {
-  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-}
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # With scan_en free in the flow, the scan ports' paths into the partitions'
 # chains count there as crossings. Sign-off times them in shift mode only.
+# The flow's sessions set flow_crossing_hold.
 if {[info exists ::flow_crossing_hold]} {
   set_max_delay 3000 -from [get_ports scan_in[*]]
   set_max_delay 3000 -to [get_ports scan_out[*]]

@@ -116,16 +116,18 @@ set cts_max_slew 75
 # hung on the nearest register leaf. The partitions stay on the tree.
 set cts_detached_macros {fakeregfile_64x64}
 set cts_setup_margin 10
-set cts_hold_margin 8
+# Hold is repaired here only, with some room for what global routes and
+# extraction take: on global routes each hold buffer at the top cost a
+# legalization pass of about a minute.
+set cts_hold_margin 12
 
 # routing
 # M1 is left to pin access, so global routes start on M2.
 set route_layers {M2 M7}
 set clock_route_layers {M4 M7}
 set route_adjustment 0.25
-# Extraction took 7 ps of hold from the tile's global-route estimate, and
-# flat timing at the top takes another 4 to 6 ps.
-set route_hold_margin 18
+# hold is left to the tree stage
+set route_hold_repair 0
 
 # finish
 # Only fillers go in after routing, because decap cells can break spacing
