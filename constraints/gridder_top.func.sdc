@@ -5,7 +5,14 @@ source /opt/signoff/sdc.tcl
 # clocks: the core clock starts at the PLL output, the fabric clock at its pin
 create_clock -name core_clk -period 888.8 [get_pins u_pll/clk_out]
 create_clock -name fabric_clk -period 1000 [get_ports fabric_clk]
-create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+# The reference clock reaches only the PLL. The flow's sessions (which set
+# flow_crossing_hold) create it without a source, so that the tree builder
+# leaves the PLL's clock pins to the flow's own handling of macro clock pins.
+if {[info exists ::flow_crossing_hold]} {
+  create_clock -name ref_clk -period 10000
+} else {
+  create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+}
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks {fabric_clk ref_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk ref_clk}]
@@ -57,6 +64,11 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_c
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# The core reset pin's budget counts from the fabric clock's mean arrival
+# (about 560 ps at slow), which the bound above keeps, so its path into the
+# core domain's pin synchronizer gets two core periods instead.
+set_max_delay 1776 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
 
 # With scan_en free in the flow, the scan ports' paths into the partitions'
 # chains count there as crossings. Sign-off times them in shift mode only.

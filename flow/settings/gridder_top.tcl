@@ -112,9 +112,11 @@ set cts_buffer_distance 60
 # Clock-pin slew must stay under 60 ps at the typical corner. The tree is
 # repaired to this limit at the slow corner, which is about 1.3 times slower.
 set cts_max_slew 75
-# The drain FIFOs' clock pins leave the tree builder's macro tree and are
-# hung on the nearest register leaf. The partitions stay on the tree.
-set cts_detached_macros {fakeregfile_64x64}
+# The drain FIFOs' and the PLL's clock pins leave the tree builder's macro
+# tree and are hung on the nearest register leaf. On that tree the PLL's
+# cfg_clk was fed over 150 um from the south-east (149 ps of slew). The
+# partitions stay on the tree.
+set cts_detached_macros {fakeregfile_64x64 core_pll}
 set cts_setup_margin 10
 # Hold is repaired here only, with some room for what global routes and
 # extraction take: on global routes each hold buffer at the top cost a
