@@ -6,16 +6,15 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 888.8 [get_pins u_pll/clk_out]
 create_clock -name fabric_clk -period 1000 [get_ports fabric_clk]
 # The reference clock reaches only the PLL. The flow's sessions (which set
-# flow_crossing_hold) create it without a source, so that the tree builder
-# leaves the PLL's clock pins to the flow's own handling of macro clock pins.
-if {[info exists ::flow_crossing_hold]} {
-  create_clock -name ref_clk -period 10000
-} else {
+# flow_crossing_hold) leave it out, so that the PLL's ref_clk pin is not
+# taken for a register clock and the tree builder leaves the PLL's clock
+# pins to the flow's own handling of macro clock pins.
+if {![info exists ::flow_crossing_hold]} {
   create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 }
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
-set_clock_uncertainty -setup 30 [get_clocks {fabric_clk ref_clk}]
-set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk ref_clk}]
+set_clock_uncertainty -setup 30 [get_clocks -quiet {fabric_clk ref_clk}]
+set_clock_uncertainty -hold 10 [get_clocks -quiet {core_clk fabric_clk ref_clk}]
 
 # functional clocks through both test muxes
 set_case_analysis 0 [get_ports test_mode]

@@ -450,3 +450,14 @@ throughput                   16 core cycles per visibility
 Partition ports are registered at both ends, so each side of a partition
 boundary gets 40% of the period (355 ps at the core clock). The front end's
 visibility ports take the top's 400 ps and 20 ps of wire from the west edge.
+
+RTL freeze
+----------
+
+The RTL is frozen from 2026-12-25. The last change before the freeze made
+the assertions wait for the first reset of their domain, because gate-level
+runs from a random start state fired them while the core domain still ran
+from its power-up state. A later change to ``rtl/`` needs a reason from a
+sign-off report, a design review or a failing test, and its run record
+names that reason. Changes to the flow, the constraints and the sign-off
+configurations go on as before.

@@ -1,0 +1,87 @@
+Second full pass
+================
+
+Both partitions were rebuilt from synthesis with the fixes that the first
+full pass called for, and put through sign-off's whole run again. The top
+was then built on their new views.
+
+Changes that went into the pass
+-------------------------------
+
+- The assertions in the tile, the front end, the drain controller, the
+  drain output and the top now start at the first reset of their domain.
+  From a random start the core domain runs from its power-up state until
+  the synchronized reset acts, and gate-level runs from two of three random
+  starts fired them there. Synthesis ignores assertions, but the change
+  still moved ABC's result: the tile synthesized to 18,156 cells (18,569
+  before) and the front end to 25,133 (25,581).
+- The flow replaces the crossings' hold false paths by a zero minimum delay
+  (the front end only; sign-off still reads the false paths). In shift mode
+  one scan clock drives both sides of each synchronizer, and the front
+  end's FIFO pointers had missed hold there by 47 ps.
+- Straps over the tile's banks, the tile's split clock trunks and the front
+  end's fabric clock pin on its north edge, committed after the first pass.
+- Each level's stages now hash only its own settings file, so that work on
+  the top no longer reruns the partitions.
+
+Partitions
+----------
+
+``make views`` at 7 threads, commit cd8da04.
+
+=======================  ==========================  ==========================
+Stage                    gridder_tile                gridder_frontend
+=======================  ==========================  ==========================
+placement                +17.8 / 0, hold -8.7        +16.6 / 0, hold +1.2 (core)
+                         18,189 cells, 51.5%         27,579 cells, 53.6%
+clock tree               +11.9 / 0, hold +5.6        +7.4 / 0, hold +7.7 (core)
+                         skew 35.1 ps, 255 buffers   skew 35.5 ps, 499 buffers
+global route             -33.1 / -674, hold -10.6    -38.9 / -1263, hold -2.5
+after repair             -0.5 / -0.5, hold +17.5     -3.5 / -15.3, hold +17.5
+detailed route           0 violations                0 violations
+route stage time         30 min                      62 min
+finish, extracted        +9.3 / 0, hold +11.5        -7.1 / -18.7, hold +4.8 (core)
+                         skew 31.4 ps                fabric +41.4, hold +13.4
+=======================  ==========================  ==========================
+
+Setup is WNS / TNS in ps at the slow corner and hold at the fast corner, as
+the flow's own reports give them.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-level LEVEL=...`` (``signoff run`` with every check, then
+the scan shift and our targets):
+
+================  ===========================================  ===========================================
+Check             gridder_tile                                 gridder_frontend
+================  ===========================================  ===========================================
+slack             pass: setup +9.3 ps, hold +11.5 ps           open: setup -7.1 ps (func, SS, 3 endpoints
+                                                               from the Taylor weight register into the
+                                                               row multipliers); hold +4.8 ps in both
+                                                               modes
+electrical        pass                                         fail: 341 ps of slew at
+                                                               ``u_taylor.u_weight_gate.u_icg/SE`` (limit
+                                                               320 ps), on the scan enable
+gatesim           pass (21 of 21 with the row removed)         pass (21 of 21 with the row removed)
+ir                open: VDD 0.503% (limit 0.5%)                pass, 0.47%
+power             61.2 mW                                      18.0 mW
+coverage          100% lines and branches of the level         100% lines and branches of the level
+every other       pass                                         pass
+================  ===========================================  ===========================================
+
+The tile's drop fell from 0.898% to 0.503% with the bank straps, and now
+peaks at a clock buffer beside a bank. The remaining miss is 0.003 points.
+The front end's setup miss is new: this synthesis put the Taylor weight
+register farther from the multipliers, and the route stage's repair left
+-3.5 ps on global routes. Both are for the ECO stage that the flow still
+lacks. The record check failed on both levels because the figures moved
+(synthesized cells, slack); the runs were repeated with ``--record``.
+
+Own checks on the final netlists: scan shift 8 of 8 chains on each level.
+Targets on the tile pass (51.5% utilization, 23.5% SLVT, skew 35.7 ps,
+clock slew 55.1 ps at slow and 48.9 ps at typical, so the trunk fix holds).
+The front end passes utilization (53.6%), SLVT (20.3%) and skew (29.5 ps
+core, 11.7 ps fabric), and misses clock slew at one pin: 88.0 ps at slow and
+67.4 ps at typical at ``clkbuf_0_fabric_clk/A``, the fabric root buffer,
+which the moved pin now feeds over a longer wire.
