@@ -53,6 +53,56 @@ model = ["views/macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["views/macros/fakeram7_256x32.sv"]
 
+# clock crossings at the top
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bridge_core.acknowledge_q_reg", "u_control.u_bridge_fabric.request_q_reg", "u_control.u_core_reset.acknowledge_q_reg", "u_control.u_reset_ctrl.hold_q_reg", "u_control.u_reset_ctrl.reset_request_q_reg", "u_core_ctrl.core_ready_reg", "u_pll.lock"]
+reason = "bridge request and acknowledge, reset handshake levels, core ready and PLL lock, each one bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_control.u_core_reset.u_pin_sync.stage_q[*]_reg"]
+reason = "the core reset pin, asynchronous to the core clock, into its pin synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drain_ctrl.write_pointer[6]_reg", "u_drain_ctrl.write_pointer_gray[*]_reg"]
+to = ["u_drain_output.g_write_sync[*].u_sync.stage_q[*]_reg"]
+gated_by = ["u_control.service_reg"]
+reason = "Gray write pointer of the drain FIFOs into the fabric side (its top bit is the binary one), two stages, cleared while the fabric side is out of service"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drain_output.read_pointer[6]_reg", "u_drain_output.read_pointer_gray[*]_reg"]
+to = ["u_drain_ctrl.g_read_sync[*].u_sync.stage_q[*]_reg"]
+gated_by = ["u_control.u_core_reset.down_q_reg", "u_control.u_core_reset.u_hold_sync.stage_q[1]_reg"]
+reason = "Gray read pointer of the drain FIFOs into the core side (its top bit is the binary one), two stages, cleared while the core is down or holds its crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bridge_core.data_q[*]_reg"]
+to = ["u_control.u_slave.hrdata_q[*]_reg"]
+reason = "read data held by the bridge's core half, taken by the slave only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bridge_fabric.write_q_reg", "u_control.u_bridge_fabric.sel_q[*]_reg", "u_control.u_bridge_fabric.index_q[*]_reg", "u_control.u_bridge_fabric.wdata_q[*]_reg"]
+to = ["u_control.u_bridge_core.write_q_reg", "u_control.u_bridge_core.sel_q[*]_reg", "u_control.u_bridge_core.index_q[*]_reg", "u_control.u_bridge_core.data_q[*]_reg"]
+reason = "request fields held by the bridge's fabric half, taken by the core half only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_frontend.scan_in", "u_tile*.scan_in"]
+reason = "scan data into the partitions' chains, which carries data only while shifting on the one scan clock"
+
+[[crossing]]
+scheme = "other"
+from = ["g_bcast[*].u_bcast_stage.out_products[*]_reg", "g_bcast[*].u_bcast_stage.out_taps[*]_reg", "u_control.u_bridge_core.index_q[*]_reg", "u_frontend.scan_out", "u_tile*.scan_out"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives scan_out, which carries data only while shifting on the one scan clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
