@@ -226,7 +226,13 @@ read_flow_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_max_transition $cts_max_slew -clock_path [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+# A level can cap the length of its clock nets, where the tree builder's
+# taps run long: at the top, a partition pin's net ran 130 um (206 ps).
+if {[info exists cts_clock_wire_length]} {
+  repair_clock_nets -max_wire_length $cts_clock_wire_length
+} else {
+  repair_clock_nets
+}
 
 # repair
 repair_design

@@ -22,6 +22,10 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-25  gridder_tile      finish      +6.4       0           +3.7        0         0       2867        First full pass
 2026-12-25  gridder_frontend  finish      +11.5      0           -4.7        0         0       4029        First full pass
 2026-12-25  gridder_top       clock tree  -86.3      -4249       -5.6                          1268        First full pass
+2026-12-25  gridder_tile      placement   +17.8      0           -8.7                          2465        Second full pass
+2026-12-25  gridder_frontend  placement   +16.6      0           +1.2                          3665        Second full pass
+2026-12-25  gridder_tile      finish      +9.3       0           +11.5       0         0       2724        Second full pass
+2026-12-25  gridder_frontend  finish      -7.1       -18.7       +4.8        0         0       4016        Second full pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 The top's rows are its fabric clock; at its first placement its core clock

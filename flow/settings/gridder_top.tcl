@@ -112,6 +112,10 @@ set cts_buffer_distance 60
 # Clock-pin slew must stay under 60 ps at the typical corner. The tree is
 # repaired to this limit at the slow corner, which is about 1.3 times slower.
 set cts_max_slew 75
+# The tree's early taps for the partitions' pins ran up to 130 um on one net
+# (206 ps of slew at the front end's fabric clock pin). Clock nets are cut
+# at 40 um after the tree, which left 57 ps at worst on a copy.
+set cts_clock_wire_length 40
 # The drain FIFOs' and the PLL's clock pins leave the tree builder's macro
 # tree and are hung on the nearest register leaf. On that tree the PLL's
 # cfg_clk was fed over 150 um from the south-east (149 ps of slew). The
