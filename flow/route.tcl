@@ -75,32 +75,34 @@ if {$overflow eq ""} {
 # repair on global routes
 estimate_parasitics -global_routing
 set before_repair [slack_summary "global_route"]
-repair_design
+# A level can leave repair to the tree stage. At the top, repair here put
+# long-wire buffers over the partitions, which legalization could not place
+# (DPL-0036), and each hold buffer cost a legalization pass of a minute.
+set final_overflow $overflow
+if {![info exists route_repair] || $route_repair} {
+  repair_design
 
-# At the top, long-wire buffers land over the partitions, where there are no
-# rows, and the default search stops short of the nearest channel.
-set placement_reach {200 100}
-global_route -start_incremental
-detailed_placement -max_displacement $placement_reach
-global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_design.rpt
+  # Long-wire buffers can land over a partition, where there are no rows,
+  # and the default search stops short of the nearest channel.
+  set placement_reach {200 100}
+  global_route -start_incremental
+  detailed_placement -max_displacement $placement_reach
+  global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# A level can leave hold to the tree stage: at the top each hold buffer on
-# global routes cost a legalization pass of about a minute.
-if {![info exists route_hold_repair] || $route_hold_repair} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin
+  global_route -start_incremental
+  detailed_placement -max_displacement $placement_reach
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_timing.rpt -verbose
+  set incremental_log [utl::teeStringEnd]
+  set final_overflow [route_overflow $incremental_log]
+  if {$final_overflow ne "" && $final_overflow > 0} {
+    fail "global route overflow $final_overflow after repair"
+  }
+  check_placement -verbose
 }
-global_route -start_incremental
-detailed_placement -max_displacement $placement_reach
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_timing.rpt -verbose
-set incremental_log [utl::teeStringEnd]
-set final_overflow [route_overflow $incremental_log]
-if {$final_overflow ne "" && $final_overflow > 0} {
-  fail "global route overflow $final_overflow after repair"
-}
-check_placement -verbose
 estimate_parasitics -global_routing
 set after_repair [slack_summary "global_route_repaired"]
 

@@ -132,8 +132,9 @@ set cts_hold_margin 12
 set route_layers {M2 M7}
 set clock_route_layers {M4 M7}
 set route_adjustment 0.25
-# hold is left to the tree stage
-set route_hold_repair 0
+# Repair is left to the tree stage: on global routes, repair put long-wire
+# buffers over the tiles that legalization could not place (DPL-0036).
+set route_repair 0
 
 # finish
 # Only fillers go in after routing, because decap cells can break spacing

@@ -10,39 +10,38 @@ an accumulator tile.
 
 ![Routed tile](runs/gridder_tile_final.png)
 
-The design is **not signed off**. Both partitions have been routed to GDS
-and taken through sign-off's whole run, and the top has been placed and
-given a clock tree (run record "First full pass"). The top's routing, its
-sign-off run and the flat timing across both levels are the next work.
-What is open stands in `signoff/pending`.
+The design is **not signed off**. In the second full pass both partitions
+were rebuilt, routed to GDS and taken through sign-off's whole run, which
+ends SIGNOFF OPEN on each: every check passes except those listed in
+`signoff/pending`. The top was then built on the partitions' views (run
+record "Second full pass"). The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
 
-Figures are from the runs of the first full pass (`runs/runs.rst`): the
-partitions were built by the flow of commit f73af3b, the top's placement
-and tree by the same flow, and sign-off ran on those databases.
+Figures are from the second full pass (`runs/runs.rst`): the partitions
+were built by the flow of commit cd8da04 and signed off with `signoff run
+... --record` (`runs/signoff.csv`).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput | at most 16 core cycles per visibility | 16.00 | bench, run `test=workload` |
 | Bench runs | all pass | 10 of 10 | sign-off `bench` |
 | Mutants | 26 of 30 and 14 of 20 caught | pass | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.1% lines, 96.7% branches | sign-off `coverage`, in CI |
+| Coverage | 90% of lines and branches | 100% of each partition's lines and branches through the top's bench | sign-off `coverage`, in CI |
 | Scan shift | every chain shifts | 8 of 8 chains on the final tile and front end | `make scan-shift SCAN_CHECKPOINT=6_final.odb` |
-| Four-state start-up | no control output unknown after reset | none unknown over 4,000 cycles | `make four-state` |
-| Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +6.4 ps, front end +11.5 ps after extraction; top +40.2 ps after its tree | sign-off `slack`; top: clock-tree stage |
-| Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +86.6 ps; top -86.3 ps after its tree | as above |
-| Hold | 10 ps uncertainty, SS and FF | tile +6.7 ps; front end -4.7 ps (func), -47 ps (shift) | sign-off `slack` |
-| Gate-level simulation | every run from every start | fails from two of three random starts (assertion before the first reset) | sign-off `gatesim` |
-| Utilization | tiles 52%, front end 54% | 52.6%, 53.1% placed | `make targets` |
-| SLVT share | at most 35% per level | 18.2%, 22.6%, top 1.5% placed | `make targets`, placement |
-| Clock slew | 60 ps at typical | register pins 41 ps (tile), 39 ps (front end); tile trunk 121.5 ps | sign-off `clocks`, `make targets` |
-| Cells | about 118,000 placed | tile 22,738 x 4, front end 31,396, top 8,214 before its tree | sign-off `placement`, placement |
-| Top outline | 3:2 | 345.60 x 231.12 um | floorplan |
-| Static IR drop | 0.5% per partition, 1.5% top | tile 0.90%, front end 0.43% | sign-off `ir` |
+| Four-state start-up | no control output unknown after reset | none unknown over 4,016 cycles | `make four-state` |
+| Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +9.3 ps, front end -7.1 ps (3 endpoints) after extraction | sign-off `slack` |
+| Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +41.4 ps | sign-off `slack` |
+| Hold | 10 ps uncertainty, SS and FF | tile +11.5 ps, front end +4.8 ps, both modes | sign-off `slack` |
+| Gate-level simulation | every run from every start | pass on both partitions | sign-off `gatesim` |
+| Utilization | tiles 52%, front end 54% | 51.5%, 53.6% placed | `make targets` |
+| SLVT share | at most 35% per level | 23.5%, 20.3% | `make targets` |
+| Clock slew | 60 ps at typical | tile 48.9 ps; front end 67.4 ps at its fabric root buffer | `make targets` |
+| Cells | about 118,000 placed | tile 21,198 x 4, front end 31,282 | sign-off `placement` |
+| Static IR drop | 0.5% per partition, 1.5% top | tile 0.503%, front end 0.47% | sign-off `ir` |
 | DRC, LVS | clean | clean on both partitions | sign-off `drc`, `lvs` |
 | Layers | partitions M1-M6, top M7, M8/M9 power | partitions routed on M2-M6 | routing |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | not timed with a routed top yet | |
+TOP_ROWS
 
 ## Layout of the repository
 
