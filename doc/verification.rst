@@ -8,6 +8,9 @@ Everything is judged at the top's ports: every output packet beat against
 the model, the AHB-Lite and AXI4-Stream protocols throughout, and the
 registers over AHB. The partitions are tested where they stand in the top.
 Each level's RTL also carries the SVA assertions of its latency share.
+They start at the first reset of their clock domain, because a gate-level
+run from a random start state runs the core domain from that state until
+the synchronized reset acts.
 
 Runs
 ----
