@@ -85,3 +85,54 @@ The front end passes utilization (53.6%), SLVT (20.3%) and skew (29.5 ps
 core, 11.7 ps fabric), and misses clock slew at one pin: 88.0 ps at slow and
 67.4 ps at typical at ``clkbuf_0_fabric_clk/A``, the fabric root buffer,
 which the moved pin now feeds over a longer wire.
+
+Top
+---
+
+The top was built on those views with ``make finish LEVEL=gridder_top -o
+partition-views``: the partitions' stamps were out of date only because
+the tree and route scripts had gained branches that only the top's
+settings take (below), so their databases stand as built. The top needed
+five attempts to get through its tree, each a fault of the flow at the top:
+
+============================================  ===========================================================
+What stopped the tree stage                   Fix
+============================================  ===========================================================
+3,115 hold buffers and RSZ-0060 (buffer       The top keeps the crossings' hold false paths in the flow;
+limit), from the zero minimum delay on the    its shift-mode crossing hold is left to sign-off
+crossings in the flow
+149 ps of slew at ``u_pll/cfg_clk``, fed      The PLL's clock pins are detached like the drain FIFOs'
+over 150 um from the south-east corner        and hung on a twin of the nearest register leaf; the flow
+                                              leaves ``ref_clk`` out so that the PLL's reference pin is
+                                              not taken for a register clock
+-184 ps from ``core_rst_n`` into its          The pin gets two core periods (1776 ps) into the core
+synchronizer: its input delay counts from     domain
+the fabric clock's mean arrival (about
+560 ps), which the crossing bound keeps
+206 ps of slew at ``u_frontend/fabric_clk``,  Clock nets are cut at 40 um after the tree
+tapped from a level-1 branch 130 um away      (``repair_clock_nets -max_wire_length 40``)
+============================================  ===========================================================
+
+The scan ports are bounded by 3 ns in the flow (setup repair had stalled
+at -500.9 ps on ``u_frontend/scan_in[4]`` in the first pass), and hold is
+repaired only after the tree. The tree stage then passed:
+
+===========  =============================  ==========  ===========  ==========
+Clock        Insertion, slow (ps)           Skew, slow  Setup        Hold
+===========  =============================  ==========  ===========  ==========
+core_clk     498 to 606, mean 522           108.3 ps    +24.9 ps     -46.8 ps
+fabric_clk   609 to 672, mean 648           62.9 ps     +1.2 ps      -37.5 ps
+===========  =============================  ==========  ===========  ==========
+
+The worst clock pin slew is 56.4 ps at slow, the AHB inputs' setup miss of
+the first pass (-86.3 ps) is gone, and hold repair gave up at -63.7 ps
+(RSZ-0064) at the drain FIFOs' write data: the lane registers that launch
+it sit on a clock gate's branch that arrives about 140 ps before the
+register leaf on which the FIFOs' clock twins hang.
+
+Global routing reached no overflow after about 13 minutes of extra
+iterations. Repair on global routes then stopped in ``repair_design``: 23
+long-wire buffers over the tiles could not be legalized (DPL-0036). The top
+now leaves repair to the tree stage (``route_repair 0``), and its route
+stage was run by hand from the tree's database with the same command that
+make runs, since only that stage's setting had changed.
