@@ -147,6 +147,6 @@ set fill_cells {
 }
 set gds_files {asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
 set gds_blocks {build/gridder_frontend/6_final.gds build/gridder_tile/6_final.gds}
-# The kit's register files and the PLL views have no layout, so their cells
-# stay empty.
-set gds_empty_cells {fakeregfile_* core_pll}
+# The kit's memories (the front end's tables among them) and the PLL views
+# have no layout, so their cells stay empty.
+set gds_empty_cells {fakeregfile_* fakeram* core_pll}
