@@ -151,8 +151,11 @@ proc wire_shapes {net} {
         lassign $previous x y
         lappend shapes [list $layer $x $y $x $y]
       }
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      lappend shapes [list $layer {*}[$decoder getRect]]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT && $previous ne {}} {
+      # The decoder's patch offsets have no Tcl binding. A router patch is
+      # well under 1 um, so it is taken at the point it is drawn from.
+      lassign $previous x y
+      lappend shapes [list $layer $x $y $x $y]
     }
   }
   return $shapes
