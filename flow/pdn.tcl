@@ -249,6 +249,18 @@ if {$level eq "gridder_top"} {
     return [lsort -integer -unique $centers]
   }
 
+  proc strap_extents {net layer_name} {
+    set extents {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name && [$box getDY] > [$box getDX]} {
+          lappend extents [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    return $extents
+  }
+
   proc pick_bump {net x y} {
     upvar #0 bumps bumps dbu dbu bump_pad bump_pad
     set half [expr {round($bump_pad * $dbu / 2)}]
@@ -312,12 +324,17 @@ if {$level eq "gridder_top"} {
     lassign $bump name x y lx ly ux uy
     puts $channel [format "%-5s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $name \
       {*}[lmap value [lrange $bump 1 end] {expr {double($value) / $dbu}}]]
-    foreach strap [strap_centers [$block findNet $name] M9] {
-      if {$strap < $lx || $strap > $ux} {
+    foreach strap [strap_extents [$block findNet $name] M9] {
+      lassign $strap center bottom top
+      if {$center < $lx || $center > $ux} {
         continue
       }
+      # Points below or above the strap's ends, where a pad overhangs the
+      # core's edge, would lie on no wire.
       for {set point [expr {$ly + $step / 2}]} {$point < $uy} {incr point $step} {
-        dict lappend sources $name [format {["M9", %.3f, %.3f]} [expr {double($strap) / $dbu}] [expr {double($point) / $dbu}]]
+        if {$point >= $bottom && $point <= $top} {
+          dict lappend sources $name [format {["M9", %.3f, %.3f]} [expr {double($center) / $dbu}] [expr {double($point) / $dbu}]]
+        }
       }
     }
   }

@@ -103,6 +103,17 @@ from = ["g_bcast[*].u_bcast_stage.out_products[*]_reg", "g_bcast[*].u_bcast_stag
 to = ["scan_out"]
 reason = "the last flop of a scan chain drives scan_out, which carries data only while shifting on the one scan clock"
 
+# inputs that the design leaves unread by its specification
+[[allow]]
+what = "unread_input"
+names = ["vis_tdata[72]", "vis_tdata[73]", "vis_tdata[74]", "vis_tdata[75]", "vis_tdata[76]", "vis_tdata[77]", "vis_tdata[78]", "vis_tdata[79]", "vis_tdata[80]", "vis_tdata[81]", "vis_tdata[82]", "vis_tdata[83]", "vis_tdata[84]", "vis_tdata[85]", "vis_tdata[86]", "vis_tdata[87]", "vis_tdata[88]", "vis_tdata[89]", "vis_tdata[90]", "vis_tdata[91]", "vis_tdata[92]", "vis_tdata[93]", "vis_tdata[94]", "vis_tdata[95]", "vis_tdata[96]", "vis_tdata[97]", "vis_tdata[98]", "vis_tdata[99]", "vis_tdata[100]", "vis_tdata[101]", "vis_tdata[102]", "vis_tdata[103]", "vis_tdata[104]", "vis_tdata[105]", "vis_tdata[106]", "vis_tdata[107]", "vis_tdata[108]", "vis_tdata[109]", "vis_tdata[110]", "vis_tdata[111]", "vis_tdata[112]", "vis_tdata[113]", "vis_tdata[114]", "vis_tdata[115]", "vis_tdata[116]", "vis_tdata[117]", "vis_tdata[118]", "vis_tdata[119]", "vis_tdata[120]", "vis_tdata[121]", "vis_tdata[122]", "vis_tdata[123]", "vis_tdata[124]", "vis_tdata[125]", "vis_tdata[126]", "vis_tdata[127]"]
+reason = "bits 127 to 72 of the visibility record are reserved (interface document, visibility input) and are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and reads only HTRANS[1], which tells a transfer from IDLE and BUSY"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
