@@ -136,3 +136,30 @@ long-wire buffers over the tiles could not be legalized (DPL-0036). The top
 now leaves repair to the tree stage (``route_repair 0``), and its route
 stage was run by hand from the tree's database with the same command that
 make runs, since only that stage's setting had changed.
+
+The route stage then took 71 minutes: 13 of global routing to no overflow
+and 57 of detailed routing, from 5,259 violations after the first pass to
+none after the fifth. The finish stage's GDS merge first stopped on the
+front end's table macros, which have no layout; the top's settings now
+allow them, as the front end's do.
+
+=========================  ===================================  ===================================
+Stage                      core_clk                             fabric_clk
+=========================  ===================================  ===================================
+placement                  +57.2 / 0, hold +11.1                +25.0 / 0, hold +0.1
+clock tree                 +24.9 / 0, hold -46.8                +1.2 / 0, hold -37.5
+global route (no repair)   all groups -570.3 / -74,229, hold -259.5
+finish, extracted          -511.2 / -43,105, hold -177.2        -449.0 / -21,282, hold -34.1
+insertion at slow, finish  620 to 928 ps, skew 308.4 ps         583 to 649 ps, skew 66.3 ps
+=========================  ===================================  ===================================
+
+The tree was built and repaired against straight M5 wires. Once routed,
+its trunks detour through the 10 um channels (only M7 may cross a
+partition, and only vertically), and the routed core tree has 549 ps of
+slew at the input of ``clkbuf_1_1_0_core_clock_regs`` and 511 ps of skew
+at slow by our target check. The same detours hit the long data nets:
+without repair after global routing, the broadcast register inputs see
+2.1 ns of slew. The top's next pass has to build its trunks along the
+channels (own trunk buffers placed in the channels, or a tree estimated
+with the detours), and repair after global routing with legal places for
+its buffers.

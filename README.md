@@ -8,19 +8,24 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed tile](runs/gridder_tile_final.png)
+![Routed top level, second full pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. In the second full pass both partitions
-were rebuilt, routed to GDS and taken through sign-off's whole run, which
-ends SIGNOFF OPEN on each: every check passes except those listed in
-`signoff/pending`. The top was then built on the partitions' views (run
-record "Second full pass"). The RTL is frozen (specification, RTL freeze).
+The design is **not signed off**. In the second full pass every level was
+routed to GDS and taken through sign-off's whole run (run record "Second
+full pass"). Both partitions end SIGNOFF OPEN: every check passes except
+those listed in `signoff/pending` (tile IR drop 0.503%, front end setup
+-7.1 ps and one slew on the scan enable). The top routes clean and passes
+its functional, equivalence, crossing, LVS and routing checks, but its clock
+tree, built against straight wires, came out of routing with 511 ps of skew,
+so its timing, slew and IR drop are far off; flat timing across both levels
+shows the same. The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
 
 Figures are from the second full pass (`runs/runs.rst`): the partitions
 were built by the flow of commit cd8da04 and signed off with `signoff run
-... --record` (`runs/signoff.csv`).
+... --record` (`runs/signoff.csv`); the top was built on their views, its
+route and finish stages run by hand with make's commands (run record).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -33,15 +38,20 @@ were built by the flow of commit cd8da04 and signed off with `signoff run
 | Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +9.3 ps, front end -7.1 ps (3 endpoints) after extraction | sign-off `slack` |
 | Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +41.4 ps | sign-off `slack` |
 | Hold | 10 ps uncertainty, SS and FF | tile +11.5 ps, front end +4.8 ps, both modes | sign-off `slack` |
-| Gate-level simulation | every run from every start | pass on both partitions | sign-off `gatesim` |
+| Gate-level simulation | every run from every start | pass on every level | sign-off `gatesim` |
 | Utilization | tiles 52%, front end 54% | 51.5%, 53.6% placed | `make targets` |
 | SLVT share | at most 35% per level | 23.5%, 20.3% | `make targets` |
 | Clock slew | 60 ps at typical | tile 48.9 ps; front end 67.4 ps at its fabric root buffer | `make targets` |
 | Cells | about 118,000 placed | tile 21,198 x 4, front end 31,282 | sign-off `placement` |
 | Static IR drop | 0.5% per partition, 1.5% top | tile 0.503%, front end 0.47% | sign-off `ir` |
-| DRC, LVS | clean | clean on both partitions | sign-off `drc`, `lvs` |
-| Layers | partitions M1-M6, top M7, M8/M9 power | partitions routed on M2-M6 | routing |
-TOP_ROWS
+| DRC, LVS | clean | clean on both partitions; top LVS clean, top DRC TOPDRC | sign-off `drc`, `lvs` |
+| Layers | partitions M1-M6, top M7, M8/M9 power | partitions routed on M2-M6, the top on M2-M7 | routing |
+| Top timing | both clocks, SS and FF | setup -854 ps, hold -197 ps (func, SS), after a routed tree with 511 ps of core skew | sign-off `slack` on the top |
+| Flat timing | clean in both modes across both levels | func setup -1163.2 ps, hold -209.2 ps; shift hold -502.8 ps | `make flat-timing` |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | met: +598.7 ps setup at SS, +10.3 ps hold at FF | `make flat-timing` |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` |
+| Top scan shift | every chain shifts | 45 of 48 chains (three of the top's own lose bits) | `make scan-shift LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb` |
+| Top IR drop | 1.5% | VSS 7.81% | sign-off `ir` on the top |
 
 ## Layout of the repository
 
