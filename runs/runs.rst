@@ -26,12 +26,18 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-25  gridder_frontend  placement   +16.6      0           +1.2                          3665        Second full pass
 2026-12-25  gridder_tile      finish      +9.3       0           +11.5       0         0       2724        Second full pass
 2026-12-25  gridder_frontend  finish      -7.1       -18.7       +4.8        0         0       4016        Second full pass
+2026-12-25  gridder_top       placement   +25.0      0           +0.1                          1271        Second full pass
+2026-12-25  gridder_top       clock tree  +1.2       0           -63.7                         1271        Second full pass
+2026-12-25  gridder_top       finish      -854.1     -43105      -442.5      0         0       1558        Second full pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
-The top's rows are its fabric clock; at its first placement its core clock
-had +100.0 ps of setup and +9.0 ps of hold, in the first full pass +145.0
-ps at placement and +40.2 ps after the tree. Area at finish is sign-off's
-cell area, which counts the clock and hold buffers; DRC is sign-off's deck
-run on the GDS. The top is timed with the partitions' Liberty views
-written from their placed databases, so its paths inside the partitions
-are not in these figures.
+The top's placement and clock-tree rows are its fabric clock (the clock
+tree row's hold is the worst over both clocks). At its first placement its
+core clock had +100.0 ps of setup and +9.0 ps of hold, in the first full
+pass +145.0 ps at placement and +40.2 ps after the tree, in the second +57.2
+ps and +24.9 ps. The top's finish row is sign-off's: setup at SS in func,
+hold in shift, and the TNS of the core clock from the flow's own report.
+Area at finish is sign-off's cell area, which counts the clock and hold
+buffers; DRC is sign-off's deck run on the GDS. Up to the clock tree the
+top is timed with the partitions' Liberty views; sign-off times it flat,
+partitions included.

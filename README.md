@@ -32,21 +32,21 @@ route and finish stages run by hand with make's commands (run record).
 | Throughput | at most 16 core cycles per visibility | 16.00 | bench, run `test=workload` |
 | Bench runs | all pass | 10 of 10 | sign-off `bench` |
 | Mutants | 26 of 30 and 14 of 20 caught | pass | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100% of each partition's lines and branches through the top's bench | sign-off `coverage`, in CI |
+| Coverage | 90% of lines and branches | 99.2% of lines, 96.8% of branches (top); 100% of each partition's own | sign-off `coverage`, in CI |
 | Scan shift | every chain shifts | 8 of 8 chains on the final tile and front end | `make scan-shift SCAN_CHECKPOINT=6_final.odb` |
 | Four-state start-up | no control output unknown after reset | none unknown over 4,016 cycles | `make four-state` |
 | Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +9.3 ps, front end -7.1 ps (3 endpoints) after extraction | sign-off `slack` |
 | Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +41.4 ps | sign-off `slack` |
-| Hold | 10 ps uncertainty, SS and FF | tile +11.5 ps, front end +4.8 ps, both modes | sign-off `slack` |
+| Hold | 10 ps uncertainty, SS and FF | tile +11.5 ps, front end +4.8 ps, both modes; top -197 ps (func), -443 ps (shift) | sign-off `slack` |
 | Gate-level simulation | every run from every start | pass on every level | sign-off `gatesim` |
 | Utilization | tiles 52%, front end 54% | 51.5%, 53.6% placed | `make targets` |
 | SLVT share | at most 35% per level | 23.5%, 20.3% | `make targets` |
 | Clock slew | 60 ps at typical | tile 48.9 ps; front end 67.4 ps at its fabric root buffer | `make targets` |
-| Cells | about 118,000 placed | tile 21,198 x 4, front end 31,282 | sign-off `placement` |
+| Cells | about 118,000 placed | tile 21,198 x 4, front end 31,282, top 11,293: 127,367 | sign-off `placement` |
 | Static IR drop | 0.5% per partition, 1.5% top | tile 0.503%, front end 0.47% | sign-off `ir` |
-| DRC, LVS | clean | clean on both partitions; top LVS clean, top DRC TOPDRC | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean on both partitions; top LVS clean, top DRC clean on 161 of its 805 windows (sign-off's sample) | sign-off `drc`, `lvs` |
 | Layers | partitions M1-M6, top M7, M8/M9 power | partitions routed on M2-M6, the top on M2-M7 | routing |
-| Top timing | both clocks, SS and FF | setup -854 ps, hold -197 ps (func, SS), after a routed tree with 511 ps of core skew | sign-off `slack` on the top |
+| Top timing | both clocks, SS and FF | setup -854 ps (func, SS), after a routed tree with 511 ps of core skew | sign-off `slack` on the top |
 | Flat timing | clean in both modes across both levels | func setup -1163.2 ps, hold -209.2 ps; shift hold -502.8 ps | `make flat-timing` |
 | PLL pins | 150 ps setup, 40 ps hold on `cfg` | met: +598.7 ps setup at SS, +10.3 ps hold at FF | `make flat-timing` |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` |
