@@ -163,3 +163,95 @@ without repair after global routing, the broadcast register inputs see
 channels (own trunk buffers placed in the channels, or a tree estimated
 with the detours), and repair after global routing with legal places for
 its buffers.
+
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/gridder_top.toml``, every check, first on the routed
+top as built (44 minutes, DRC the longest at 43), then again with
+``--record`` once the pending rows followed the results:
+
+================  =============================================================
+Check             gridder_top
+================  =============================================================
+bench, gatesim    pass, gatesim from every start on the final netlist
+coverage          99.2% of lines, 96.8% of branches
+mutants           pass
+equiv, rtl        pass (scan_en and test_mode held at 0)
+crossings         pass with the eight ``[[crossing]]`` entries
+placement, grid   pass
+macros, routing   pass
+drc, lvs          pass (161 of 805 windows; partitions traced to their pins)
+clocks            pass: register clock pins within the slew limit
+sdc, constrained  pass
+power             303.6 mW
+slack             open: setup -854 ps (func, SS), hold -197 ps (func),
+                  -443 ps (shift)
+electrical        open: 1,010 pins over the slew limit at SS, 23 over
+                  capacitance
+ir                open: VSS 7.81% at ``u_tile0`` (limit 1.5%); VDD did not
+                  run, its first feed point lay below its strap. In the
+                  second run VDD came to 6.15% at ``u_tile1``
+structure         open in the first run: 57 unread inputs (the reserved
+                  visibility bits and HTRANS[0]), since listed
+levels            open: both partitions end OPEN, not PASS
+================  =============================================================
+
+The 7.81% on VSS and 6.15% on VDD come with 304 mW drawn through a top
+grid that reaches the partitions' M6 pins only from its M7 straps, and both
+peak over the tiles; the partitions' own drop (0.503% and 0.47%) adds to
+it. The grid stage now keeps feed points within
+their straps, and wrote the same database when rerun.
+
+Own checks on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Floorplan check (``flow/checks/floorplan_check.tcl`` on ``6_final.odb``):
+  21 of 21, with the PLL ring free of other cells, pins and wires on M1 to
+  M7, VDD cut over it, VDDA only at the PLL and VSS joined to its pins.
+  The check had stopped on router patches, which it now reads.
+- Scan shift: 45 of 48 chains. Chains 0, 2 and 5, three of the top's own
+  eight, lose 4, 11 and 1 bits. Flat timing finds shift hold misses of up
+  to 503 ps, so the loss is taken to be those misses, not a stitching
+  fault; this was not traced further.
+- Targets: SLVT 7.1%, keep-out and VDDA pass; the clock tree misses (core
+  skew 511 ps, fabric 164.5 ps at slow; slew 548.9 ps at slow at
+  ``clkbuf_1_1_0_core_clock_regs/A``).
+- Flat timing (``make flat-timing``, both netlists with their SPEF):
+
+  ======  ======  ==============  ==========  ==============  =============
+  Mode    Corner  Setup WNS (ps)  TNS (ps)    Hold WNS (ps)   PLL cfg (ps)
+  ======  ======  ==============  ==========  ==============  =============
+  func    slow    -1163.2         -207,214    -209.2          +598.7 setup
+  func    fast    -657.6          -19,640     -182.8          +10.3 hold
+  shift   slow    +3802.4         0           -502.8
+  shift   fast    +4255.5         0           -373.5
+  ======  ======  ==============  ==========  ==============  =============
+
+  The PLL's configuration pins meet their 150 ps setup and 40 ps hold with
+  the PLL's view at both corners. Everything else is dominated by the top's
+  routed clock tree.
+
+Not done in this pass
+---------------------
+
+- No ECO stage exists yet, so the front end's -7.1 ps and its one scan
+  enable slew, and the tile's 0.003 points of IR drop, stand.
+- The top needs a new clock tree and repair after global routing before its
+  timing means much; its IR drop needs a denser path from M7 into the
+  partitions.
+- ``make signoff`` was not run from a clean checkout in this pass; the top's
+  route and finish stages were run by hand and the partitions were not
+  rerun after the tree and route scripts gained top-only branches.
+
+IR split
+--------
+
+``make ir-split`` on the three sign-off reports: VDD adds up to 6.649%
+(top 6.145%, tile 0.503%) against the chip's 2%, so the top, the tile and
+the sum miss; VDDA comes to 0.864% at the top alone and passes; the front
+end is within its 0.5% at 0.467%.
+
+The second whole run of the top (``--record``) ended ``SIGNOFF OPEN
+gridder_top: 26 passed; open: ir, slack, electrical, levels``, as did the
+partitions' record runs (tile: ir; front end: slack, electrical).

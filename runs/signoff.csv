@@ -30,3 +30,19 @@ gridder_tile,setup_slack_ns,0.009288
 gridder_tile,synth_cells,18156
 gridder_tile,timed_endpoints,9378
 gridder_tile,wire_length_um,103840
+gridder_top,bench_core_cycles_per_visibility,16
+gridder_top,bench_drain_fabric_cycles,768
+gridder_top,bench_fill_core_cycles,55
+gridder_top,cell_area_um2,1557.81
+gridder_top,core_area_um2,76179.9
+gridder_top,die_area_um2,78634
+gridder_top,excepted_endpoints,559
+gridder_top,exceptions,9
+gridder_top,hold_slack_ns,-0.442533
+gridder_top,max_delays_ns,2.664
+gridder_top,period_ns,1
+gridder_top,power_mw,303.62
+gridder_top,setup_slack_ns,-0.854138
+gridder_top,synth_cells,7196
+gridder_top,timed_endpoints,12054
+gridder_top,wire_length_um,333042

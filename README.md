@@ -51,7 +51,7 @@ route and finish stages run by hand with make's commands (run record).
 | PLL pins | 150 ps setup, 40 ps hold on `cfg` | met: +598.7 ps setup at SS, +10.3 ps hold at FF | `make flat-timing` |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` |
 | Top scan shift | every chain shifts | 45 of 48 chains (three of the top's own lose bits) | `make scan-shift LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb` |
-| Top IR drop | 1.5% | VSS 7.81% | sign-off `ir` on the top |
+| Top IR drop | 1.5% | VDD 6.15%, VSS 7.81%; VDD across the levels 6.65% against 2% | sign-off `ir` on the top, `make ir-split` |
 
 ## Layout of the repository
 
