@@ -12,13 +12,14 @@ an accumulator tile.
 
 The design is **not signed off**. In the second full pass every level was
 routed to GDS and taken through sign-off's whole run (run record "Second
-full pass"). Both partitions end SIGNOFF OPEN: every check passes except
-those listed in `signoff/pending` (tile IR drop 0.503%, front end setup
--7.1 ps and one slew on the scan enable). The top routes clean and passes
-its functional, equivalence, crossing, LVS and routing checks, but its clock
-tree, built against straight wires, came out of routing with 511 ps of skew,
-so its timing, slew and IR drop are far off; flat timing across both levels
-shows the same. The RTL is frozen (specification, RTL freeze).
+full pass"), and every level ends SIGNOFF OPEN: each check passes except
+those listed in `signoff/pending`. The partitions are close (tile IR drop
+0.503%, front end setup -7.1 ps and one slew on the scan enable). The top
+routes clean and passes its functional, equivalence, crossing, DRC, LVS and
+routing checks, but its clock tree, built against straight wires, came out
+of routing with 511 ps of skew, so its timing, slew and IR drop are far off,
+and flat timing across both levels shows the same. The RTL is frozen
+(specification, RTL freeze).
 
 ## Targets and results
 
