@@ -257,7 +257,7 @@ crossing. It has three states:
 =========  ===================================================================  ========================================
 State      Outputs                                                              Leaves to
 =========  ===================================================================  ========================================
-HOLD       crossings held in both domains; core reset requested if a core      RELEASE when the fabric reset has ended,
+HOLD       crossings held in both domains; core reset requested if a core       RELEASE when the fabric reset has ended,
            event (``core_rst_n`` or ``lock`` low) was seen during this HOLD     ``core_rst_n`` and ``lock`` are high and
                                                                                 the core acknowledges the hold
 RELEASE    core-side hold and core reset request dropped; fabric side held      RUN when the core's acknowledge falls;
@@ -324,15 +324,15 @@ the reset synchronizers are bypassed when ``test_mode`` is 1.
 Memories
 --------
 
-==================  ====================  =====  ====================  ===========================
-Use                 Macro                 Count  Clocks                Wrapper
-==================  ====================  =====  ====================  ===========================
-kernel table        ``fakeram_256x128``   1      core                  ``gridder_kernel_ram``
-weight table        ``fakeram7_256x32``   1      core                  ``gridder_weight_ram``
-grid banks          ``fakeregfile_128x64``  2 x TERMS per tile   core on both ports    ``gridder_bank_ram``
-drain FIFO          ``fakeregfile_64x64`` 4      write core, read      ``gridder_drain_ram``
-                                                 fabric
-==================  ====================  =====  ====================  ===========================
+==================  ========================  ==================  ====================  ===========================
+Use                 Macro                     Count               Clocks                Wrapper
+==================  ========================  ==================  ====================  ===========================
+kernel table        ``fakeram_256x128``       1                   core                  ``gridder_kernel_ram``
+weight table        ``fakeram7_256x32``       1                   core                  ``gridder_weight_ram``
+grid banks          ``fakeregfile_128x64``    2 x TERMS per tile  core on both ports    ``gridder_bank_ram``
+drain FIFO          ``fakeregfile_64x64``     4                   write core, read      ``gridder_drain_ram``
+                                                                  fabric
+==================  ========================  ==================  ====================  ===========================
 
 The kit's views of these macros are typical only, so they get a 10% derate
 and every figure that rests on them is an estimate. Their read data is

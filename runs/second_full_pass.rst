@@ -148,7 +148,7 @@ Stage                      core_clk                             fabric_clk
 =========================  ===================================  ===================================
 placement                  +57.2 / 0, hold +11.1                +25.0 / 0, hold +0.1
 clock tree                 +24.9 / 0, hold -46.8                +1.2 / 0, hold -37.5
-global route (no repair)   all groups -570.3 / -74,229, hold -259.5
+global route (no repair)   -570.3 / -74,229, hold -259.5        (both clocks together)
 finish, extracted          -511.2 / -43,105, hold -177.2        -449.0 / -21,282, hold -34.1
 insertion at slow, finish  620 to 928 ps, skew 308.4 ps         583 to 649 ps, skew 66.3 ps
 =========================  ===================================  ===================================
