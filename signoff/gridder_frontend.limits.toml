@@ -31,3 +31,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_256x32 = 1.5
+
+# outline at 54% utilization (cells, taps and tables over the core), on the 2.16 um die grid
+[[goal]]
+figure = "die_area_um2"
+max = 11139

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
+
+# outline at 52% utilization (cells, taps and banks over the core), on the 2.16 um die grid
+[[goal]]
+figure = "die_area_um2"
+max = 8951
