@@ -45,15 +45,8 @@ set_output_delay {*}$core_side -min 0 $core_outputs
 # pointer bits within one sampling edge of each other; hold is meaningless between asynchronous clocks.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# In shift mode both sides run on scan_clk, so the flow, which sets
-# flow_crossing_hold, repairs their hold against the two trees' latencies.
-if {[info exists ::flow_crossing_hold]} {
-  set_min_delay 0 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-  set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-} else {
-  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-}
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # on-chip variation, and more on the typical-only table views
 set_timing_derate -early 0.95

@@ -5,16 +5,11 @@ source /opt/signoff/sdc.tcl
 # clocks: the core clock starts at the PLL output, the fabric clock at its pin
 create_clock -name core_clk -period 888.8 [get_pins u_pll/clk_out]
 create_clock -name fabric_clk -period 1000 [get_ports fabric_clk]
-# The reference clock reaches only the PLL. The flow's sessions (which set
-# flow_crossing_hold) leave it out, so that the PLL's ref_clk pin is not
-# taken for a register clock and the tree builder leaves the PLL's clock
-# pins to the flow's own handling of macro clock pins.
-if {![info exists ::flow_crossing_hold]} {
-  create_clock -name ref_clk -period 10000 [get_ports ref_clk]
-}
+# The reference clock reaches only the PLL.
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
-set_clock_uncertainty -setup 30 [get_clocks -quiet {fabric_clk ref_clk}]
-set_clock_uncertainty -hold 10 [get_clocks -quiet {core_clk fabric_clk ref_clk}]
+set_clock_uncertainty -setup 30 [get_clocks {fabric_clk ref_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk ref_clk}]
 
 # functional clocks through both test muxes
 set_case_analysis 0 [get_ports test_mode]
@@ -49,12 +44,19 @@ set_input_delay {*}$fabric_side -min 0 [get_ports drain_tready]
 set_output_delay {*}$fabric_side -max 450 $drain_outputs
 set_output_delay {*}$fabric_side -min 0 $drain_outputs
 
-# resets, test and scan ports, 40%: the resets are synchronized in each domain
-set other_inputs [get_ports {fabric_rst_n core_rst_n test_mode scan_en scan_in[*]}]
+# resets and test ports, 40%: the resets are synchronized in each domain
+set other_inputs [get_ports {fabric_rst_n core_rst_n test_mode scan_en}]
 set_input_delay {*}$fabric_side -max 400 $other_inputs
 set_input_delay {*}$fabric_side -min 0 $other_inputs
-set_output_delay {*}$fabric_side -max 400 [get_ports scan_out[*]]
-set_output_delay {*}$fabric_side -min 0 [get_ports scan_out[*]]
+
+# scan data, 40% of the core period: the chains begin and end mostly on
+# core-clock flops (the tiles' chains entirely), so the ports take the core
+# clock. A chain end on a fabric flop is a crossing and takes the bound below.
+set core_side [at_mean_arrival core_clk]
+set_input_delay {*}$core_side -max 355 [get_ports scan_in[*]]
+set_input_delay {*}$core_side -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$core_side -max 355 [get_ports scan_out[*]]
+set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
 
 # clock crossings: Gray pointers, the bridge handshake with held data, reset-state, reset and lock
 # synchronizers. A bound of one core period keeps pointer bits and held data within one sampling
@@ -68,14 +70,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # (about 560 ps at slow), which the bound above keeps, so its path into the
 # core domain's pin synchronizer gets two core periods instead.
 set_max_delay 1776 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
-
-# With scan_en free in the flow, the scan ports' paths into the partitions'
-# chains count there as crossings. Sign-off times them in shift mode only.
-# The flow's sessions set flow_crossing_hold.
-if {[info exists ::flow_crossing_hold]} {
-  set_max_delay 3000 -from [get_ports scan_in[*]]
-  set_max_delay 3000 -to [get_ports scan_out[*]]
-}
 
 # on-chip variation, and more on the typical-only macro views and the PLL,
 # whose figures are the same at every corner

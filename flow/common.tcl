@@ -78,22 +78,13 @@ set_dont_use $dont_use_cells
 if {![info exists sdc_file]} {
   set sdc_file constraints/$level.func.sdc
 }
-# The flow leaves the scan enable free, so that its net gets buffers and
-# the shift paths get hold repair; sign-off's modes hold it by case analysis.
-# Its own paths get 3 ns here, whichever clock they end on, because
-# sign-off times them only in shift mode, at a tenth of the core clock's
-# speed. The bound overrides the crossings' one-period bound.
-# Crossings get a hold check in the stages for shift mode, where one clock
-# drives both sides; the timing views keep sign-off's functional exceptions.
+# The flow reads sign-off's constraints and then its own additions, each
+# with its reason; the timing views take sign-off's alone.
 proc read_flow_sdc {sdc_file} {
-  if {![info exists ::timing_views]} {
-    set ::flow_crossing_hold 1
-  }
+  upvar #0 level level
   read_sdc $sdc_file
-  set scan_enable [get_ports -quiet scan_en]
-  if {[llength $scan_enable] > 0} {
-    unset_case_analysis $scan_enable
-    set_max_delay 3000 -from $scan_enable
+  if {![info exists ::timing_views]} {
+    read_sdc constraints/$level.flow.sdc
   }
 }
 read_flow_sdc $sdc_file
