@@ -25,7 +25,7 @@ endif
 RTL = $(shell tclsh flow/rtl_files.tcl $(LEVEL))
 # A level's stages read only its own settings.
 SETTINGS = flow/settings/$(LEVEL).tcl
-SDC := constraints/$(LEVEL).func.sdc
+SDC := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).flow.sdc
 TOOLS := $(BUILD)/tools.version
 LEVEL_INPUTS = $(TOOLS) flow/common.tcl $(SETTINGS) $(SDC) $(PARTITION_VIEWS) $(PLL_VIEWS)
 
@@ -76,10 +76,13 @@ place: pdn
 	  "$(LEVEL_INPUTS) $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl" \
 	  env CHECKPOINT=$(BUILD)/3_pdn.odb $(OPENROAD) -log $(BUILD)/4_place.log flow/place.tcl
 
+# Only the top's settings build their own clock trunks.
+CTS_SCRIPTS = flow/cts.tcl $(if $(filter gridder_top,$(LEVEL)),flow/clock_trunks.tcl flow/clock_tap_procs.tcl)
+
 cts: place
 	@$(STAMP) $(BUILD)/5_cts.stamp \
 	  "$(BUILD)/5_cts.odb" \
-	  "$(LEVEL_INPUTS) $(BUILD)/4_place.odb flow/cts.tcl" \
+	  "$(LEVEL_INPUTS) $(BUILD)/4_place.odb $(CTS_SCRIPTS)" \
 	  env CHECKPOINT=$(BUILD)/4_place.odb $(OPENROAD) -log $(BUILD)/5_cts.log flow/cts.tcl
 
 route: cts
@@ -88,13 +91,19 @@ route: cts
 	  "$(LEVEL_INPUTS) $(BUILD)/5_cts.odb flow/route.tcl" \
 	  env CHECKPOINT=$(BUILD)/5_cts.odb $(OPENROAD) -log $(BUILD)/6_route.log flow/route.tcl
 
-finish: route
+eco: route
+	@$(STAMP) $(BUILD)/6_eco.stamp \
+	  "$(BUILD)/6_eco.odb" \
+	  "$(LEVEL_INPUTS) $(BUILD)/6_route.odb flow/eco.tcl" \
+	  env CHECKPOINT=$(BUILD)/6_route.odb $(OPENROAD) -log $(BUILD)/6_eco.log flow/eco.tcl
+
+finish: eco
 	@$(STAMP) $(BUILD)/6_final.stamp \
 	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds $(foreach c,slow typical fast,$(BUILD)/6_final_$(c).spef)" \
-	  "$(LEVEL_INPUTS) $(BUILD)/6_route.odb flow/finish.tcl" \
-	  env CHECKPOINT=$(BUILD)/6_route.odb $(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
+	  "$(LEVEL_INPUTS) $(BUILD)/6_eco.odb flow/finish.tcl" \
+	  env CHECKPOINT=$(BUILD)/6_eco.odb $(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 # A partition's abstract and timing views, one corner per session.
 VIEW_CHECKPOINT := $(BUILD)/6_final.odb
@@ -163,9 +172,10 @@ four-state:
 # Sign-off of every level from committed files: each level to GDS (the
 # partitions with their views), the whole sign-off run in every mode, the
 # scan shift on the final netlist, our own target checks, and flat timing
-# across both levels. Every step runs even after one fails, and the summary
-# counts them. SIGNOFF OPEN (every miss on the pending list) counts as a
-# pass of the step, and the verdict of each level is printed.
+# across both levels. Every step runs even after one fails. A level's
+# verdict is pass only at SIGNOFF PASS; SIGNOFF OPEN is counted as open,
+# and make signoff fails unless every level passes and every own check
+# passes.
 SIGNOFF_OUT := build/signoff
 .PHONY: picture
 
@@ -200,17 +210,26 @@ signoff:
 	done
 	@$(MAKE) --no-print-directory flat-timing || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory ir-split || echo "fail IR split" >> $(SIGNOFF_OUT)/results
-	@passed=$$(grep -c '^pass' $(SIGNOFF_OUT)/results || true); failed=$$(grep -c '^fail' $(SIGNOFF_OUT)/results || true); \
-	  cat $(SIGNOFF_OUT)/results; echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+	@passed=$$(grep -c '^pass' $(SIGNOFF_OUT)/results || true); \
+	  open=$$(grep -c '^open' $(SIGNOFF_OUT)/results || true); \
+	  failed=$$(grep -c '^fail' $(SIGNOFF_OUT)/results || true); \
+	  cat $(SIGNOFF_OUT)/results; echo "$$passed passed, $$open open, $$failed failed"; \
+	  [ "$$open" -eq 0 ] && [ "$$failed" -eq 0 ]
 
 signoff-level:
 	@if [ $(LEVEL) = gridder_top ]; then $(MAKE) --no-print-directory finish; else $(MAKE) --no-print-directory views; fi
 	@signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) > $(SIGNOFF_OUT)/$(LEVEL).log 2>&1; \
-	  tail -1 $(SIGNOFF_OUT)/$(LEVEL).log; \
-	  if tail -1 $(SIGNOFF_OUT)/$(LEVEL).log | grep -q -e '^SIGNOFF PASS' -e '^SIGNOFF OPEN'; then \
-	    echo "pass $(LEVEL) sign-off: $$(tail -1 $(SIGNOFF_OUT)/$(LEVEL).log)" >> $(SIGNOFF_OUT)/results; \
-	  else echo "fail $(LEVEL) sign-off: $$(tail -1 $(SIGNOFF_OUT)/$(LEVEL).log)" >> $(SIGNOFF_OUT)/results; fi
+	  verdict=$$(tail -1 $(SIGNOFF_OUT)/$(LEVEL).log); echo "$(LEVEL): $$verdict"; \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) echo "pass $(LEVEL) sign-off: $$verdict" >> $(SIGNOFF_OUT)/results ;; \
+	    "SIGNOFF OPEN"*) echo "open $(LEVEL) sign-off: $$verdict" >> $(SIGNOFF_OUT)/results ;; \
+	    *) echo "fail $(LEVEL) sign-off: $$verdict" >> $(SIGNOFF_OUT)/results ;; \
+	  esac
 	@$(MAKE) --no-print-directory scan-shift SCAN_CHECKPOINT=6_final.odb > $(SIGNOFF_OUT)/$(LEVEL)_scan.log 2>&1 \
 	  && echo "pass $(LEVEL) scan shift" >> $(SIGNOFF_OUT)/results || echo "fail $(LEVEL) scan shift" >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory targets > $(SIGNOFF_OUT)/$(LEVEL)_targets.log 2>&1 \
 	  && echo "pass $(LEVEL) targets" >> $(SIGNOFF_OUT)/results || echo "fail $(LEVEL) targets" >> $(SIGNOFF_OUT)/results
+	@if [ $(LEVEL) = gridder_top ]; then \
+	  CHECK_DATABASE=build/gridder_top/6_final.odb $(OPENROAD) flow/checks/floorplan_check.tcl > $(SIGNOFF_OUT)/gridder_top_floorplan.log 2>&1 \
+	    && echo "pass gridder_top floorplan check" >> $(SIGNOFF_OUT)/results || echo "fail gridder_top floorplan check" >> $(SIGNOFF_OUT)/results; \
+	fi

@@ -128,7 +128,10 @@ foreach box $blockages {
 
 # repair
 estimate_parasitics -placement
-repair_design
+# Slew and capacitance keep 10% of room for what routing and extraction add:
+# repaired to the limit, the front end's scan enable ended 21 ps over at one
+# clock gate.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Setup is repaired here with 20 ps of margin, which the clock tree and the
 # routes will take back. Hold waits for the tree.

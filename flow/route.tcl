@@ -80,7 +80,7 @@ set before_repair [slack_summary "global_route"]
 # (DPL-0036), and each hold buffer cost a legalization pass of a minute.
 set final_overflow $overflow
 if {![info exists route_repair] || $route_repair} {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 
   # Long-wire buffers can land over a partition, where there are no rows,
   # and the default search stops short of the nearest channel.

@@ -14,13 +14,14 @@ set die_grid 2.16
 
 # floorplan: pins
 set pin_layers {horizontal M4 vertical M5}
-# The fabric clock enters on the north edge, beside the top's fabric clock
-# mux; on the west edge it sat at the die's edge, and the top's tree reached
-# it through a 150 um net (214 ps of slew).
+# The fabric clock enters at the west end of the north edge, over the input
+# FIFO's write side and next to the top's fabric clock mux. Further east
+# its root buffer was fed over 115 um of wire (88 ps of slew at slow).
 set pin_sides {
   west {vis_*}
   east {bcast_*}
-  north {fabric_clk tbl_* ctl_* core_clk core_rst_n fabric_rst_n scan_*}
+  {north {0.02 0.16}} {fabric_clk}
+  north {tbl_* ctl_* core_clk core_rst_n fabric_rst_n scan_*}
 }
 
 # floorplan: tables
@@ -66,6 +67,9 @@ set cts_buffer_distance 60
 # Clock-pin slew must stay under 60 ps at the typical corner. The tree is
 # repaired to this limit at the slow corner, which is about 1.3 times slower.
 set cts_max_slew 75
+# Clock nets are cut at 40 um after the tree, so that no root or tap net
+# runs long from a pin to its buffer.
+set cts_clock_wire_length 40
 # The tables' clock pins leave the tree builder's macro tree, which clocks
 # them well ahead of the flops, and are hung on the nearest register leaf.
 set cts_detached_macros {fakeram_256x128 fakeram7_256x32}

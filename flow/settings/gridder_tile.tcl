@@ -34,8 +34,10 @@ set tap_distance 25
 
 # power
 set rail_layers {M1 M2}
+# M5 straps stand at 3.24 um: at 5.4 um the rails between them dropped
+# 0.503% at the banks' clock buffers, against 0.5%.
 set strap_layers {
-  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M5 {width 0.12 spacing 0.072 pitch 3.24 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
 set supply_pin_layer M6
