@@ -67,14 +67,19 @@ if {[info exists core_mux_pattern]} {
     create_clock -name core_clk -period [get_property [get_clocks core_clk] period] $core_mux_output
   }
 }
-clock_tree_synthesis \
-  -buf_list $cts_buffers \
-  -root_buf $cts_root_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance \
-  -repair_clock_nets
+set report_lines {}
+if {[info exists clock_trunks]} {
+  source flow/clock_trunks.tcl
+} else {
+  clock_tree_synthesis \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -repair_clock_nets
+}
 
 # leaf buffers
 # Below about 200 sinks the builder skips clustering and ends the H-tree in
@@ -233,9 +238,12 @@ if {[info exists cts_clock_wire_length]} {
 } else {
   repair_clock_nets
 }
+if {[info exists clock_trunks]} {
+  balance_clock_taps
+}
 
 # repair
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
@@ -264,6 +272,9 @@ proc path_slacks {corner delay group} {
 }
 
 report $channel "level $level"
+foreach line $report_lines {
+  report $channel $line
+}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set setup [path_slacks $slow_corner max $name]

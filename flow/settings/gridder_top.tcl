@@ -101,9 +101,9 @@ set slow_corner slow
 set fast_corner fast
 
 # clock tree
-# Clock wires are estimated as M5, which carries the trunks; the platform's
-# default clock RC is more than twice M5's resistance.
-set cts_wire_layer M5
+# Clock wires are estimated as M6, the channels' horizontal layer, and are
+# routed on M6 and M7 only, so that the routed tree is the one timed.
+set cts_wire_layer M6
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_cluster_size 20
@@ -112,25 +112,46 @@ set cts_buffer_distance 60
 # Clock-pin slew must stay under 60 ps at the typical corner. The tree is
 # repaired to this limit at the slow corner, which is about 1.3 times slower.
 set cts_max_slew 75
-# The tree's early taps for the partitions' pins ran up to 130 um on one net
-# (206 ps of slew at the front end's fabric clock pin). Clock nets are cut
-# at 40 um after the tree, which left 57 ps at worst on a copy.
-set cts_clock_wire_length 40
-# The drain FIFOs' and the PLL's clock pins leave the tree builder's macro
-# tree and are hung on the nearest register leaf. On that tree the PLL's
-# cfg_clk was fed over 150 um from the south-east (149 ps of slew). The
-# partitions stay on the tree.
+# Nets longer than a trunk step are cut after the tree.
+set cts_clock_wire_length 100
+# The drain FIFOs' and the PLL's clock pins leave the tree and are hung on
+# the nearest register leaf, so that they are clocked at the depth of the
+# registers that they talk to.
 set cts_detached_macros {fakeregfile_64x64 core_pll}
 set cts_setup_margin 10
-# Hold is repaired here only, with some room for what global routes and
-# extraction take: on global routes each hold buffer at the top cost a
-# legalization pass of about a minute.
+# Hold is repaired here and again on global routes.
 set cts_hold_margin 12
+
+# clock tree: own trunks
+# Each clock runs in trunk buffers every 80 um along the channels, from its
+# mux through the named floorplan points (worked out by query in the
+# script); a path that starts at a point starts from the trunk buffer
+# nearest it. The core trunk goes down the east strip, west along the
+# middle channel past both tile pin pairs, and up the west channel to the
+# bridge above the front end. The fabric trunk goes from its mux over the
+# front end's fabric pin and down the west channel, east along the middle
+# channel and up the east strip to the PLL's configuration register, and
+# from the west channel along the south strip to the drain FIFOs.
+set clock_trunk_step 80.0
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx8_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_step 18.0
+set clock_balance_tolerance 8.0
+set clock_trunks {
+  core_clk {
+    {root {{root_x mid_y} {west_x mid_y} {west_x north_y} {frontend_mid_x north_y}}}
+  }
+  fabric_clk {
+    {root {{root_x north_y} {west_x north_y} {west_x mid_y} {east_x mid_y} {east_x pll_y}}}
+    {{west_x mid_y} {{west_x south_y} {fifo_x south_y} {fifo_x fifo_y}}}
+  }
+}
 
 # routing
 # M1 is left to pin access, so global routes start on M2.
 set route_layers {M2 M7}
-set clock_route_layers {M4 M7}
+set clock_route_layers {M6 M7}
 set route_adjustment 0.25
 # Repair is left to the tree stage: on global routes, repair put long-wire
 # buffers over the tiles that legalization could not place (DPL-0036).

@@ -1,0 +1,152 @@
+# Clock trunk helpers: buffers, partition insertion delays and tap latencies
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# partition insertion delays, from the slow views
+proc view_insertion {master pin} {
+  set channel [open build/$master/${master}_slow.lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "clock_trunks: no pin $pin in the slow view of $master"
+  }
+  set end [string first "pin(" $text [expr {$start + 5}]]
+  set section [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $section -> value]} {
+    error "clock_trunks: no max_clock_tree_path on $master/$pin"
+  }
+  return $value
+}
+
+proc new_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return [list $inst $net]
+}
+
+namespace eval clock_trunks {
+  # clock pins of the registers and macros below a net, through buffers and gates
+  proc register_pins {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        } elseif {[$master isSequential] || [$master isBlock]} {
+          lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    return $pins
+  }
+
+  # A tap's latency is the mean arrival at its registers' clock pins, or at
+  # its partition pins plus the partition's insertion delay.
+  proc tap_latency {tap} {
+    lassign $tap clock inst members
+    set times {}
+    if {[llength $members] > 0} {
+      foreach iterm $members {
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin_name [[$iterm getMTerm] getName]
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/$pin_name] arrival_max_rise]
+        lappend times [expr {$arrival + [view_insertion $master $pin_name]}]
+      }
+    } else {
+      foreach pin [register_pins [[$inst findITerm Y] getNet]] {
+        lappend times [get_property [get_pins $pin] arrival_max_rise]
+      }
+    }
+    if {[llength $times] == 0} {
+      return ""
+    }
+    return [expr {double([::tcl::mathop::+ {*}$times]) / [llength $times]}]
+  }
+}
+
+# latency balancing, called once the tree's nets are repaired
+# Each tap that is early gets delay buffers ahead of it, in two rounds, the
+# second one trimming what the first left.
+proc balance_clock_taps {} {
+  upvar #0 partition_taps partition_taps register_taps register_taps \
+    clock_delay_step clock_delay_step clock_balance_tolerance clock_balance_tolerance \
+    clock_delay_buffer clock_delay_buffer report_lines report_lines
+  set taps $partition_taps
+  foreach tap $register_taps {
+    lappend taps [list {*}$tap {}]
+  }
+  set delay_count 0
+  foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set latency {}
+    set latest {}
+    foreach tap $taps {
+      set clock [lindex $tap 0]
+      set value [::clock_trunks::tap_latency $tap]
+      if {$value eq ""} {
+        continue
+      }
+      dict set latency [[lindex $tap 1] getName] $value
+      if {![dict exists $latest $clock] || $value > [dict get $latest $clock]} {
+        dict set latest $clock $value
+      }
+    }
+    set spread {}
+    foreach tap $taps {
+      lassign $tap clock inst
+      set name [$inst getName]
+      if {![dict exists $latency $name]} {
+        continue
+      }
+      set short [expr {[dict get $latest $clock] - [dict get $latency $name]}]
+      dict lappend spread $clock $short
+      puts [format "clock_trunks: round %d %s %s latency %.1f ps, %.1f ps early" $round $clock $name \
+        [dict get $latency $name] $short]
+      # Rounded down, since a delay buffer is often slower than the step
+      # and an overshoot makes every other tap late.
+      set buffers [expr {int(floor($short / $clock_delay_step))}]
+      if {$round == 3 || $short < $clock_balance_tolerance || $buffers == 0} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set delay_name clkdelay_$delay_count
+        incr delay_count
+        lassign [new_buffer $clock_delay_buffer $delay_name [microns $x] [microns $y] $net] delay_inst net
+      }
+      $input disconnect
+      $input connect $net
+    }
+    dict for {clock values} $spread {
+      lappend report_lines [format "tap_balance round %d clock %s latest_ps %.1f spread_ps %.1f taps %d" \
+        $round $clock [dict get $latest $clock] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+    if {$round < 3} {
+      detailed_placement
+    }
+  }
+  lappend report_lines "tap_delay_buffers $delay_count"
+}
