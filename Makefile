@@ -38,6 +38,9 @@ all-place:
 	$(MAKE) --no-print-directory place LEVEL=gridder_frontend
 	$(MAKE) --no-print-directory place LEVEL=gridder_top
 
+# hand-off views (make handoff, make handoff-check)
+include flow/handoff.mk
+
 # tool versions, part of every stage's inputs
 tools:
 	@mkdir -p $(BUILD)
@@ -208,8 +211,14 @@ signoff:
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || echo "fail $$level" >> $(SIGNOFF_OUT)/results; \
 	done
-	@$(MAKE) --no-print-directory flat-timing || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
-	@$(MAKE) --no-print-directory ir-split || echo "fail IR split" >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory flat-timing > $(SIGNOFF_OUT)/flat_timing.log 2>&1 \
+	  && echo "pass flat timing" >> $(SIGNOFF_OUT)/results || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory ir-split > $(SIGNOFF_OUT)/ir_split.log 2>&1 \
+	  && echo "pass IR split" >> $(SIGNOFF_OUT)/results || echo "fail IR split" >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 \
+	  && $(MAKE) --no-print-directory handoff-check >> $(SIGNOFF_OUT)/handoff.log 2>&1 \
+	  && echo "pass hand-off views and their check" >> $(SIGNOFF_OUT)/results \
+	  || echo "fail hand-off views and their check" >> $(SIGNOFF_OUT)/results
 	@passed=$$(grep -c '^pass' $(SIGNOFF_OUT)/results || true); \
 	  open=$$(grep -c '^open' $(SIGNOFF_OUT)/results || true); \
 	  failed=$$(grep -c '^fail' $(SIGNOFF_OUT)/results || true); \

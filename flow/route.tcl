@@ -83,8 +83,12 @@ if {![info exists route_repair] || $route_repair} {
   repair_design -slew_margin 10 -cap_margin 10
 
   # Long-wire buffers can land over a partition, where there are no rows,
-  # and the default search stops short of the nearest channel.
+  # and the default search stops short of the nearest channel. A level
+  # with partitions sets a reach (sites, rows) that spans half of one.
   set placement_reach {200 100}
+  if {[info exists route_placement_reach]} {
+    set placement_reach $route_placement_reach
+  }
   global_route -start_incremental
   detailed_placement -max_displacement $placement_reach
   global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_design.rpt

@@ -1,4 +1,4 @@
-# Scan chains by location, sourced after global placement (settings: scan_chains, scan_max_length)
+# Scan chains by location, sourced after global placement (settings: scan_chains, scan_max_length, scan_lockup)
 
 if {![info exists ::scan_chains]} {
   set ::scan_chains 8
@@ -6,9 +6,16 @@ if {![info exists ::scan_chains]} {
 if {![info exists ::scan_max_length]} {
   set ::scan_max_length 500
 }
+if {![info exists ::scan_lockup]} {
+  set ::scan_lockup 0
+}
 
 set scan_block [ord::get_db_block]
 set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set scan_latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+if {$::scan_lockup && $scan_latch_master eq "NULL"} {
+  error "scan_stitch: no master for DLLx1_ASAP7_75t_R"
+}
 set scan_micron [$scan_block getDbUnitsPerMicron]
 
 proc scan_driver {net} {
@@ -21,8 +28,9 @@ proc scan_driver {net} {
 }
 
 # Clock domain of a flop: the port or the cell that its clock comes from,
-# through buffers, inverters and clock gates.
-proc scan_clock_root {iterm} {
+# through buffers, inverters and clock gates. Its branch stops at the first
+# clock gate instead.
+proc scan_clock_root {iterm {through_gates 1}} {
   while {1} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -39,6 +47,9 @@ proc scan_clock_root {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {!$through_gates} {
+        return [$inst getName]
+      }
       set iterm [$inst findITerm CLK]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set iterm [$inst findITerm A]
@@ -158,6 +169,7 @@ for {} {$scan_given < $::scan_chains} {incr scan_given} {
 
 # chains
 set scan_report {}
+set scan_latches 0
 set scan_next_chain 0
 foreach domain [lsort [dict keys $scan_domains]] {
   set flops [dict get $scan_domains $domain]
@@ -212,6 +224,34 @@ foreach domain [lsort [dict keys $scan_domains]] {
     set column_width [expr {max(int(sqrt(2.0 * $band_span * $band_width / $length)), $scan_micron)}]
     set order [scan_serpentine $members $axis $column_width]
 
+    # Each clock gate's branch gets its own tree, and the top's routed
+    # branches came apart by hundreds of ps. With scan_lockup set, the band
+    # is walked once per branch, turning at each end, so that it crosses
+    # branches as few times as it can.
+    if {$::scan_lockup} {
+      set ranks {}
+      foreach flop $order {
+        set branch [scan_clock_root [$flop findITerm CLK] 0]
+        if {![dict exists $ranks $branch]} {
+          dict set ranks $branch [dict size $ranks]
+        }
+      }
+      set grouped {}
+      dict for {branch rank} $ranks {
+        set group {}
+        foreach flop $order {
+          if {[scan_clock_root [$flop findITerm CLK] 0] eq $branch} {
+            lappend group $flop
+          }
+        }
+        if {$rank % 2} {
+          set group [lreverse $group]
+        }
+        lappend grouped {*}$group
+      }
+      set order $grouped
+    }
+
     set number [lindex [lindex $numbers $band] 1]
     set input_net [scan_port_net "scan_in\[$number\]"]
     set output_net [scan_port_net "scan_out\[$number\]"]
@@ -229,6 +269,7 @@ foreach domain [lsort [dict keys $scan_domains]] {
 
     # stitch
     set previous $input_net
+    set previous_flop ""
     foreach flop $order {
       set scan_input [$flop findITerm SI]
       set tie_net [$scan_input getNet]
@@ -236,7 +277,24 @@ foreach domain [lsort [dict keys $scan_domains]] {
       if {$tie_net ne "NULL"} {
         scan_release_tie $tie_net
       }
+
+      # A lock-up latch, open while the launching flop's clock is low, holds
+      # each bit for half a shift cycle where the chain changes branch. It
+      # adds no stage and does not invert.
+      if {$::scan_lockup && $previous_flop ne ""
+          && [scan_clock_root [$previous_flop findITerm CLK] 0] ne [scan_clock_root [$flop findITerm CLK] 0]} {
+        set latch [odb::dbInst_create $scan_block $scan_latch_master "scan_lockup_[$flop getId]"]
+        [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set previous [odb::dbNet_create $scan_block "scan_lockup_net_[$flop getId]"]
+        [$latch findITerm Q] connect $previous
+        lassign [scan_center $previous_flop] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        incr scan_latches
+      }
       $scan_input connect $previous
+      set previous_flop $flop
       set previous [[$flop findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $scan_block "scan_net_[$flop getId]"]
@@ -286,4 +344,4 @@ foreach row [lsort -integer -index 0 $scan_report] {
   puts $channel [format "%-6s %-30s %-7s %-11s %s %s" $number $domain $length $inversions $first $last]
 }
 close $channel
-puts "scan_stitch: $scan_total flops in $::scan_chains chains, see $::build_dir/scan_chains.txt"
+puts "scan_stitch: $scan_total flops in $::scan_chains chains, $scan_latches lock-up latches, see $::build_dir/scan_chains.txt"

@@ -114,6 +114,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats NONSEQ and SEQ alike and reads only HTRANS[1], which tells a transfer from IDLE and BUSY"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the top's scan chains, where a chain passes from one clock branch to another; transparent while the launching flop's clock is low, they hold each bit for half a shift cycle"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -93,6 +93,10 @@ set bump_source_step 4.0
 # placement: scan chains, stitched after global placement
 set scan_chains 8
 set scan_max_length 500
+# Lock-up latches where a chain changes clock branch (a clock gate's own
+# tree or the register tree): on the second pass's routed top, 16 bits of
+# three chains were lost on such links, 7 of them hold misses in timing.
+set scan_lockup 1
 
 # placement
 set signal_layers {M1 M7}
@@ -153,9 +157,11 @@ set clock_trunks {
 set route_layers {M2 M7}
 set clock_route_layers {M6 M7}
 set route_adjustment 0.25
-# Repair is left to the tree stage: on global routes, repair put long-wire
-# buffers over the tiles that legalization could not place (DPL-0036).
-set route_repair 0
+# Repair runs on global routes too. Its long-wire buffers can land over a
+# tile, where there are no rows; legalization may move them up to half a
+# tile (47 um, 870 sites or 176 rows) to the nearest channel.
+set route_placement_reach {1000 200}
+set route_hold_margin 18
 
 # finish
 # Only fillers go in after routing, because decap cells can break spacing
