@@ -311,6 +311,60 @@ the register, and the pins, one fabric cycle later, so that no path runs
 from the AHB pins across the die within a cycle; a read in that cycle
 returns the staged value.
 
+Clock trees
+-----------
+
+Inside the partitions the tree builder balances each clock from the clock
+pin, with the macros' clock pins taken off its macro tree and hung on the
+nearest register leaf, so that a table or bank is clocked at the depth of
+the flops around it. Each partition's view gives the latency from its clock
+pin to its flops (``max_clock_tree_path``), about 190 ps in the tile and
+210 ps in the front end at the slow corner.
+
+At the top a tree built on straight-line estimates does not survive
+routing: only vertical M7 crosses a partition, so every horizontal stretch
+of a clock net must run in a channel, and the routed trunks came out with
+hundreds of picoseconds more skew than the tree builder had planned. The
+top therefore builds its own trunks along the channels, and the tree
+builder grows only the registers' leaves below them:
+
+* **Core clock.** From ``u_pll/clk_out`` through the core clock mux beside
+  the PLL, a trunk of ``BUFx16f`` buffers every 80 um runs down the east
+  strip to the middle channel, west along it past the two pairs of tile
+  clock pins (each pair faces the channel at one x position), and up the
+  channel between the front end and the tiles to the strip above the front
+  end, over the bridge's core half and the front end's ``core_clk`` pin.
+* **Fabric clock.** From the fabric clock mux beside ``fabric_clk``, a
+  trunk passes the AHB slave, the bridge's fabric half and the front end's
+  ``fabric_clk`` pin, turns down the channel west of the tiles and splits:
+  one branch runs east along the middle channel and up the east strip to
+  the PLL configuration register and ``u_pll/cfg_clk``, the other east
+  along the south strip to the drain FIFOs and the output register.
+
+Every sink hangs on a tap at its nearest trunk buffer. The partitions' clock
+pins get tap buffers of their own. The top's registers get one tap buffer
+per trunk buffer, and below it the tree builder grows their leaves
+(clusters of 20 within 40 um), clock gates and gated nets included. The
+drain FIFOs' write and read clocks and the PLL's ``cfg_clk`` hang on the
+nearest register leaf of their own clock, so they sit at the depth of the
+registers that talk to them.
+
+Each tap is then delayed to the latest tap of its clock by a chain of
+``BUFx4`` buffers ahead of its tap buffer, in two rounds. A register tap's
+latency is the mean arrival at its clock pins; a partition tap's is the
+arrival at the pin plus the view's insertion delay, so that a partition's
+launch and the top's capture on the broadcast, drain lanes, table access
+and control line up. The tap latencies must lie within 25 ps of each other
+per clock after the tree is built and within 50 ps after routing.
+
+Clock nets at the top are estimated with M6's resistance and capacitance
+and routed on M6 (horizontal, in the channels) and M7 (vertical) only, so
+that the routed tree is the tree that was timed. The script
+``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
+insertion delay at the registers and the worst clock slew, on placement
+estimates, global routes or extracted parasitics, and the run records keep
+the planned tree beside the routed one.
+
 Test
 ----
 
@@ -375,7 +429,7 @@ Sizing
 
 ``TERMS`` was set from the cell counts of the first full-size synthesis and
 placement (run record "First placement of every level"). With three terms
-the subsystem places 112,300 cells (tile 19,278 four times, front end
+the subsystem placed 112,300 cells there (tile 19,278 four times, front end
 27,291, top 7,881, taps not counted). The other sizes were synthesized
 once, with an earlier four-slice multiplier: 90,045 cells for two terms and
 170,996 for four, against 129,397 for three. Scaled to the placed count of
@@ -383,6 +437,15 @@ three terms, two terms give about 78,000 placed cells and four about
 148,000. Three is the nearest to the 118,000 of the requirements, so
 ``TERMS`` stays at 3, with 30 macros, a broadcast of 190 bits and a drain of
 768 beats.
+
+Routed in the second full pass (run record "Second full pass"), the
+subsystem places 127,367 cells, taps not counted: tile 21,198 four times,
+front end 31,282 and top 11,293. That is 13% over the first count and 8%
+over the 118,000 of the requirements. The first count was taken at
+placement, before the clock trees and hold repair. In the routed databases
+the hold buffers alone come to 2,565 cells in a tile, 2,972 in the front
+end and 2,495 at the top, and the clock-tree buffers to 255, 499 and 361,
+about 17,600 cells in all, which is more than the whole growth of 15,067.
 
 Floorplan
 ---------
@@ -419,16 +482,60 @@ on M1 to M7, with corridors only at the PLL's own pins.
 Power
 -----
 
-Partitions have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and
-carry their supply pins on M6. The top adds M7 straps at 10.8 um over the
-partitions' M6 pins and an M8 and M9 mesh at a 20 um pitch. VDD is cut over
-the PLL and its ring on every layer. VSS stays whole and drops onto the
-PLL's M7 VSS pins. Inside the PLL outline the M8 and M9 straps belong to
-VDDA, which reaches the PLL's four VDDA pins and nothing else. Bumps stand
-every 40 um per rail, VSS offset by half a pitch, each modelled for the
-drop analysis as points every 4 um on the M9 straps under its 16 um pad,
-with a VDD bump on each side of the PLL ring. The 2% drop limit is split as
+Partitions have M1 and M2 rails, M5 straps (3.24 um pitch in the tile,
+5.4 um in the front end) and M6 straps at 5.4 um, and carry their supply
+pins on M6. The top reaches those pins from M7 and feeds
+M7 from an M8 and M9 mesh under the bumps. VDD is cut over the PLL and its
+ring on every layer. VSS stays whole and drops onto the PLL's M7 VSS pins.
+Inside the PLL outline the M8 and M9 straps belong to VDDA, which reaches
+the PLL's four VDDA pins and nothing else. The 2% drop limit is split as
 0.5% inside each partition and 1.5% at the top.
+
+==========  ==========================================================  =======================
+Layer       Straps (per rail)                                           Vias below
+==========  ==========================================================  =======================
+M7          over a partition, a VDD and VSS pair 0.176 um apart every   V6 at a 78 nm cut pitch
+            5.4 um, one pair straddling the partition's middle;
+            elsewhere 0.544 um at 5.4 um
+M8          2 um at 6 um                                                V7 at 78 nm
+M9          2 um at 8 um                                                V8 at 114 nm
+==========  ==========================================================  =======================
+
+M7 straps are 0.544 um wide, the widest in the kit's width table, so M7 gains
+only by pitch. M8 and M9 are at the kit's 2 um width limit with the 1 um
+spacing of wide metal. The M9 pitch divides the 40 um bump pitch, so every
+bump column lands on a strap of its rail. The cut pitches keep the 45 nm V6
+and V7 spacing and the 57 nm V8 spacing. The drain FIFOs draw their supply
+through M4 rails, so each gets four M5 pairs of its own at 1.8 um, as the
+tile's banks do.
+
+The drop analysis draws a partition's whole current (87 mA for a tile) at
+one point in the middle of each of its M6 pins. In the first grid the nearest
+VSS strap stood 5.2 um from the middle of ``u_tile0``, and that stretch of M6
+alone took 27.5 mV of its 54.7 mV drop. With a pair on the middle line, each rail
+has a strap 0.36 um from that point, and the rest of the drop is the mesh
+carrying the current sideways to the bump columns.
+
+Bumps stand every 40 um per rail, the VSS array 10 um east and 20 um north
+of the VDD array, each modelled
+for the drop analysis as points every 4 um on the M9 straps under its 16 um
+pad, with a VDD bump on each side of the PLL ring. The top VSS row would
+otherwise stand 41 um below the north edge (VDD 21 um), so VSS also has bumps
+on that edge, between the VDD bumps of the top row.
+
+M7 is the only layer on which the top routes over a partition. A track is
+counted as supply when a 32 nm wire on it would come within 72 nm of a strap.
+The routed top uses few of the rest:
+
+=================  =========  =============  ===========  ========================
+Partition          M7 tracks  Supply         Free         Used by the top's nets
+=================  =========  =============  ===========  ========================
+tile (each)        1,471      378 (25.7%)    1,093        at most 18 (``u_tile3``)
+front end          1,168      290 (24.8%)    878          none
+=================  =========  =============  ===========  ========================
+
+The 10 um channels between the partitions keep 110 to 114 of their 155 M7
+tracks.
 
 Budgets
 -------
@@ -436,7 +543,8 @@ Budgets
 ===========================  ==================================================
 Item                         Figure
 ===========================  ==================================================
-cells, placed                tile 19,278, front end 27,291, top 7,881
+cells, placed                127,367: tile 21,198 four times, front end
+                             31,282, top 11,293
 utilization                  tiles 52%, front end 54%
 SLVT share                   at most 35% of the cells of each level
 setup uncertainty            27 ps core, 30 ps fabric

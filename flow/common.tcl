@@ -78,12 +78,13 @@ set_dont_use $dont_use_cells
 if {![info exists sdc_file]} {
   set sdc_file constraints/$level.func.sdc
 }
-# The flow reads sign-off's constraints and then its own additions, each
-# with its reason; the timing views take sign-off's alone.
+# The flow builds with sign-off's functional constraints and then its own
+# additions, each with its reason. The timing views and the checks of other
+# modes take sign-off's alone.
 proc read_flow_sdc {sdc_file} {
   upvar #0 level level
   read_sdc $sdc_file
-  if {![info exists ::timing_views]} {
+  if {![info exists ::signoff_constraints_only] && $sdc_file eq "constraints/$level.func.sdc"} {
     read_sdc constraints/$level.flow.sdc
   }
 }

@@ -181,7 +181,6 @@ set channel [open $sdc_file w]
 puts $channel [join $lines "\n"]
 close $channel
 
-set timing_views 1
 source flow/common.tcl
 
 read_spef -corner $corner [file rootname $checkpoint]_$corner.spef

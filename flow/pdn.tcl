@@ -99,10 +99,23 @@ if {[llength $kit_macros] > 0} {
 }
 
 # The partitions' M6 supply pins are reached from the M7 straps above.
+# With partition_straps, each partition kind has a grid of its own, whose
+# straps are placed from the partition's origin.
 if {$level eq "gridder_top"} {
-  define_pdn_grid -name partitions -macro -cells [list $frontend_pattern $tile_pattern] \
-    -voltage_domains CORE -halo [lrepeat 4 0]
-  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [dict get $cut_pitches {M6 M7}]
+  foreach master [list $frontend_pattern $tile_pattern] {
+    define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo [lrepeat 4 0]
+    add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch [dict get $cut_pitches {M6 M7}]
+    if {[info exists partition_straps]} {
+      set pair_width [dict get $partition_straps width]
+      set pair_spacing [dict get $partition_straps spacing]
+      set pair_pitch [dict get $partition_straps pitch]
+      set size [expr {[[[ord::get_db] findMaster $master] getWidth] / double([$block getDbUnitsPerMicron])}]
+      set offset [expr {fmod($size / 2 - ($pair_width + $pair_spacing) / 2, $pair_pitch)}]
+      add_pdn_stripe -grid $master -layer M7 -width $pair_width -spacing $pair_spacing -pitch $pair_pitch \
+        -offset $offset -nets {VDD VSS}
+      add_pdn_connect -grid $master -layers {M7 M8}
+    }
+  }
 
   # The core mesh on M8 runs over the PLL, and its VSS straps drop onto the
   # PLL's VSS pins; VDD is taken off further down.
@@ -284,6 +297,27 @@ if {$level eq "gridder_top"} {
         if {[box_overlap $pad $keepout] eq {}} {
           pick_bump $net $x $y
         }
+      }
+    }
+  }
+
+  # VSS bumps on the north edge, between the top row's VDD bumps
+  if {[info exists north_edge_vss_bumps] && $north_edge_vss_bumps} {
+    set y [expr {[$die yMax] - $half_pad}]
+    set columns [lsort -integer -unique [lmap bump $bumps {
+      if {[lindex $bump 0] ne "VSS"} continue
+      lindex $bump 1
+    }]]
+    foreach x $columns {
+      set pad [list [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]]
+      set clear [expr {[box_overlap $pad $keepout] eq {}}]
+      foreach bump $bumps {
+        if {[box_overlap $pad [lrange $bump 3 6]] ne {}} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        pick_bump $vss $x $y
       }
     }
   }

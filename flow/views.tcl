@@ -22,7 +22,6 @@ set channel [open $sdc_file w]
 puts $channel [join $lines "\n"]
 close $channel
 
-set timing_views 1
 source flow/common.tcl
 
 # parasitics

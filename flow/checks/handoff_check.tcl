@@ -166,7 +166,6 @@ if {$part eq "timing"} {
   set ::env(LEVEL) $top
   set ::env(CHECKPOINT) $netlist
   set ::env(CORNERS) $corner
-  set timing_views 1
   source flow/common.tcl
   read_spef -corner $corner $spef
   set_propagated_clock [all_clocks]

@@ -34,15 +34,27 @@ if {[llength $corner] != 1 || ![info exists slew_limit($corner)]} {
   exit 1
 }
 
-# design, one corner, extracted parasitics
-# The flow's loader frees scan_en from the SDC's case analysis, which
-# changes no clock path.
+# design, one corner, extracted parasitics, sign-off's constraints alone
 set ::clock_tree_built 1
+set ::signoff_constraints_only 1
 source flow/common.tcl
 read_spef -corner $corner $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 set failed 0
+
+proc partition_insertion {master pin corner} {
+  set channel [open build/$master/${master}_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 5}]]
+  set section [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  if {$start < 0 || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $section -> value]} {
+    error "targets: no max_clock_tree_path on $master/$pin at $corner"
+  }
+  return $value
+}
 
 proc result {item ok message} {
   upvar #0 failed failed
@@ -76,10 +88,17 @@ foreach clock [all_clocks] {
     if {![dict exists $by_corner $corner]} {
       continue
     }
-    lappend times [sta::time_sta_ui [dict get $by_corner $corner]]
-    if {[[[$pin instance] cell] name] in $macro_cells} {
+    set arrival [sta::time_sta_ui [dict get $by_corner $corner]]
+    set cell_name [[[$pin instance] cell] name]
+    if {$cell_name in $macro_cells} {
       incr macro_pins
     }
+    # A hardened partition's clock pin counts with its view's insertion
+    # delay, so that the skew is the one at its flops.
+    if {$cell_name in $partitions} {
+      set arrival [expr {$arrival + [partition_insertion $cell_name [[$pin port] name] $corner]}]
+    }
+    lappend times $arrival
   }
   if {[llength $times] == 0} {
     result $item 0 "no latency at $corner"

@@ -66,13 +66,27 @@ set tap_distance 25
 # power
 # M7 straps cross the partitions' M6 supply pins; M8 and M9 carry the mesh
 # that the bumps feed. VDD is cut over the PLL and its ring, VSS is not.
+# M8 and M9 are at the kit's 2 um width limit with the 1 um spacing of wide
+# metal. The M9 pitch divides the 40 um bump pitch, so that every bump
+# column falls on a strap of its rail.
 set rail_layers {M1 M2}
 set strap_layers {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-  M7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-  M8 {width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
-  M9 {width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
+  M7 {width 0.544 spacing 2.156 pitch 5.4 offset 2.0}
+  M8 {width 2.0 spacing 1.0 pitch 6.0 offset 4.0}
+  M9 {width 2.0 spacing 2.0 pitch 8.0 offset 4.0}
+}
+# power: partitions
+# Each partition gets its own M7 straps, a VDD and VSS pair every 5.4 um,
+# in place of the core's. Sign-off draws a partition's whole current at the
+# middle of each of its M6 pins, so one pair straddles the middle.
+set partition_straps {width 0.544 spacing 0.176 pitch 5.4}
+# power: drain FIFOs
+# A FIFO draws its supply through M4 rails that the core M5 straps cross
+# once or twice. Each gets four pairs of its own, as the tile's banks do.
+set macro_strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 1.8 offset 1.38}
 }
 # The kit's via arrays break the V6 and V8 spacing rules at their default pitch.
 set cut_pitches {
@@ -89,6 +103,10 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 40.0
 set bump_pad 16.0
 set bump_source_step 4.0
+# The top VSS row stands 41 um below the north edge, against 21 um for VDD,
+# and the north tiles drew the worst VSS drop. VSS bumps are added on that
+# edge, between the VDD bumps of the top row.
+set north_edge_vss_bumps 1
 
 # placement: scan chains, stitched after global placement
 set scan_chains 8
