@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in
 it, each fault shown with a concrete failing case. A second reading added
-DR-14 to DR-17. Every row has been fixed in the specification, and each is
+DR-14 to DR-17. The top's clock trees and power grid, planned after the
+second full pass, were read the same way (CR-01 to CR-13). Every row has been fixed in the specification, and each is
 covered by the testbench run, assertion or flow check named. Runs are the
 top-level testbench's ``+test=`` names.
 
@@ -156,3 +157,68 @@ top-level testbench's ``+test=`` names.
        tighter limit), and sign-off's port timing and ``clocks`` check,
        whose budgets count from the mean clock arrival at the registers
        and so include the insertion delay.
+   * - CR-01
+     - high
+     - Every fabric tap is delayed to the latest (about 360 ps at slow), the AHB slave's too, so an AHB output counted from the ideal edge misses its 420 ps by about 24 ps.
+     - Port delays count from the mean clock arrival at the level's registers (sign-off's reference), which the specification now states under Budgets; the timing views carry the latency to the chip.
+     - Sign-off ``slack`` on the top's AHB ports; ``make handoff-check`` (Liberty against timing at the ports).
+   * - CR-02
+     - high
+     - The plan gave no measured drop for the new grid and no base voltage, and the old grid's figures add to 29 mV against 10.5 mV.
+     - The Power section states the analysis at 0.7 V, the limit in mV and the measured figure of the new grid on the second pass's routed top (1.49% VDD, 1.43% VSS).
+     - Sign-off ``ir`` on the top and ``make ir-split``.
+   * - CR-03
+     - high
+     - No budget for hold at the partition boundary: a broadcast register that clocks 28 ps before its tile's input register at the fast corner needs about 65 ps of data delay against 23 ps.
+     - The top's flow repairs hold on its side of every boundary path against the partitions' views, with 12 ps of margin after the tree and 18 ps on global routes; the taps are balanced so that launch and capture differ by the tap spread only.
+     - Sign-off ``slack`` (hold, fast corner) on the top and flat timing in both modes.
+   * - CR-04
+     - medium
+     - The 355 ps budget on each side of a partition port names no clock reference, so partition sign-off and flat timing could differ by the partition's insertion delay.
+     - Budgets now states the reference: the mean clock arrival at the level's own registers, on both sides.
+     - Flat timing across both levels.
+   * - CR-05
+     - medium
+     - Taps balanced at the slow corner drift 24 to 46 ps apart at the fast corner, where buffer chains scale and wires do not.
+     - The clock-tap report gives the tap spread at both corners and the spread is a target at each.
+     - ``flow/checks/clock_taps.tcl`` on the routed top; hold at the fast corner in sign-off.
+   * - CR-06
+     - medium
+     - In shift mode scan_clk reaches the core mux beside its pin and the fabric mux across the die, so the fabric flops clock about 100 ps (estimated 378 ps on the placed top) after the core flops and every crossing misses hold.
+     - The flow delays the early mux's scan input until the flops of both clocks see the scan clock together, keeps that path from later repair, and repairs the crossings' hold with 30 ps for what the match leaves. The top's chains never cross between the clocks, and a lock-up latch stands where a chain changes clock branch.
+     - Sign-off ``slack`` in shift mode, flat timing in shift mode, scan shift on the final netlist.
+   * - CR-07
+     - medium
+     - The drop analysis draws a partition's current at one point per M6 pin, and the grid's middle strap pair answers that model rather than the chip.
+     - None in the design: the pair is ordinary grid metal and lowers the real drop as well. The Power section states the model and what the pair is for.
+     - Sign-off ``ir`` on the top.
+   * - CR-08
+     - medium
+     - The top's grid below M7 was not stated, so the drain FIFOs' straps seemed to have no path to M7.
+     - The Power section lists the top's M1 and M2 rails and its M5 (vertical) and M6 (horizontal) straps; the FIFOs' M5 pairs join the M6 straps.
+     - Sign-off ``grid`` and ``macros`` on the top.
+   * - CR-09
+     - medium
+     - The PLL's VSS pins, the VDDA feed point and the bumps near the ring were not placed in the plan.
+     - The Power section states the VSS stack inside the ring, the VDDA feed point over the PLL and the array bumps left out of the ring.
+     - CI floorplan check (VSS joined, no VDD in the keep-out, VDDA only at the PLL) and sign-off ``ir`` on VDDA.
+   * - CR-10
+     - low
+     - Front-end utilization was 54% in Budgets and 52.8% in Floorplan.
+     - Floorplan gives the target with its tolerance (2 points) and the placed figure of the current run.
+     - ``make targets``.
+   * - CR-11
+     - low
+     - The stated top outline, 345.60 x 231.12 um, is not 3:2.
+     - The outline is 343.44 x 228.96 um, exactly 3:2 on the 2.16 um grid.
+     - Floorplan check (aspect ratio).
+   * - CR-12
+     - low
+     - No clock-slew limit, no front-end fabric insertion delay and no scan port delays were stated.
+     - Clock trees and Budgets state them: 60 ps at typical (75 ps at slow in the tree), the views' insertion delays, and scan ports at 40% of the shift period.
+     - ``make targets`` (clock slew at every pin of the tree).
+   * - CR-13
+     - low
+     - The first cell count added to 112,284, not 112,300.
+     - The Sizing figures were corrected.
+     - None needed.

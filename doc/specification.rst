@@ -319,7 +319,7 @@ pin, with the macros' clock pins taken off its macro tree and hung on the
 nearest register leaf, so that a table or bank is clocked at the depth of
 the flops around it. Each partition's view gives the latency from its clock
 pin to its flops (``max_clock_tree_path``), about 190 ps in the tile and
-210 ps in the front end at the slow corner.
+210 ps (core) and 140 ps (fabric) in the front end at the slow corner.
 
 At the top a tree built on straight-line estimates does not survive
 routing: only vertical M7 crosses a partition, so every horizontal stretch
@@ -359,7 +359,17 @@ per clock after the tree is built and within 50 ps after routing.
 
 Clock nets at the top are estimated with M6's resistance and capacitance
 and routed on M6 (horizontal, in the channels) and M7 (vertical) only, so
-that the routed tree is the tree that was timed. The script
+that the routed tree is the tree that was timed. The clock slew limit is
+60 ps at every pin of the tree at the typical corner; the tree is built to
+75 ps at the slow corner. The tap spread is a target at the slow and the
+fast corner alike, since buffer chains and wires scale differently.
+
+In shift mode ``scan_clk`` reaches the core mux beside the scan pins and
+the fabric mux across the die. Since every tap of a clock is balanced to
+its latest, the flow delays the early mux's scan input until the flops of
+both clocks see the scan clock together, and keeps that path from later
+repair. The crossings' hold is then repaired against the two trees with
+30 ps for what the match leaves and for derating on the unshared paths. The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep
@@ -429,7 +439,7 @@ Sizing
 
 ``TERMS`` was set from the cell counts of the first full-size synthesis and
 placement (run record "First placement of every level"). With three terms
-the subsystem placed 112,300 cells there (tile 19,278 four times, front end
+the subsystem placed 112,284 cells there (tile 19,278 four times, front end
 27,291, top 7,881, taps not counted). The other sizes were synthesized
 once, with an earlier four-slice multiplier: 90,045 cells for two terms and
 170,996 for four, against 129,397 for three. Scaled to the placed count of
@@ -445,7 +455,7 @@ over the 118,000 of the requirements. The first count was taken at
 placement, before the clock trees and hold repair. In the routed databases
 the hold buffers alone come to 2,565 cells in a tile, 2,972 in the front
 end and 2,495 at the top, and the clock-tree buffers to 255, 499 and 361,
-about 17,600 cells in all, which is more than the whole growth of 15,067.
+about 17,600 cells in all, which is more than the whole growth of 15,083.
 
 Floorplan
 ---------
@@ -456,15 +466,18 @@ area and the utilization target, so these figures are the current run's.
 ========================  ====================  ===========  ============================================
 Level                     Die (um)              Utilization  Placement
 ========================  ====================  ===========  ============================================
-gridder_tile              95.04 x 95.04         52.3%        six banks in facing pairs along the south
+gridder_tile              94.18 x 95.04         52.3%        six banks in facing pairs along the south
                                                              edge, pin edges toward a 10 um channel;
                                                              every signal pin on the north edge
-gridder_frontend          75.60 x 149.04        52.8%        kernel and weight RAMs facing the logic;
+gridder_frontend          74.74 x 149.04        52.8%        kernel and weight RAMs facing the logic;
                                                              visibility pins west, broadcast east
-gridder_top               345.60 x 231.12                    3:2 outline, see below
+gridder_top               343.44 x 228.96                    3:2 outline, see below
 ========================  ====================  ===========  ============================================
 
 Utilization counts cells, taps and macros over the core, as sign-off does.
+The floorplan scripts size each partition's core for its target within 2
+points (tiles 52%, front end 54%), and the table gives the placed figure.
+The partitions' outlines are fixed from the second full pass.
 At the top, the front end stands against the west edge with the AHB slave
 above it. The four tiles form a quad with 10 um channels, the north row
 mirrored about the x axis so that every tile's pins face the middle
@@ -508,6 +521,20 @@ bump column lands on a strap of its rail. The cut pitches keep the 45 nm V6
 and V7 spacing and the 57 nm V8 spacing. The drain FIFOs draw their supply
 through M4 rails, so each gets four M5 pairs of its own at 1.8 um, as the
 tile's banks do.
+
+Sign-off's drop analysis runs at 0.7 V, so the top's 1.5% is 10.5 mV and a
+partition's 0.5% is 3.5 mV. Rebuilt on the second pass's routed top and
+analysed with sign-off's own script, this grid gave 10.4 mV (1.49%) on VDD,
+10.0 mV (1.43%) on VSS and 0.12% on VDDA, against 6.14% and 7.81% for the
+first grid; these are estimates until the top is rebuilt on it.
+
+Below M7 the top has M1 and M2 rails and M5 (vertical) and M6 (horizontal)
+straps at 5.4 um, like the front end. The M8 VSS straps cross the PLL
+whole and drop onto its M7 VSS pins by V7 vias (the ring's routing
+blockage holds signals only). Over the PLL the VDD straps of M8 and M9 are
+handed to VDDA, fed from one point on M9 over the PLL's middle. Array bumps
+whose pads would touch the ring are left out, and a VDD bump stands west
+and one south of the ring.
 
 The drop analysis draws a partition's whole current (87 mA for a tile) at
 one point in the middle of each of its M6 pins. In the first grid the nearest
@@ -556,7 +583,12 @@ throughput                   16 core cycles per visibility
 ===========================  ==================================================
 
 Partition ports are registered at both ends, so each side of a partition
-boundary gets 40% of the period (355 ps at the core clock). The front end's
+boundary gets 40% of the period (355 ps at the core clock). Every port
+delay, at a partition and at the top, counts from the mean clock arrival at
+the level's own registers, which is where sign-off sets the reference, so
+a level's insertion delay is not charged to its ports. The timing views
+carry each level's latency to the level above. Scan ports are timed in
+shift mode at 40% of the 10 ns shift period. The front end's
 visibility ports take the top's 400 ps and 20 ps of wire from the west edge.
 
 RTL freeze

@@ -140,6 +140,7 @@ proc balance_clock_taps {} {
       $input disconnect
       $input connect $net
     }
+    set ::tap_latest $latest
     dict for {clock values} $spread {
       lappend report_lines [format "tap_balance round %d clock %s latest_ps %.1f spread_ps %.1f taps %d" \
         $round $clock [dict get $latest $clock] [tcl::mathfunc::max {*}$values] [llength $values]]
@@ -149,4 +150,84 @@ proc balance_clock_taps {} {
     }
   }
   lappend report_lines "tap_delay_buffers $delay_count"
+}
+
+# Scan clock matched at the two muxes
+# In shift mode scan_clk reaches the core mux beside its pin and the fabric
+# mux across the die. Every tap of a clock is balanced to its latest, so
+# the early mux's scan input gets delay buffers until the flops of both
+# clocks, the partitions' included, see the scan clock at the same time.
+# The nets on the way are kept from later repair.
+proc scan_source_pin {mux_pattern} {
+  set block [ord::get_db_block]
+  foreach pin [get_pins -of_objects [get_cells $mux_pattern -filter "ref_name =~ AO22*"] -filter "direction == input"] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    set path [list $net]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set net NULL
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      lappend path $net
+    }
+    if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "scan_clk"} {
+      return [list $pin $path]
+    }
+  }
+  error "clock_trunks: no scan clock input on $mux_pattern"
+}
+
+proc match_scan_clock {} {
+  upvar #0 core_mux_pattern core_mux_pattern fabric_mux_pattern fabric_mux_pattern \
+    clock_delay_buffer clock_delay_buffer clock_delay_step clock_delay_step \
+    report_lines report_lines tap_latest tap_latest
+  lassign [scan_source_pin $core_mux_pattern] core_pin core_path
+  lassign [scan_source_pin $fabric_mux_pattern] fabric_pin fabric_path
+
+  estimate_parasitics -placement
+  set core_output [get_pins -of_objects [get_cells $core_mux_pattern -filter "ref_name =~ AO22*"] -filter "direction == output"]
+  set fabric_output [get_pins -of_objects [get_cells $fabric_mux_pattern -filter "ref_name =~ AO22*"] -filter "direction == output"]
+  set core_tree [expr {[dict get $tap_latest core_clk] - [get_property $core_output arrival_max_rise]}]
+  set fabric_tree [expr {[dict get $tap_latest fabric_clk] - [get_property $fabric_output arrival_max_rise]}]
+
+  create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks scan_probe]
+  set core_shift [expr {[get_property $core_pin arrival_max_rise] + $core_tree}]
+  set fabric_shift [expr {[get_property $fabric_pin arrival_max_rise] + $fabric_tree}]
+  delete_clock [get_clocks scan_probe]
+
+  set difference [expr {$fabric_shift - $core_shift}]
+  if {$difference > 0} {
+    set early_pin $core_pin
+    set path $core_path
+  } else {
+    set early_pin $fabric_pin
+    set path $fabric_path
+  }
+  set buffers [expr {int(floor(abs($difference) / $clock_delay_step))}]
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $early_pin]]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $buffers} {incr index} {
+    lassign [new_buffer $clock_delay_buffer scan_clock_delay_$index [microns $x] [microns $y] $net] delay_inst net
+    lappend path $net
+  }
+  if {$buffers > 0} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach net [concat $core_path $fabric_path $path] {
+    set_dont_touch [get_nets [$net getName]]
+  }
+  lappend report_lines [format "scan_clock shift arrival at the flops core %.1f fabric %.1f ps, %d delay buffers ahead of %s" \
+    $core_shift $fabric_shift $buffers [get_full_name $early_pin]]
 }

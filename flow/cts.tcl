@@ -240,6 +240,8 @@ if {[info exists cts_clock_wire_length]} {
 }
 if {[info exists clock_trunks]} {
   balance_clock_taps
+  match_scan_clock
+  detailed_placement
 }
 
 # repair

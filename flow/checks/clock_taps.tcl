@@ -23,7 +23,7 @@ if {$parasitics eq "spef"} {
   set_wire_rc -clock -layer $cts_wire_layer
   set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
   set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
-  global_route -congestion_report_file $build_dir/clock_taps_congestion.rpt
+  global_route -congestion_report_file $build_dir/clock_taps_congestion.rpt -verbose
   estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer $cts_wire_layer
