@@ -13,14 +13,3 @@ delete_clock [get_clocks ref_clk]
 # since sign-off times them only in shift mode.
 unset_case_analysis [get_ports scan_en]
 set_max_delay 3000 -from [get_ports scan_en]
-
-# crossings
-# In shift mode scan_clk clocks both sides of every crossing, matched at the
-# two muxes so that the flops of both clocks see it together. The flow
-# therefore repairs the crossings' hold against the two trees' latencies,
-# with 30 ps for the scan clock's delay chain, the delay step that the match
-# leaves, and derating on the paths that the two trees do not share.
-unset_path_exceptions -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_min_delay 30 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_min_delay 30 -from [get_clocks core_clk] -to [get_clocks fabric_clk]

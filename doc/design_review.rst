@@ -185,7 +185,7 @@ top-level testbench's ``+test=`` names.
    * - CR-06
      - medium
      - In shift mode scan_clk reaches the core mux beside its pin and the fabric mux across the die, so the fabric flops clock about 100 ps (estimated 378 ps on the placed top) after the core flops and every crossing misses hold.
-     - The flow delays the early mux's scan input until the flops of both clocks see the scan clock together, keeps that path from later repair, and repairs the crossings' hold with 30 ps for what the match leaves. The top's chains never cross between the clocks, and a lock-up latch stands where a chain changes clock branch.
+     - The flow delays the early mux's scan input until the flops of both clocks see the scan clock together, keeps that path from later repair; the match leaves at most one delay step between the two clocks' flops. The top's chains never cross between the clocks, and a lock-up latch stands where a chain changes clock branch.
      - Sign-off ``slack`` in shift mode, flat timing in shift mode, scan shift on the final netlist.
    * - CR-07
      - medium

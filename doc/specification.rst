@@ -368,8 +368,8 @@ In shift mode ``scan_clk`` reaches the core mux beside the scan pins and
 the fabric mux across the die. Since every tap of a clock is balanced to
 its latest, the flow delays the early mux's scan input until the flops of
 both clocks see the scan clock together, and keeps that path from later
-repair. The crossings' hold is then repaired against the two trees with
-30 ps for what the match leaves and for derating on the unshared paths. The script
+repair. The match leaves at most one delay step (about 20 ps) between the
+two clocks' flops in shift mode. The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep

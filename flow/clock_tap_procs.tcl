@@ -1,5 +1,9 @@
 # Clock trunk helpers: buffers, partition insertion delays and tap latencies
 
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -85,20 +89,42 @@ namespace eval clock_trunks {
   }
 }
 
-# latency balancing, called once the tree's nets are repaired
-# Each tap that is early gets delay buffers ahead of it, in two rounds, the
-# second one trimming what the first left.
-proc balance_clock_taps {} {
-  upvar #0 partition_taps partition_taps register_taps register_taps \
-    clock_delay_step clock_delay_step clock_balance_tolerance clock_balance_tolerance \
-    clock_delay_buffer clock_delay_buffer report_lines report_lines
-  set taps $partition_taps
-  foreach tap $register_taps {
-    lappend taps [list {*}$tap {}]
+# The taps of a level by name: a partition tap with the partition pins that
+# it drives, a register tap with none.
+proc find_clock_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clktap_* $name]} {
+      continue
+    }
+    set clock [expr {[string match *core_clk* $name] ? "core_clk" : "fabric_clk"}]
+    set members {}
+    if {[string match clktap_partition_* $name]} {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          lappend members $iterm
+        }
+      }
+    }
+    lappend taps [list $clock $inst $members]
   }
+  return $taps
+}
+
+# latency balancing
+# Each tap that is early gets delay buffers ahead of it, in two rounds, the
+# second one trimming what the first left; a third round only measures.
+# The caller gives the commands that bring parasitics up to date before a
+# measure and that settle new buffers after a round.
+proc balance_clock_taps {stage measure settle} {
+  upvar #0 clock_delay_step clock_delay_step clock_balance_tolerance clock_balance_tolerance \
+    clock_delay_buffer clock_delay_buffer report_lines report_lines
+  set block [ord::get_db_block]
+  set taps [find_clock_taps]
   set delay_count 0
   foreach round {1 2 3} {
-    estimate_parasitics -placement
+    uplevel #0 $measure
     set latency {}
     set latest {}
     foreach tap $taps {
@@ -121,7 +147,7 @@ proc balance_clock_taps {} {
       }
       set short [expr {[dict get $latest $clock] - [dict get $latency $name]}]
       dict lappend spread $clock $short
-      puts [format "clock_trunks: round %d %s %s latency %.1f ps, %.1f ps early" $round $clock $name \
+      puts [format "clock_trunks: %s round %d %s %s latency %.1f ps, %.1f ps early" $stage $round $clock $name \
         [dict get $latency $name] $short]
       # Rounded down, since a delay buffer is often slower than the step
       # and an overshoot makes every other tap late.
@@ -133,7 +159,7 @@ proc balance_clock_taps {} {
       set net [$input getNet]
       lassign [$inst getLocation] x y
       for {set index 0} {$index < $buffers} {incr index} {
-        set delay_name clkdelay_$delay_count
+        set delay_name clkdelay_${stage}_$delay_count
         incr delay_count
         lassign [new_buffer $clock_delay_buffer $delay_name [microns $x] [microns $y] $net] delay_inst net
       }
@@ -142,14 +168,14 @@ proc balance_clock_taps {} {
     }
     set ::tap_latest $latest
     dict for {clock values} $spread {
-      lappend report_lines [format "tap_balance round %d clock %s latest_ps %.1f spread_ps %.1f taps %d" \
-        $round $clock [dict get $latest $clock] [tcl::mathfunc::max {*}$values] [llength $values]]
+      lappend report_lines [format "tap_balance %s round %d clock %s latest_ps %.1f spread_ps %.1f taps %d" \
+        $stage $round $clock [dict get $latest $clock] [tcl::mathfunc::max {*}$values] [llength $values]]
     }
     if {$round < 3} {
-      detailed_placement
+      uplevel #0 $settle
     }
   }
-  lappend report_lines "tap_delay_buffers $delay_count"
+  lappend report_lines "tap_delay_buffers $stage $delay_count"
 }
 
 # Scan clock matched at the two muxes

@@ -67,10 +67,7 @@ proc resolve {name} {
 }
 
 # nodes: name x y output_net depth
-set trunk_nodes {}
 set tap_nets {}
-set register_taps {}
-set partition_taps {}
 
 foreach {clock paths} $clock_trunks {
   if {$clock eq "core_clk"} {
@@ -191,15 +188,11 @@ foreach {clock paths} $clock_trunks {
         $iterm disconnect
         $iterm connect $tap_net
       }
-      if {$kind eq "partition"} {
-        lappend partition_taps [list $clock $tap_inst $members]
-      } else {
-        lappend register_taps [list $clock $tap_inst]
+      if {$kind eq "register"} {
         lappend tap_nets [$tap_net getName]
       }
     }
   }
-  lappend trunk_nodes {*}$nodes
 }
 
 # Trunk and tap buffers go to the nearest legal site now, so that the

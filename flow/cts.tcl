@@ -239,9 +239,10 @@ if {[info exists cts_clock_wire_length]} {
   repair_clock_nets
 }
 if {[info exists clock_trunks]} {
-  balance_clock_taps
+  balance_clock_taps cts {estimate_parasitics -placement} {detailed_placement}
   match_scan_clock
   detailed_placement
+  estimate_parasitics -placement
 }
 
 # repair

@@ -4,9 +4,6 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/settings/$level.tcl
 source flow/clock_tap_procs.tcl
-proc microns {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
 set build_dir build/$level
 
 set block [ord::get_db_block]
@@ -30,25 +27,14 @@ if {$parasitics eq "spef"} {
   estimate_parasitics -placement
 }
 
-# taps by name: partition taps drive block pins, register taps the rest
+# taps
 set failures 0
 set latest {}
 set earliest {}
-foreach inst [$block getInsts] {
+foreach tap [find_clock_taps] {
+  lassign $tap clock inst
   set name [$inst getName]
-  if {![string match clktap_* $name]} {
-    continue
-  }
-  set clock [expr {[string match *core_clk* $name] ? "core_clk" : "fabric_clk"}]
-  set members {}
-  if {[string match clktap_partition_* $name]} {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-        lappend members $iterm
-      }
-    }
-  }
-  set value [::clock_trunks::tap_latency [list $clock $inst $members]]
+  set value [::clock_trunks::tap_latency $tap]
   if {$value eq ""} {
     puts "clock_taps: FAIL no sinks below $name"
     incr failures
