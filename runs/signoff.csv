@@ -18,18 +18,18 @@ gridder_frontend,wire_length_um,162834
 gridder_tile,bench_core_cycles_per_visibility,16
 gridder_tile,bench_drain_fabric_cycles,768
 gridder_tile,bench_fill_core_cycles,55
-gridder_tile,cell_area_um2,2723.97
+gridder_tile,cell_area_um2,2723.69
 gridder_tile,core_area_um2,8151.74
 gridder_tile,die_area_um2,8950.49
 gridder_tile,excepted_endpoints,0
 gridder_tile,exceptions,2
-gridder_tile,hold_slack_ns,0.011458
+gridder_tile,hold_slack_ns,0.010469
 gridder_tile,period_ns,0.8888
-gridder_tile,power_mw,61.1806
-gridder_tile,setup_slack_ns,0.009288
+gridder_tile,power_mw,61.1904
+gridder_tile,setup_slack_ns,0.007951
 gridder_tile,synth_cells,18156
 gridder_tile,timed_endpoints,9378
-gridder_tile,wire_length_um,103840
+gridder_tile,wire_length_um,103929
 gridder_top,bench_core_cycles_per_visibility,16
 gridder_top,bench_drain_fabric_cycles,768
 gridder_top,bench_fill_core_cycles,55
