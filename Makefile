@@ -1,9 +1,9 @@
 # Lakeshore-GRD implementation flow, one level at a time (make place LEVEL=gridder_tile)
 
 LEVEL ?= gridder_tile
-# Results repeat exactly only at one thread count: 7 for a partition, so
-# that both build side by side, and 14 for the top, which builds alone.
-NUM_THREADS ?= $(if $(filter gridder_top,$(LEVEL)),14,7)
+# Results repeat exactly only at one thread count: 7 for a partition and 8
+# for the top, so that a partition and the top build side by side.
+NUM_THREADS ?= $(if $(filter gridder_top,$(LEVEL)),8,7)
 PARTITIONS := gridder_tile gridder_frontend
 LEVELS := $(PARTITIONS) gridder_top
 

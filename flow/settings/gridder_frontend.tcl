@@ -67,9 +67,6 @@ set cts_buffer_distance 60
 # Clock-pin slew must stay under 60 ps at the typical corner. The tree is
 # repaired to this limit at the slow corner, which is about 1.3 times slower.
 set cts_max_slew 75
-# Clock nets are cut at 40 um after the tree, so that no root or tap net
-# runs long from a pin to its buffer.
-set cts_clock_wire_length 40
 # The tables' clock pins leave the tree builder's macro tree, which clocks
 # them well ahead of the flops, and are hung on the nearest register leaf.
 set cts_detached_macros {fakeram_256x128 fakeram7_256x32}

@@ -123,9 +123,10 @@ set slow_corner slow
 set fast_corner fast
 
 # clock tree
-# Clock wires are estimated as M6, the channels' horizontal layer, and are
-# routed on M6 and M7 only, so that the routed tree is the one timed.
-set cts_wire_layer M6
+# Clock wires are estimated as M5 and routed on M4 to M7; the taps are
+# balanced again on the global routes. Routed on M6 and M7 alone, the
+# trunks found no room in the middle channel and detoured round the tiles.
+set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_cluster_size 20
@@ -173,8 +174,11 @@ set clock_trunks {
 # routing
 # M1 is left to pin access, so global routes start on M2.
 set route_layers {M2 M7}
-set clock_route_layers {M6 M7}
-set route_adjustment 0.25
+set clock_route_layers {M4 M7}
+# The middle channel carries the broadcast and the drain lanes, about 500
+# horizontal wires in 10 um; at 0.25 the global router sent some trunks
+# round the tiles (580 ps of slew).
+set route_adjustment 0.15
 # Repair runs on global routes too. Its long-wire buffers can land over a
 # tile, where there are no rows; legalization may move them up to half a
 # tile (47 um, 870 sites or 176 rows) to the nearest channel.
