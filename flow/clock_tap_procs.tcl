@@ -176,6 +176,11 @@ proc balance_clock_taps {stage measure settle} {
     }
   }
   lappend report_lines "tap_delay_buffers $stage $delay_count"
+
+  # Port delays count from the registers' mean clock arrival, which the
+  # balancing has moved, so the constraints are read again.
+  read_flow_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 # Scan clock matched at the two muxes

@@ -21,7 +21,10 @@ proc microns {value} {
 }
 
 set_wire_rc -clock -layer $cts_wire_layer
-set_max_transition $cts_max_slew -clock_path [all_clocks]
+# The tree is built and repaired to 95% of the slew limit, which the
+# builder's leaves otherwise overran by a fraction of a picosecond.
+set cts_build_slew [expr {0.95 * $cts_max_slew}]
+set_max_transition $cts_build_slew -clock_path [all_clocks]
 
 # detached macro clock pins
 set detached {}
@@ -229,7 +232,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_max_transition $cts_max_slew -clock_path [all_clocks]
+set_max_transition $cts_build_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 # A level can cap the length of its clock nets, where the tree builder's
 # taps run long: at the top, a partition pin's net ran 130 um (206 ps).

@@ -1,0 +1,185 @@
+Third pass: partitions closed, the top's clocks and grid rebuilt
+================================================================
+
+This pass worked through the misses that the second full pass left (run
+record "Second full pass"): first the partitions, then the top's clock
+trees and power grid, which were planned in the specification and reviewed
+before they were built. Figures are from the flow's own reports unless a
+line names sign-off.
+
+Constraints
+-----------
+
+The SDCs in ``constraints/`` are now exactly what sign-off reads and what
+is handed over. The flow's own additions moved to
+``constraints/LEVEL.flow.sdc``, read only with the functional constraints:
+the scan enable freed of its case analysis and bounded at 3 ns, the front
+end's crossing hold repaired for shift mode, and ``ref_clk`` dropped at the
+top. In functional mode the top's scan data ports are timed against the
+core clock, the clock of most chain ends (the tiles' chains entirely),
+instead of the fabric clock. A chain end on a fabric flop is a crossing
+under the existing one-period bound.
+
+A first overlay also lifted the top's crossing hold false paths, to get
+their hold repaired for shift mode. After the tree it left -31.9 ps on
+paths from the (now core-clocked) scan input ports into fabric flops,
+which were no crossings of interest, so the top keeps sign-off's false
+paths and shift mode rests on the scan clock match below.
+
+ECO stage
+---------
+
+``make eco`` runs between routing and finish. The routed level is extracted
+in a session of its own, and every data-path cell on a failing path is
+swapped to a faster threshold flavour (setup, slow corner) or a slower one
+(hold, fast corner, where the cell has 30 ps of setup slack). The flavours
+share their layout, so no wire changes and the routed database stays
+clean. A first attempt with ``repair_timing -match_cell_footprint
+-skip_buffering`` on the routed database crashed in the global router's
+callback (``grt::GlobalRouter::addDirtyNet``, signal 11).
+
+On the front end's second-pass database the stage took setup from -7.1 ps
+to +5.3 ps with 13 swaps in 75 s, hold unchanged at +4.8 ps. On the tile of
+this pass it found nothing to do.
+
+Tile
+----
+
+Rebuilt with M5 straps at 3.24 um (5.4 um before) and 10% slew and
+capacitance margins on every repair (``make views``, 7 threads).
+
+=======================  ==============================================
+Stage                    gridder_tile
+=======================  ==============================================
+placement                +17.8 / 0, hold -8.7, 18,189 cells, 51.5%
+clock tree               +11.9 / 0, hold +5.6, skew 35.1 ps
+global route             -30.4 / -673, hold -7.5, overflow 0
+after repair             0.0 / 0, hold +17.6
+detailed route           0 violations, 37 min
+ECO                      no swap needed
+finish, extracted        +8.0 / 0, hold +10.5, skew 30.5 ps
+=======================  ==============================================
+
+Sign-off's whole run with ``--record`` gave **SIGNOFF PASS** (28 passed):
+setup +8.0 ps, hold +10.5 ps, IR drop VDD 0.491% and VSS 0.496% (0.503%
+before), power 61.2 mW, die 8950.5 um2 against the 8951 um2 goal. Scan
+shift 8 of 8 chains and our targets 14 of 14. The first run of this pass
+ended SIGNOFF FAIL only because the pending row for the tile's IR drop
+matched nothing; the row was removed.
+
+The denser M5 straps moved the drop by 0.012 points only, so the drop sits
+in the via stacks and rails under the banks' clock buffers rather than
+between the straps, and the margin is 0.004 points. This is listed as a
+weakness.
+
+Front end
+---------
+
+The first rebuild of this pass moved ``fabric_clk`` to the west end of the
+north edge, over the FIFO's write side, and cut clock nets at 40 um after
+the tree. It ended at -10.2 ps of setup after the ECO (3 swaps), with core
+skew 61 ps against 35 ps in the second pass:
+
+::
+
+  u_rows.g_term[1].row_tap_q[11]_reg/CLK   launch 255.6 ps (gated branch, wire5138 inserted)
+  u_rows.g_term[1].u_real.high_q[21]_reg   capture 185.5 ps
+  slack -10.21 ps
+
+The cut put a buffer into the row-tap clock gate's branch after the tree
+was balanced, so the launch came 70 ps after the capture. The cut was
+taken out again for the front end, and the level rebuilt from the tree.
+
+Top: clock trunks
+-----------------
+
+The top's tree is now built by ``flow/clock_trunks.tcl``: trunks every
+80 um along the channels, taps for the partitions' pins and for the
+registers, the tree builder only for the registers' leaves, and every tap
+delayed to the latest of its clock, partitions counted with their views'
+insertion delay. Tried on the second pass's placed top (old partition
+views):
+
+==================================  ===========================  ===========================
+Run                                 Core taps: spread, latest    Fabric taps: spread, latest
+==================================  ===========================  ===========================
+40 um steps, rounded to nearest     76 ps, 933 ps                60 ps, 759 ps
+80 um BUFx16f steps, rounded down   14 ps, 535 ps                21 ps, 502 ps
+==================================  ===========================  ===========================
+
+Rounding the delay-buffer count to the nearest made taps overshoot and
+pushed every other tap later in each round, so the count is now rounded
+down. After the tree, setup was +57.6 ps (core) and +2.1 ps (fabric), hold
++10.9 ps.
+
+The same tree on global routes told another story. With clocks on M6 and
+M7 only, the global router was still in its 33rd extra iteration after
+55 minutes and was stopped. With M4 to M7 it reached zero overflow, but
+the taps spread 373 ps (core) and 439 ps (fabric), and a trunk net that runs
+80 um straight along the middle channel was routed west to the die's edge,
+up to the north edge, east over the tiles' tops and down again: 581 ps of
+slew. The middle channel carries about 500 horizontal wires (broadcast and
+drain lanes) in 10 um, which the 0.25 adjustment leaves no room for. The
+top now routes clocks on M4 to M7 at an adjustment of 0.15 and balances
+its taps again on the global routes, in the route stage.
+
+In shift mode ``scan_clk`` reached the fabric mux 378 ps after the core mux
+on the placed top. The flow now delays the early mux's scan input until
+the flops of both clocks see it together (16 delay buffers there) and keeps
+that path from later repair.
+
+Top: power grid
+---------------
+
+The drop of the second pass was split by layer by re-solving OpenROAD's
+own network: on VSS at ``u_tile0`` (54.7 mV) 27.5 mV was in the tiles' M6
+pins, because the drop analysis draws a partition's whole current at one
+point in the middle of each pin and the nearest M7 strap stood 5.2 um
+away, 13.1 mV in M8 and 7.8 mV in M9. The new grid (specification, Power)
+puts a VDD and VSS pair on each partition's middle, M7 pairs every 5.4 um,
+M8 and M9 at the kit's 2 um width on 6 and 8 um pitches, straps over the
+drain FIFOs and VSS bumps on the north edge. Rebuilt on a copy of the
+second pass's routed top and analysed with sign-off's own script:
+
+======  ===========  ===========
+Net     first grid   new grid
+======  ===========  ===========
+VDD     6.14%        1.49%
+VSS     7.81%        1.43%
+VDDA    0.86%        0.12%
+======  ===========  ===========
+
+These are estimates until the top is built on the grid.
+
+Review
+------
+
+The clock and power plans were read against the requirements by a reader
+who had no part in them. Thirteen faults (CR-01 to CR-13 in the design
+review) were shown with failing cases; the high ones were the I/O
+reference of the balanced fabric taps, the missing drop figure of the new
+grid, and hold at the partition boundaries. The fixes are in the
+specification and the flow.
+
+Scan at the top
+---------------
+
+The 16 bits that chains 0, 2 and 5 lost on the second pass's routed top
+were traced link by link. Every one sat on a link from a flop behind a
+clock gate to a flop on the ungated register tree of the same clock; no
+chain of the top crosses between the core and the fabric clock (chains 0
+to 4 are core, 5 to 7 fabric). Seven of the 16 were hold misses in timing
+(worst -158.2 ps at the fast corner); the others were races of the
+zero-delay simulation, where the capture clock passes through five or more
+cells more than the launch clock. The stitch now walks each band once per
+clock branch and puts a ``DLLx1`` lock-up latch (open while the launching
+clock is low) where the chain changes branch: 22 latches on that
+placement. On a copy of the routed top with latches at the old crossings,
+48 of 48 chains shifted.
+
+Not done in this pass
+---------------------
+
+- The drop under the tile's bank clock buffers has 0.004 points of margin.
+- Detailed routing on the top with the new trunks, grid and repair; its
+  figures follow below when the run has ended.
