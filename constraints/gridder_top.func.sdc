@@ -51,12 +51,17 @@ set_input_delay {*}$fabric_side -min 0 $other_inputs
 
 # scan data, 40% of the core period: the chains begin and end mostly on
 # core-clock flops (the tiles' chains entirely), so the ports take the core
-# clock. A chain end on a fabric flop is a crossing and takes the bound below.
+# clock.
 set core_side [at_mean_arrival core_clk]
 set_input_delay {*}$core_side -max 355 [get_ports scan_in[*]]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_side -max 355 [get_ports scan_out[*]]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
+# With scan_en held at 0, scan_in reaches only SI pins that no flop selects
+# and scan_out carries no data, so their setup is not timed here; shift mode
+# times them against scan_clk at 4 ns. The ports keep their hold checks.
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]
 
 # clock crossings: Gray pointers, the bridge handshake with held data, reset-state, reset and lock
 # synchronizers. A bound of one core period keeps pointer bits and held data within one sampling

@@ -129,7 +129,8 @@ set fast_corner fast
 set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
-set cts_cluster_size 20
+# Leaves of 16 registers: at 20 a drain lane's leaf net reached 75.1 ps.
+set cts_cluster_size 16
 set cts_cluster_diameter 40
 set cts_buffer_distance 60
 # Clock-pin slew must stay under 60 ps at the typical corner. The tree is
