@@ -179,6 +179,7 @@ foreach entry $detached {
 }
 
 set macro_index 0
+set macro_twins {}
 foreach entry $detached {
   lassign $entry iterm root_name
   set inst [$iterm getInst]
@@ -222,6 +223,7 @@ foreach entry $detached {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s from %s, beside %s" [$iterm getName] [$buffer getName] \
     [$parent getName] [$leaf_buffer getName]]
+  lappend macro_twins [list $buffer $leaf_buffer]
   incr macro_index
 }
 detailed_placement
@@ -243,6 +245,15 @@ if {[info exists cts_clock_wire_length]} {
 }
 if {[info exists clock_trunks]} {
   balance_clock_taps cts {estimate_parasitics -placement} {detailed_placement}
+
+  # A macro's twin hangs where its leaf buffer now takes its clock, behind
+  # any delay buffers that the balancing put ahead of that leaf.
+  foreach pair $macro_twins {
+    lassign $pair twin leaf
+    set twin_input [$twin findITerm A]
+    $twin_input disconnect
+    $twin_input connect [[$leaf findITerm A] getNet]
+  }
   match_scan_clock
   detailed_placement
   estimate_parasitics -placement

@@ -47,9 +47,12 @@ set fence_size 8.0
 
 # floorplan: pins
 # Named spans are worked out from the floorplan: above_frontend is the west
-# edge over the front end, drain_span the south edge east of the quad's
-# middle, below_pll the east edge under the PLL ring, pll the north edge
-# over the PLL's ref_clk pin. The visibility pins face the front end's own.
+# edge over the front end, drain_span the south edge east of the middle of
+# the east tile column, under the drain FIFOs and the output register (from
+# the quad's middle, the pins bunched 60 to 100 um west of the register and
+# drain_tready's fanout missed by 135 ps), below_pll the east edge under the
+# PLL ring, pll the north edge over the PLL's ref_clk pin. The visibility
+# pins face the front end's own.
 set pin_layers {horizontal M4 vertical M5}
 set pin_sides {
   {west facing_frontend} {vis_*}
