@@ -357,10 +357,12 @@ launch and the top's capture on the broadcast, drain lanes, table access
 and control line up. The tap latencies must lie within 25 ps of each other
 per clock after the tree is built and within 50 ps after routing.
 
-Clock nets at the top are routed on M4 to M7. The tree is built on
-estimates with M5's resistance and capacitance, and the taps are balanced
-again on the global routes, which the clock wires then follow into
-detailed routing, so that the routed tree is the tree that was timed. The
+Clock nets at the top are routed on M4 to M7, and the tree is built on
+estimates with M5's resistance and capacitance. The routed tree is the
+tree that was timed only where the trunks find room in the channels: the
+middle channel carries about 500 horizontal wires (broadcast and drain
+lanes) in 10 um, and there the global router still sends some clock nets
+round the tiles (run record "Third pass"). The
 clock slew limit is 60 ps at every pin of the tree at the typical corner;
 the tree is built to 75 ps at the slow corner. The tap spread is a target at the slow and the
 fast corner alike, since buffer chains and wires scale differently.

@@ -79,8 +79,9 @@ set before_repair [slack_summary "global_route"]
 # long-wire buffers over the partitions, which legalization could not place
 # (DPL-0036), and each hold buffer cost a legalization pass of a minute.
 set final_overflow $overflow
-set report_lines {}
 if {![info exists route_repair] || $route_repair} {
+  repair_design -slew_margin 10 -cap_margin 10
+
   # Long-wire buffers can land over a partition, where there are no rows,
   # and the default search stops short of the nearest channel. A level
   # with partitions sets a reach (sites, rows) that spans half of one.
@@ -88,19 +89,6 @@ if {![info exists route_repair] || $route_repair} {
   if {[info exists route_placement_reach]} {
     set placement_reach $route_placement_reach
   }
-
-  # A level with its own clock trunks balances its taps again on the
-  # global routes, which its clock wires now follow.
-  if {[info exists clock_trunks]} {
-    source flow/clock_tap_procs.tcl
-    global_route -start_incremental
-    balance_clock_taps route {estimate_parasitics -global_routing} \
-      "detailed_placement -max_displacement {$placement_reach}; global_route -end_incremental; global_route -start_incremental"
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
-
-  repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement -max_displacement $placement_reach
   global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_design.rpt
@@ -165,7 +153,6 @@ foreach line [list \
     "global_route_overflow_after_repair $final_overflow" \
     $before_repair \
     $after_repair \
-    {*}$report_lines \
     "routing_violations $violations" \
     "antenna_nets $antenna_nets" \
     "wire_length_um $wire_length vias $vias" \

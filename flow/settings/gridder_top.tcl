@@ -126,9 +126,9 @@ set slow_corner slow
 set fast_corner fast
 
 # clock tree
-# Clock wires are estimated as M5 and routed on M4 to M7; the taps are
-# balanced again on the global routes. Routed on M6 and M7 alone, the
-# trunks found no room in the middle channel and detoured round the tiles.
+# Clock wires are estimated as M5 and routed on M4 to M7. Routed on M6 and
+# M7 alone, the trunks found no room in the middle channel and detoured
+# round the tiles.
 set cts_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
