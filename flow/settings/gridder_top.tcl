@@ -183,9 +183,10 @@ set clock_route_layers {M4 M7}
 # horizontal wires in 10 um; at 0.25 the global router sent some trunks
 # round the tiles (580 ps of slew).
 set route_adjustment 0.15
-# Repair runs on global routes too. Its long-wire buffers can land over a
-# tile, where there are no rows; legalization may move them up to half a
-# tile (47 um, 870 sites or 176 rows) to the nearest channel.
+# Repair on global routes is left out: twice its first legalization, the
+# one inside repair_design, could not place 14 long-wire buffers
+# (DPL-0036), with and without moving them off the partitions first.
+set route_repair 0
 set route_placement_reach {1000 200}
 set route_hold_margin 18
 
