@@ -29,6 +29,13 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-25  gridder_top       placement   +25.0      0           +0.1                          1271        Second full pass
 2026-12-25  gridder_top       clock tree  +1.2       0           -63.7                         1271        Second full pass
 2026-12-25  gridder_top       finish      -854.1     -43105      -442.5      0         0       1558        Second full pass
+2026-12-25  gridder_tile      placement   +17.8      0           -8.7                          2465        Third pass
+2026-12-25  gridder_tile      finish      +8.0       0           +10.5       0         0       2724        Third pass
+2026-12-25  gridder_frontend  finish      -10.2      -19.5       +1.1        0         0                  Third pass
+2026-12-25  gridder_frontend  clock tree  +7.5       0           +6.9                                      Third pass
+2026-12-25  gridder_frontend  finish      +4.6       0           +0.2        0         0       4012        Third pass
+2026-12-25  gridder_top       placement   -102.5     -22763      -3.7                          1248        Third pass
+2026-12-25  gridder_top       clock tree  -135.2     -32788      +11.5                         1248        Third pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 The top's placement and clock-tree rows are its fabric clock (the clock

@@ -88,7 +88,38 @@ skew 61 ps against 35 ps in the second pass:
 
 The cut put a buffer into the row-tap clock gate's branch after the tree
 was balanced, so the launch came 70 ps after the capture. The cut was
-taken out again for the front end, and the level rebuilt from the tree.
+taken out again for the front end, and the level rebuilt from the tree
+(``make views LEVEL=gridder_frontend -o place``, since only the tree's
+settings had changed):
+
+=======================  ==============================================
+Stage                    gridder_frontend, second rebuild
+=======================  ==============================================
+clock tree               +7.5 / 0, hold +6.9, core skew 33.5 ps
+                         (67.7 ps with the cut), fabric skew 13.4 ps
+global route             -27.1 / -1286, hold +3.1, overflow 0
+after repair             -1.7 / -4.8, hold +14.8 (1,775 hold buffers)
+detailed route           0 violations, 49 min
+ECO                      one hold swap: hold -3.3 -> +0.2 ps
+finish, extracted        +4.6 / 0, hold +0.2, core skew 30.7 ps
+=======================  ==============================================
+
+The route stage's report was not written: ``route.tcl`` was edited while
+the stage ran, and OpenROAD, which reads a script as it goes, stopped in
+the report lines after the database had been written (``Error: route.tcl,
+183 extra characters after close-quote``). The stages after it were run
+with ``-o route``. The tile's first route of this pass was lost the same
+way, 34 minutes into detailed routing, and was run again.
+
+Sign-off's whole run with ``--record`` gave **SIGNOFF PASS** (28 passed):
+setup +4.6 ps, hold +0.2 ps, IR drop VDD 0.351% and VSS 0.439%, power
+18.0 mW, 31,222 placed cells. Scan shift 8 of 8 chains. Our targets pass
+13 of 17: the fabric root buffer is within its slew now (the worst fabric
+pin is a leaf), but six pins of the column-tap clock gate's tree reach
+65.1 ps at typical against 60 ps, nearly the same at every corner, so those
+tree nets are wire-bound. The first sign-off run of the rebuilt level
+failed only on the pending rows for setup and the scan-enable slew, which
+matched nothing and were removed.
 
 Top: clock trunks
 -----------------

@@ -10,49 +10,54 @@ an accumulator tile.
 
 ![Routed top level, second full pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. In the second full pass every level was
-routed to GDS and taken through sign-off's whole run (run record "Second
-full pass"), and every level ends SIGNOFF OPEN: each check passes except
-those listed in `signoff/pending`. The partitions are close (tile IR drop
-0.503%, front end setup -7.1 ps and one slew on the scan enable). The top
-routes clean and passes its functional, equivalence, crossing, DRC, LVS and
-routing checks, but its clock tree, built against straight wires, came out
-of routing with 511 ps of skew, so its timing, slew and IR drop are far off,
-and flat timing across both levels shows the same. The RTL is frozen
-(specification, RTL freeze).
+The design is **not signed off**. The two partitions pass sign-off's whole
+run (**SIGNOFF PASS** on `gridder_tile` and on `gridder_frontend`, run
+record "Third pass"). The top has new clock trunks along the channels and a
+new power grid, planned in the specification and reviewed before they were
+built (design review, CR-01 to CR-13), and is being routed on them; its
+figures below are still those of the second full pass unless a row says
+otherwise. The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
 
-Figures are from the second full pass (`runs/runs.rst`): the partitions
-were built by the flow of commit cd8da04 and signed off with `signoff run
-... --record` (`runs/signoff.csv`); the top was built on their views, its
-route and finish stages run by hand with make's commands (run record).
+Each figure names the run that gave it; the run records are in `runs/`.
+Figures that rest on the kit's typical-only memory views (every path into
+or out of a table, bank or FIFO macro, and the macros' power) are
+estimates.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | bench, run `test=workload` |
-| Bench runs | all pass | 10 of 10 | sign-off `bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | pass | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 96.8% of branches (top); 100% of each partition's own | sign-off `coverage`, in CI |
-| Scan shift | every chain shifts | 8 of 8 chains on the final tile and front end | `make scan-shift SCAN_CHECKPOINT=6_final.odb` |
-| Four-state start-up | no control output unknown after reset | none unknown over 4,016 cycles | `make four-state` |
-| Core clock | 888.8 ps at SS, 27 ps uncertainty | tile +9.3 ps, front end -7.1 ps (3 endpoints) after extraction | sign-off `slack` |
-| Fabric clock | 1000 ps at SS, 30 ps uncertainty | front end +41.4 ps | sign-off `slack` |
-| Hold | 10 ps uncertainty, SS and FF | tile +11.5 ps, front end +4.8 ps, both modes; top -197 ps (func), -443 ps (shift) | sign-off `slack` |
-| Gate-level simulation | every run from every start | pass on every level | sign-off `gatesim` |
-| Utilization | tiles 52%, front end 54% | 51.5%, 53.6% placed | `make targets` |
-| SLVT share | at most 35% per level | 23.5%, 20.3% | `make targets` |
-| Clock slew | 60 ps at typical | tile 48.9 ps; front end 67.4 ps at its fabric root buffer | `make targets` |
-| Cells | about 118,000 placed | tile 21,198 x 4, front end 31,282, top 11,293: 127,367 | sign-off `placement` |
-| Static IR drop | 0.5% per partition, 1.5% top | tile 0.503%, front end 0.47% | sign-off `ir` |
-| DRC, LVS | clean | clean on both partitions; top LVS clean, top DRC clean on 161 of its 805 windows (sign-off's sample) | sign-off `drc`, `lvs` |
-| Layers | partitions M1-M6, top M7, M8/M9 power | partitions routed on M2-M6, the top on M2-M7 | routing |
-| Top timing | both clocks, SS and FF | setup -854 ps (func, SS), after a routed tree with 511 ps of core skew | sign-off `slack` on the top |
-| Flat timing | clean in both modes across both levels | func setup -1163.2 ps, hold -209.2 ps; shift hold -502.8 ps | `make flat-timing` |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | met: +598.7 ps setup at SS, +10.3 ps hold at FF | `make flat-timing` |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` |
-| Top scan shift | every chain shifts | 45 of 48 chains (three of the top's own lose bits) | `make scan-shift LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb` |
-| Top IR drop | 1.5% | VDD 6.15%, VSS 7.81%; VDD across the levels 6.65% against 2% | sign-off `ir` on the top, `make ir-split` |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Third pass, 3a1f846) |
+| Bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level items on the front end | sign-off `bench`, `gatesim` (Third pass, 3a1f846) |
+| Mutants, coverage | limits of the sign-off configuration | pass on both partitions; top 99.2% lines, 96.8% branches | sign-off `mutants`, `coverage` (Third pass; top: Second full pass) |
+| Tile sign-off | SIGNOFF PASS | **PASS**: setup +8.0 ps, hold +10.5 ps, IR 0.491% VDD / 0.496% VSS (estimate, bank power from the requirements) | `signoff run signoff/gridder_tile.toml --record` (Third pass, 56f69bb) |
+| Front-end sign-off | SIGNOFF PASS | **PASS**: setup +4.6 ps, hold +0.2 ps, IR 0.351% / 0.439% (estimate) | `signoff run signoff/gridder_frontend.toml --record` (Third pass, 3a1f846) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Third pass) |
+| Scan shift, partitions | every chain shifts | 8 of 8 on the final tile and front end | `make scan-shift SCAN_CHECKPOINT=6_final.odb` (Third pass) |
+| SLVT share | at most 35% per level | tile 24.0%, front end 20.5% | ECO report (Third pass) |
+| Clock slew, own target | 60 ps at typical at every tree pin | tile 48.7 ps; front end 65.1 ps at six pins of one gated tree (miss) | `make targets` (Third pass) |
+| Top timing | both clocks, SS and FF | setup -854 ps (func, SS), hold -443 ps (shift): stock tree with 511 ps of routed skew | sign-off `slack` (Second full pass) |
+| Top IR drop | 1.5% | VDD 6.15%, VSS 7.81% on the old grid; new grid 1.49% / 1.43% on a rebuilt copy (estimate) | sign-off `ir` (Second full pass); sign-off's script on the copy (Third pass) |
+| Flat timing | clean in both modes across both levels | func setup -1163.2 ps, hold -209.2 ps; shift hold -502.8 ps | `make flat-timing` (Second full pass) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +598.7 ps setup at SS, +10.3 ps hold at FF | `make flat-timing` (Second full pass) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Second full pass) |
+| Top scan shift | every chain shifts | 45 of 48 (16 bits lost on links from gated branches); lock-up latches now stitched | `make scan-shift LEVEL=gridder_top` (Second full pass) |
+| DRC, LVS | clean | clean on both partitions (Third pass); top clean (Second full pass) | sign-off `drc`, `lvs` |
+
+## Closed and open
+
+Closed: both partitions (sign-off), the constraints handed over are exactly
+the ones signed off (the flow's own lines are in `constraints/*.flow.sdc`),
+the ECO stage (`make eco`, threshold swaps that keep every wire), the
+hand-off views and their own check (`make handoff`, `make handoff-check`),
+`make signoff` counting SIGNOFF OPEN as open.
+
+Open, each with its figure and cause in `signoff/pending`: the top's timing,
+electrical checks, IR drop and scan shift on the new tree and grid, flat
+timing, the IR split across levels, and the front end's own clock-slew
+target. The top's repair on global routes stops in legalization
+(DPL-0036), and on global routes its core trunk still detours round the
+tiles where the middle channel is full (run record "Third pass").
 
 ## Layout of the repository
 
@@ -61,10 +66,10 @@ route and finish stages run by hand with make's commands (run record).
 | `rtl/` | SystemVerilog, one module per file; `gridder_pkg.sv` holds the sizes |
 | `model/`, `tb/` | bit-exact reference model and the self-checking top-level testbench |
 | `views/` | PLL views (generated by `views/core_pll/generate_views.py`) and behavioural macro models |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`), handed over as signed off, and the flow's own additions (`*.flow.sdc`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, port budgets, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -78,10 +83,13 @@ installed `signoff` command, which the project needs and does not wrap.
 
     make place LEVEL=gridder_tile          # synthesis, floorplan, power grid, placement
     make finish LEVEL=gridder_tile         # on to the clock tree, routing, fill and GDS
+    make eco LEVEL=gridder_tile            # threshold swaps on the routed level (part of finish)
     make views LEVEL=gridder_tile          # LEF and Liberty of a routed partition
     make finish LEVEL=gridder_top          # the top, after both partitions' views
     make signoff                           # every level to GDS, sign-off, own checks, flat timing
     make targets LEVEL=gridder_tile        # own target checks of a routed level
+    make handoff                           # hand-off views of every level, with a manifest
+    make handoff-check                     # the top's abstract and Liberty against its database
     signoff run signoff/gridder_top.toml --only lock,design,bench --out build/signoff/bench
 
 `build/` is a link to a folder outside the checkout. Each stage reruns only
