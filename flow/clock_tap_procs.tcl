@@ -1,4 +1,4 @@
-# Clock trunk helpers: buffers, partition insertion delays and tap latencies
+# Clock trunk procedures: buffers, partition insertion delays and tap latencies
 
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
