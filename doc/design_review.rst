@@ -180,8 +180,8 @@ top-level testbench's ``+test=`` names.
    * - CR-05
      - medium
      - Taps balanced at the slow corner drift 24 to 46 ps apart at the fast corner, where buffer chains scale and wires do not.
-     - The clock-tap report gives the tap spread at both corners and the spread is a target at each.
-     - ``flow/checks/clock_taps.tcl`` on the routed top; hold at the fast corner in sign-off.
+     - The spread is a target at both corners. The flow balances and ``flow/checks/clock_taps.tcl`` measures at the slow corner only so far, so the fast corner rests on hold repair.
+     - Hold at the fast corner in sign-off on the top; a fast-corner tap report is still to be written.
    * - CR-06
      - medium
      - In shift mode scan_clk reaches the core mux beside its pin and the fabric mux across the die, so the fabric flops clock about 100 ps (estimated 378 ps on the placed top) after the core flops and every crossing misses hold.
