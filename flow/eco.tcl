@@ -115,12 +115,17 @@ puts "eco: before setup $before_setup ps at $slow_corner, hold $before_hold ps a
 # setup: faster flavours along each failing path
 set setup_swaps 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
-  set swapped 0
+  # A swap invalidates the paths found, so every path is read first.
+  set cells {}
   foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 500 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $eco_setup_margin] {
     foreach cell [path_cells $path] {
-      incr swapped [swap_to [lindex $cell 0] $faster]
+      dict set cells [lindex $cell 0] 1
     }
+  }
+  set swapped 0
+  foreach inst [dict keys $cells] {
+    incr swapped [swap_to $inst $faster]
   }
   incr setup_swaps $swapped
   if {$swapped == 0} {
@@ -132,15 +137,19 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # slack is above the margin
 set hold_swaps 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
-  set swapped 0
+  set cells {}
   foreach path [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 500 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
     foreach cell [path_cells $path] {
       lassign $cell inst output
       if {[get_property $output slack_max] > $eco_hold_setup_room} {
-        incr swapped [swap_to $inst $slower]
+        dict set cells $inst 1
       }
     }
+  }
+  set swapped 0
+  foreach inst [dict keys $cells] {
+    incr swapped [swap_to $inst $slower]
   }
   incr hold_swaps $swapped
   if {$swapped == 0} {
