@@ -208,6 +208,45 @@ clock is low) where the chain changes branch: 22 latches on that
 placement. On a copy of the routed top with latches at the old crossings,
 48 of 48 chains shifted.
 
+Top: built on the new partitions
+--------------------------------
+
+The top was built on the rebuilt partitions' views (``make finish
+LEVEL=gridder_top -o partition-views``, 8 threads), with the new grid, the
+lock-up latches (24) and the trunks. Four runs of the tree stage were
+needed, each stopped by a cause that it showed:
+
+===  ====================================================  ==================================================
+Run  What it showed                                        Fix
+===  ====================================================  ==================================================
+1    clock-pin slew 75.1 ps against the stage's 75 ps      tree built to 95% of the limit, leaves of 16
+     check; about 150 ps of hold buffers on the AHB        constraints read again after balancing, since
+     inputs (fabric setup -115 ps)                         the port delays' reference had moved from 457
+                                                           to about 590 ps
+2    core setup -102.6 ps into the drain FIFOs' wdata:     the macro clock twins move behind the tap
+     their write clocks came 550 ps before the data        delays after balancing
+     registers
+3    core setup +60.7 ps, fabric -135.2 ps on              drain pins moved under the output register
+     drain_tready's fanout, the drain pins bunched 60 to   (committed; this build kept its placement)
+     100 um west of the output register
+===  ====================================================  ==================================================
+
+After the tree the taps spread 22.6 ps (core, latest 651.8 ps) and 23.5 ps
+(fabric, 596.5 ps), and the scan clock match put 9 delay buffers ahead of
+the core mux. Two attempts at repair on global routes stopped in
+legalization (DPL-0036, 14 long-wire buffers inside repair_design's own
+legalization), the second after moving every cell off the partitions
+first, so the route stage ran without repair as in the second pass. A
+third attempt, balancing the taps again on the global routes, chased the
+core trunk's detours (latencies 638 to 1284 ps in its first round, 1443 to
+1655 ps in its third) and stopped with EST-0104; it was taken out.
+
+Detailed routing ended with 0 violations in 53 minutes. On global routes
+the top had setup -614.8 ps and hold -325.6 ps. The ECO stage then crashed
+in OpenSTA on the top, twice (signal 11 in ``PathExpanded::expand`` while
+reading the points of a failing path, before any swap the second time), so
+finish was run by hand on the routed database without it.
+
 Not done in this pass
 ---------------------
 

@@ -500,9 +500,9 @@ if {$level eq "gridder_top"} {
 }
 
 # scan chains
-# Each chain is followed from its scan_in port through buffers to the SI
-# pin of its first flop, then from each flop's QN to the next SI, and ends
-# at its scan_out port.
+# Each chain is followed from its scan_in port through buffers and lock-up
+# latches (D to Q) to the SI pin of its first flop, then from each flop's QN
+# to the next SI, and ends at its scan_out port.
 proc loads_through_buffers {net} {
   set loads {}
   set ports {}
@@ -517,8 +517,8 @@ proc loads_through_buffers {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
-      set output [$inst findITerm Y]
+    if {[regexp {^(BUF|HB|DLL)} $master]} {
+      set output [$inst findITerm [expr {[string match DLL* $master] ? "Q" : "Y"}]]
       if {[$output getNet] ne "NULL"} {
         lassign [loads_through_buffers [$output getNet]] more_loads more_ports
         set loads [concat $loads $more_loads]

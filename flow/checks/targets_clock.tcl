@@ -96,7 +96,7 @@ foreach clock [all_clocks] {
     # A hardened partition's clock pin counts with its view's insertion
     # delay, so that the skew is the one at its flops.
     if {$cell_name in $partitions} {
-      set arrival [expr {$arrival + [partition_insertion $cell_name [[$pin port] name] $corner]}]
+      set arrival [expr {$arrival + [partition_insertion $cell_name [lindex [split [get_full_name $pin] /] end] $corner]}]
     }
     lappend times $arrival
   }
