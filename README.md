@@ -14,9 +14,10 @@ The design is **not signed off**. The two partitions pass sign-off's whole
 run (**SIGNOFF PASS** on `gridder_tile` and on `gridder_frontend`, run
 record "Third pass"). The top has new clock trunks along the channels and a
 new power grid, planned in the specification and reviewed before they were
-built (design review, CR-01 to CR-13), and is being routed on them; its
-figures below are still those of the second full pass unless a row says
-otherwise. The RTL is frozen (specification, RTL freeze).
+built (design review, CR-01 to CR-13), and was routed on them with 0
+violations. Its IR drop and scan shift now pass; its timing does not,
+because clock nets still detour round the tiles where the middle channel
+is full and repair after global routing stops in legalization. The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
 
@@ -36,13 +37,14 @@ estimates.
 | Scan shift, partitions | every chain shifts | 8 of 8 on the final tile and front end | `make scan-shift SCAN_CHECKPOINT=6_final.odb` (Third pass) |
 | SLVT share | at most 35% per level | tile 24.0%, front end 20.5% | ECO report (Third pass) |
 | Clock slew, own target | 60 ps at typical at every tree pin | tile 48.7 ps; front end 65.1 ps at six pins of one gated tree (miss) | `make targets` (Third pass) |
-| Top timing | both clocks, SS and FF | setup -854 ps (func, SS), hold -443 ps (shift): stock tree with 511 ps of routed skew | sign-off `slack` (Second full pass) |
-| Top IR drop | 1.5% | VDD 6.15%, VSS 7.81% on the old grid; new grid 1.49% / 1.43% on a rebuilt copy (estimate) | sign-off `ir` (Second full pass); sign-off's script on the copy (Third pass) |
-| Flat timing | clean in both modes across both levels | func setup -1163.2 ps, hold -209.2 ps; shift hold -502.8 ps | `make flat-timing` (Second full pass) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +598.7 ps setup at SS, +10.3 ps hold at FF | `make flat-timing` (Second full pass) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Second full pass) |
-| Top scan shift | every chain shifts | 45 of 48 (16 bits lost on links from gated branches); lock-up latches now stitched | `make scan-shift LEVEL=gridder_top` (Second full pass) |
-| DRC, LVS | clean | clean on both partitions (Third pass); top clean (Second full pass) | sign-off `drc`, `lvs` |
+| Top timing | both clocks, SS and FF | setup -650.6 ps (core), -482.0 ps (fabric), hold -225.1 ps, after extraction; core skew 349.7 ps (511 ps before) | flow's final report (Third pass, 466ca53) |
+| Top IR drop | 1.5% | **VDD 1.486%, VSS 1.427%, VDDA 0.116%** on the routed top (estimate: macro powers from the requirements) | sign-off `ir` (Third pass, 60ac79f) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.978% (top 1.486% + tile 0.491%), VDDA 0.116% | `make ir-split` (Third pass) |
+| Flat timing | clean in both modes across both levels | func setup -798.6 ps, hold -217.0 ps (slow), -225.1 ps (fast); shift hold -286.9 ps | `make flat-timing` (Third pass) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +614.7 ps setup at SS, +11.7 ps hold at FF | `make flat-timing` (Third pass) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Third pass) |
+| Top scan shift | every chain shifts | **48 of 48** with lock-up latches | `make scan-shift LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb` (Third pass) |
+| DRC, LVS | clean | clean on both partitions (Third pass); top: second full pass, third pass's run in progress | sign-off `drc`, `lvs` |
 
 ## Closed and open
 
@@ -52,10 +54,9 @@ the ECO stage (`make eco`, threshold swaps that keep every wire), the
 hand-off views and their own check (`make handoff`, `make handoff-check`),
 `make signoff` counting SIGNOFF OPEN as open.
 
-Open, each with its figure and cause in `signoff/pending`: the top's timing,
-electrical checks, IR drop and scan shift on the new tree and grid, flat
-timing, the IR split across levels, and the front end's own clock-slew
-target. The top's repair on global routes stops in legalization
+Open, each with its figure and cause in `signoff/pending`: the top's timing
+and electrical checks, its clock-tree target, flat timing, and the front
+end's own clock-slew target. The ECO stage crashes in OpenSTA on the top. The top's repair on global routes stops in legalization
 (DPL-0036), and on global routes its core trunk still detours round the
 tiles where the middle channel is full (run record "Third pass").
 
