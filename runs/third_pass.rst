@@ -247,9 +247,46 @@ in OpenSTA on the top, twice (signal 11 in ``PathExpanded::expand`` while
 reading the points of a failing path, before any swap the second time), so
 finish was run by hand on the routed database without it.
 
+=====================================  ==============================  ==============================
+Figure, routed top (extracted)         core clock                      fabric clock
+=====================================  ==============================  ==============================
+setup, slow corner (flow's report)     -650.6 ps, TNS -46,356 ps       -482.0 ps, TNS -137,270 ps
+hold, fast corner                      -225.1 ps                       -21.6 ps
+register skew at slow (second pass)    349.7 ps (511 ps)               259.2 ps (164.5 ps)
+tap latency spread, extracted          310.1 ps                        62.7 ps
+worst clock slew                       709.6 ps at ``clkdelay_cts_108/A``
+=====================================  ==============================  ==============================
+
+The trunks took the core skew from 511 ps to 350 ps, but the tree that was
+timed is still not the tree that was routed where the middle channel is
+full, and nothing repaired the top after global routing. Measured on the
+routed top:
+
+- Sign-off's ``ir`` with the new grid's feed points: VDD 1.486% at
+  ``u_tile1``, VSS 1.427% at ``u_tile2``, VDDA 0.116%, all within 1.5%
+  (6.15% and 7.81% in the second pass). ``make ir-split``: VDD 1.978%
+  across the levels (top 1.486% plus 0.491% in the tile), VDDA 0.116%.
+  The first whole run of this pass read the old feed points and failed
+  there; the committed copy was brought up to date.
+- Scan shift: 48 of 48 chains (45 before), with the lock-up latches.
+- Floorplan check: 21 of 21, after the check learned to follow a chain
+  through a lock-up latch; before that fix it saw every chain break at the
+  first latch.
+- Flat timing across both levels: func setup -798.6 ps, hold -217.0 ps at
+  slow and -225.1 ps at fast; shift hold -286.9 ps (-502.8 ps before). The
+  PLL's cfg pins meet setup (+614.7 ps at SS) and hold (+11.7 ps at FF).
+
 Not done in this pass
 ---------------------
 
 - The drop under the tile's bank clock buffers has 0.004 points of margin.
-- Detailed routing on the top with the new trunks, grid and repair; its
-  figures follow below when the run has ended.
+- The top's timing and electrical checks: clock nets of the middle channel
+  still detour, there is no repair after global routing, and the ECO stage
+  crashes in OpenSTA there. Next: room for the trunks in the middle channel
+  (the drain lanes to the south strip over the tiles, as the plan first
+  had them), and legal places for the repair buffers found by query.
+- The drain pins under the output register (committed) were not yet built:
+  this top kept its earlier placement.
+- The tap spread at the fast corner is not measured (CR-05).
+- ``make signoff`` from a clean checkout was not run: it takes longer than
+  this pass had left.
