@@ -254,7 +254,7 @@ setup, slow corner (flow's report)     -650.6 ps, TNS -46,356 ps       -482.0 ps
 hold, fast corner                      -225.1 ps                       -21.6 ps
 register skew at slow (second pass)    349.7 ps (511 ps)               259.2 ps (164.5 ps)
 tap latency spread, extracted          310.1 ps                        62.7 ps
-worst clock slew                       709.6 ps at ``clkdelay_cts_108/A``
+worst clock slew, both clocks          709.6 ps                        at ``clkdelay_cts_108/A``
 =====================================  ==============================  ==============================
 
 The trunks took the core skew from 511 ps to 350 ps, but the tree that was
