@@ -276,6 +276,21 @@ routed top:
   slow and -225.1 ps at fast; shift hold -286.9 ps (-502.8 ps before). The
   PLL's cfg pins meet setup (+614.7 ps at SS) and hold (+11.7 ps at FF).
 
+Sign-off's whole run on the routed top (``--record``, started with the old
+feed points and the old pending list): 22 passed, DRC (161 of 805 windows)
+and LVS clean on the new grid, equivalence, RTL match, structure (with the
+lock-up latches allowed), placement, grid, macros, routing, power, bench,
+gate-level and coverage among them. It failed ``rebuilt`` and left ``ir``
+open on the old feed points (the ``ir`` run above uses the new ones),
+failed ``levels`` on a pending row that no longer matched, and failed
+``crossings`` and ``constrained`` on the functional-mode scan ports and
+``clocks`` on port-register skew (149.3 ps at SS) and one detoured leaf
+(625 ps at typical); ``slack`` and ``electrical`` are open. The rows for
+those are in ``signoff/pending``. A trial that gave each scan port the
+clock of its chain (fabric for the top's chains 5 to 7) made every scan
+input asynchronous under the setup false paths (42 unlisted crossings),
+and was not kept.
+
 Not done in this pass
 ---------------------
 

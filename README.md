@@ -44,7 +44,7 @@ estimates.
 | PLL pins | 150 ps setup, 40 ps hold on `cfg` | +614.7 ps setup at SS, +11.7 ps hold at FF | `make flat-timing` (Third pass) |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Third pass) |
 | Top scan shift | every chain shifts | **48 of 48** with lock-up latches | `make scan-shift LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb` (Third pass) |
-| DRC, LVS | clean | clean on both partitions (Third pass); top: second full pass, third pass's run in progress | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean on both partitions and on the top with its new grid (Third pass) | sign-off `drc`, `lvs` |
 
 ## Closed and open
 
