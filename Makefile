@@ -59,13 +59,16 @@ ifeq ($(LEVEL),gridder_top)
 floorplan: partition-views
 endif
 
-partition-views:
-	@for partition in $(PARTITIONS); do $(MAKE) --no-print-directory views LEVEL=$$partition || exit 1; done
+# The partitions build side by side under make -j2.
+partition-views: $(foreach p,$(PARTITIONS),views-$(p))
+
+views-%:
+	@$(MAKE) --no-print-directory views LEVEL=$*
 
 floorplan: synth
 	@$(STAMP) $(BUILD)/2_floorplan.stamp \
 	  "$(BUILD)/2_floorplan.odb" \
-	  "$(LEVEL_INPUTS) $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_insert.tcl" \
+	  "$(LEVEL_INPUTS) $(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS)" \
 	  env CHECKPOINT=$(BUILD)/1_synth.v $(OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
 
 pdn: floorplan
@@ -80,8 +83,12 @@ place: pdn
 	  "$(LEVEL_INPUTS) $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl" \
 	  env CHECKPOINT=$(BUILD)/3_pdn.odb $(OPENROAD) -log $(BUILD)/4_place.log flow/place.tcl
 
-# Only the top's settings build their own clock trunks.
-CTS_SCRIPTS = flow/cts.tcl $(if $(filter gridder_top,$(LEVEL)),flow/clock_trunks.tcl flow/clock_tap_procs.tcl)
+# Only the top has steps of its own: the lane fences, clock trunks and its
+# repair on global routes.
+TOP_ONLY = $(if $(filter gridder_top,$(LEVEL)),$(1))
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_insert.tcl $(call TOP_ONLY,flow/top_floorplan.tcl)
+CTS_SCRIPTS = flow/cts.tcl $(call TOP_ONLY,flow/clock_trunks.tcl flow/clock_tap_procs.tcl)
+ROUTE_SCRIPTS = flow/route.tcl $(call TOP_ONLY,flow/top_route_repair.tcl)
 
 cts: place
 	@$(STAMP) $(BUILD)/5_cts.stamp \
@@ -92,7 +99,7 @@ cts: place
 route: cts
 	@$(STAMP) $(BUILD)/6_route.stamp \
 	  "$(BUILD)/6_route.odb" \
-	  "$(LEVEL_INPUTS) $(BUILD)/5_cts.odb flow/route.tcl" \
+	  "$(LEVEL_INPUTS) $(BUILD)/5_cts.odb $(ROUTE_SCRIPTS)" \
 	  env CHECKPOINT=$(BUILD)/5_cts.odb $(OPENROAD) -log $(BUILD)/6_route.log flow/route.tcl
 
 eco: route
@@ -206,12 +213,14 @@ ir-split:
 targets-test:
 	bash tests/targets_fail.sh
 
+# Under make -j3 the partitions' sign-off runs go on beside the top's build,
+# which needs only their views. Each level keeps its own results file.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/results
-	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || echo "fail $$level" >> $(SIGNOFF_OUT)/results; \
-	done
+	@rm -f $(SIGNOFF_OUT)/results $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l).results)
+	@$(MAKE) --no-print-directory partition-views || echo "fail partition views" >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory $(foreach l,$(LEVELS),signoff-$(l))
+	@cat $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l).results) >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory flat-timing > $(SIGNOFF_OUT)/flat_timing.log 2>&1 \
 	  && echo "pass flat timing" >> $(SIGNOFF_OUT)/results || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory ir-split > $(SIGNOFF_OUT)/ir_split.log 2>&1 \
@@ -226,20 +235,25 @@ signoff:
 	  cat $(SIGNOFF_OUT)/results; echo "$$passed passed, $$open open, $$failed failed"; \
 	  [ "$$open" -eq 0 ] && [ "$$failed" -eq 0 ]
 
+signoff-%:
+	@$(MAKE) --no-print-directory signoff-level LEVEL=$* || echo "fail $*" >> $(SIGNOFF_OUT)/$*.results
+
+LEVEL_RESULTS = $(SIGNOFF_OUT)/$(LEVEL).results
+
 signoff-level:
 	@if [ $(LEVEL) = gridder_top ]; then $(MAKE) --no-print-directory finish; else $(MAKE) --no-print-directory views; fi
 	@signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL) > $(SIGNOFF_OUT)/$(LEVEL).log 2>&1; \
 	  verdict=$$(tail -1 $(SIGNOFF_OUT)/$(LEVEL).log); echo "$(LEVEL): $$verdict"; \
 	  case "$$verdict" in \
-	    "SIGNOFF PASS"*) echo "pass $(LEVEL) sign-off: $$verdict" >> $(SIGNOFF_OUT)/results ;; \
-	    "SIGNOFF OPEN"*) echo "open $(LEVEL) sign-off: $$verdict" >> $(SIGNOFF_OUT)/results ;; \
-	    *) echo "fail $(LEVEL) sign-off: $$verdict" >> $(SIGNOFF_OUT)/results ;; \
+	    "SIGNOFF PASS"*) echo "pass $(LEVEL) sign-off: $$verdict" >> $(LEVEL_RESULTS) ;; \
+	    "SIGNOFF OPEN"*) echo "open $(LEVEL) sign-off: $$verdict" >> $(LEVEL_RESULTS) ;; \
+	    *) echo "fail $(LEVEL) sign-off: $$verdict" >> $(LEVEL_RESULTS) ;; \
 	  esac
 	@$(MAKE) --no-print-directory scan-shift SCAN_CHECKPOINT=6_final.odb > $(SIGNOFF_OUT)/$(LEVEL)_scan.log 2>&1 \
-	  && echo "pass $(LEVEL) scan shift" >> $(SIGNOFF_OUT)/results || echo "fail $(LEVEL) scan shift" >> $(SIGNOFF_OUT)/results
+	  && echo "pass $(LEVEL) scan shift" >> $(LEVEL_RESULTS) || echo "fail $(LEVEL) scan shift" >> $(LEVEL_RESULTS)
 	@$(MAKE) --no-print-directory targets > $(SIGNOFF_OUT)/$(LEVEL)_targets.log 2>&1 \
-	  && echo "pass $(LEVEL) targets" >> $(SIGNOFF_OUT)/results || echo "fail $(LEVEL) targets" >> $(SIGNOFF_OUT)/results
+	  && echo "pass $(LEVEL) targets" >> $(LEVEL_RESULTS) || echo "fail $(LEVEL) targets" >> $(LEVEL_RESULTS)
 	@if [ $(LEVEL) = gridder_top ]; then \
 	  CHECK_DATABASE=build/gridder_top/6_final.odb $(OPENROAD) flow/checks/floorplan_check.tcl > $(SIGNOFF_OUT)/gridder_top_floorplan.log 2>&1 \
-	    && echo "pass gridder_top floorplan check" >> $(SIGNOFF_OUT)/results || echo "fail gridder_top floorplan check" >> $(SIGNOFF_OUT)/results; \
+	    && echo "pass gridder_top floorplan check" >> $(LEVEL_RESULTS) || echo "fail gridder_top floorplan check" >> $(LEVEL_RESULTS); \
 	fi

@@ -62,12 +62,23 @@ proc flavour_of {master} {
   }
   return {}
 }
+# A level may leave some cells alone (eco_skip_masters).
+if {![info exists eco_skip_masters]} {
+  set eco_skip_masters {}
+}
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
 proc swap_to {inst order} {
-  set parts [flavour_of [[$inst getMaster] getName]]
+  upvar #0 eco_skip_masters skip
+  set name [[$inst getMaster] getName]
+  set parts [flavour_of $name]
   if {$parts eq ""} {
     return 0
+  }
+  foreach pattern $skip {
+    if {[string match $pattern $name]} {
+      return 0
+    }
   }
   lassign $parts stem flavour
   set next [dict get $order $flavour]

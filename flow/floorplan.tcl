@@ -450,4 +450,9 @@ if {$level eq "gridder_top"} {
   }
 }
 
+# the level's own floorplan steps
+if {[info exists floorplan_script]} {
+  source $floorplan_script
+}
+
 write_db $build_dir/2_floorplan.odb

@@ -118,7 +118,10 @@ proc clear_of_blocks {} {
   puts "route: $moved cells moved off macros and partitions"
 }
 
-if {![info exists route_repair] || $route_repair} {
+# A level can bring its own repair on global routes.
+if {[info exists route_repair_script]} {
+  source $route_repair_script
+} elseif {![info exists route_repair] || $route_repair} {
   repair_design -slew_margin 10 -cap_margin 10
 
   # Long-wire buffers can land over a partition, where there are no rows,

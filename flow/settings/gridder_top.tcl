@@ -45,6 +45,15 @@ set core_mux_pattern {u_core_clock_mux?*}
 set pll_config_pattern {u_control?u_pll?*}
 set fence_size 8.0
 
+# floorplan: drain lanes
+# The lane registers are fenced in the drain channel under the column of
+# the tile that drives them (flow/top_floorplan.tcl). The lanes then run down
+# over the south tiles on M7 and east along the drain channel, and leave the
+# middle channel, which carried about 500 horizontal wires in 10 um, to the
+# broadcast and the clock trunks.
+set floorplan_script flow/top_floorplan.tcl
+set lane_register_pattern {u_drain_ctrl?write_data*}
+
 # floorplan: pins
 # Named spans are worked out from the floorplan: above_frontend is the west
 # edge over the front end, drain_span the south edge east of the middle of
@@ -183,10 +192,11 @@ set clock_route_layers {M4 M7}
 # horizontal wires in 10 um; at 0.25 the global router sent some trunks
 # round the tiles (580 ps of slew).
 set route_adjustment 0.15
-# Repair on global routes is left out: twice its first legalization, the
-# one inside repair_design, could not place 14 long-wire buffers
-# (DPL-0036), with and without moving them off the partitions first.
-set route_repair 0
+# Repair on global routes is the top's own (flow/top_route_repair.tcl):
+# twice repair_design's own legalization could not place 14 long-wire
+# buffers that it had put over the tiles (DPL-0036), so nets routed over a
+# partition keep their wiring.
+set route_repair_script flow/top_route_repair.tcl
 set route_placement_reach {1000 200}
 set route_hold_margin 18
 
