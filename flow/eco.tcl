@@ -62,23 +62,12 @@ proc flavour_of {master} {
   }
   return {}
 }
-# A level may leave some cells alone (eco_skip_masters).
-if {![info exists eco_skip_masters]} {
-  set eco_skip_masters {}
-}
 set faster {R L L SL SL SL}
 set slower {SL L L R R R}
 proc swap_to {inst order} {
-  upvar #0 eco_skip_masters skip
-  set name [[$inst getMaster] getName]
-  set parts [flavour_of $name]
+  set parts [flavour_of [[$inst getMaster] getName]]
   if {$parts eq ""} {
     return 0
-  }
-  foreach pattern $skip {
-    if {[string match $pattern $name]} {
-      return 0
-    }
   }
   lassign $parts stem flavour
   set next [dict get $order $flavour]
@@ -148,14 +137,19 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # slack is above the margin
 set hold_swaps 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
-  set cells {}
+  # A setup slack query updates the timing and frees the hold paths found,
+  # so every path is read before any slack is asked for (OpenSTA crashed
+  # in PathExpanded::expand otherwise).
+  set candidates {}
   foreach path [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 500 \
       -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
-    foreach cell [path_cells $path] {
-      lassign $cell inst output
-      if {[get_property $output slack_max] > $eco_hold_setup_room} {
-        dict set cells $inst 1
-      }
+    lappend candidates {*}[path_cells $path]
+  }
+  set cells {}
+  foreach cell $candidates {
+    lassign $cell inst output
+    if {![dict exists $cells $inst] && [get_property $output slack_max] > $eco_hold_setup_room} {
+      dict set cells $inst 1
     }
   }
   set swapped 0
