@@ -49,14 +49,33 @@ set other_inputs [get_ports {fabric_rst_n core_rst_n test_mode scan_en}]
 set_input_delay {*}$fabric_side -max 400 $other_inputs
 set_input_delay {*}$fabric_side -min 0 $other_inputs
 
-# scan data, 40% of the core period: the chains begin and end mostly on
-# core-clock flops (the tiles' chains entirely), so the ports take the core
-# clock.
+# scan data, 40% of the period of the clock that each chain's flops run on
+# in this mode: the scan stage gives the top's fabric flops chains 5 to 7 and
+# the front end's chains 6 and 7 (ports 14 and 15); every other chain, the
+# tiles' among them, starts and ends on core-clock flops.
+set fabric_chains {5 6 7 14 15}
+set core_scan_in {}
+set core_scan_out {}
+set fabric_scan_in {}
+set fabric_scan_out {}
+for {set chain 0} {$chain < 48} {incr chain} {
+  if {$chain in $fabric_chains} {
+    lappend fabric_scan_in scan_in\[$chain\]
+    lappend fabric_scan_out scan_out\[$chain\]
+  } else {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+  }
+}
 set core_side [at_mean_arrival core_clk]
-set_input_delay {*}$core_side -max 355 [get_ports scan_in[*]]
-set_input_delay {*}$core_side -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_side -max 355 [get_ports scan_out[*]]
-set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$core_side -max 355 [get_ports $core_scan_in]
+set_input_delay {*}$core_side -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_side -max 355 [get_ports $core_scan_out]
+set_output_delay {*}$core_side -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric_side -max 400 [get_ports $fabric_scan_in]
+set_input_delay {*}$fabric_side -min 0 [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric_side -max 400 [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric_side -min 0 [get_ports $fabric_scan_out]
 # With scan_en held at 0, scan_in reaches only SI pins that no flop selects
 # and scan_out carries no data, so their setup is not timed here; shift mode
 # times them against scan_clk at 4 ns. The ports keep their hold checks.

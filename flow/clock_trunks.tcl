@@ -197,7 +197,7 @@ foreach {clock paths} $clock_trunks {
 
 # Trunk and tap buffers go to the nearest legal site now, so that the
 # leaves are built from where they stand.
-detailed_placement
+legalize
 
 # leaves
 # Every net behind a clock gate is listed too, since the builder grows a

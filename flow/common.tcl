@@ -89,3 +89,59 @@ proc read_flow_sdc {sdc_file} {
   }
 }
 read_flow_sdc $sdc_file
+
+# Cells that repair put over a partition or a macro, which has no rows, are
+# moved just outside its nearest edge that lies in the core, so that
+# legalization finds a site within its reach; at the top 163 repair and
+# port buffers over the tiles were left unplaced (DPL-0036).
+proc clear_of_blocks {} {
+  set block [ord::get_db_block]
+  set gap [expr {[$block getDbUnitsPerMicron] * 2}]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      set sides [list [list [expr {$x - $x0}] [expr {$x0 - $gap - $width}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $gap}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $gap - $height}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $gap}]]]
+      foreach side [lsort -integer -index 0 $sides] {
+        lassign $side distance new_x new_y
+        if {$new_x >= [$core xMin] && $new_x + $width <= [$core xMax] \
+            && $new_y >= [$core yMin] && $new_y + $height <= [$core yMax]} {
+          $inst setLocation $new_x $new_y
+          incr moved
+          break
+        }
+      }
+      break
+    }
+  }
+  puts "clear_of_blocks: $moved cells moved off macros and partitions"
+}
+
+# legalization, after moving cells off the partitions at a level that asks
+# for it (move_off_blocks)
+proc legalize {args} {
+  if {[info exists ::move_off_blocks] && $::move_off_blocks} {
+    clear_of_blocks
+  }
+  detailed_placement {*}$args
+}

@@ -226,7 +226,7 @@ foreach entry $detached {
   lappend macro_twins [list $buffer $leaf_buffer]
   incr macro_index
 }
-detailed_placement
+legalize
 
 # constraints against the built tree
 # Port delays count from the registers' mean clock arrival, which the SDC
@@ -244,7 +244,7 @@ if {[info exists cts_clock_wire_length]} {
   repair_clock_nets
 }
 if {[info exists clock_trunks]} {
-  balance_clock_taps cts {estimate_parasitics -placement} {detailed_placement}
+  balance_clock_taps cts {estimate_parasitics -placement} {legalize}
 
   # A macro's twin hangs where its leaf buffer now takes its clock, behind
   # any delay buffers that the balancing put ahead of that leaf.
@@ -255,7 +255,7 @@ if {[info exists clock_trunks]} {
     $twin_input connect [[$leaf findITerm A] getNet]
   }
   match_scan_clock
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 
@@ -263,7 +263,7 @@ if {[info exists clock_trunks]} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -320,7 +320,7 @@ if {$level eq "gridder_top"} {
   }
   set pin_span(facing_frontend) [list [microns [$frontend_box yMin]] [microns [$frontend_box yMax]]]
   set pin_span(above_frontend) [list [expr {[microns [$frontend_box yMax]] + $channel}] $die_height]
-  set pin_span(drain_span) [list [expr {$quad_x + 1.5 * $width(tile) + $channel}] [expr {$die_width - $core_margin}]]
+  set pin_span(drain_span) [list $east_x [expr {$die_width - $core_margin}]]
   set pin_span(below_pll) [list $core_margin [microns [lindex $keepout 1]]]
   set pin_span(pll) [list [expr {$pll_clock_x - 1.0}] [expr {$pll_clock_x + 1.0}]]
 

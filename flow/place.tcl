@@ -138,7 +138,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # detailed placement
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

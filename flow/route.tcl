@@ -80,44 +80,6 @@ set before_repair [slack_summary "global_route"]
 # (DPL-0036), and each hold buffer cost a legalization pass of a minute.
 set final_overflow $overflow
 
-# Repair buffers that land over a macro or partition, which has no rows,
-# are moved just outside its nearest edge, so that legalization finds a
-# site within its reach; at the top 14 of them were left unplaced
-# (DPL-0036).
-proc clear_of_blocks {} {
-  set block [ord::get_db_block]
-  set gap [expr {[$block getDbUnitsPerMicron] * 2}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-        continue
-      }
-      set sides [list [list [expr {$x - $x0}] [expr {$x0 - $gap - [[$inst getMaster] getWidth]}] $y] \
-        [list [expr {$x1 - $x}] [expr {$x1 + $gap}] $y] \
-        [list [expr {$y - $y0}] $x [expr {$y0 - $gap - [[$inst getMaster] getHeight]}]] \
-        [list [expr {$y1 - $y}] $x [expr {$y1 + $gap}]]]
-      lassign [lindex [lsort -integer -index 0 $sides] 0] distance new_x new_y
-      $inst setLocation $new_x $new_y
-      incr moved
-      break
-    }
-  }
-  puts "route: $moved cells moved off macros and partitions"
-}
-
 # A level can bring its own repair on global routes.
 if {[info exists route_repair_script]} {
   source $route_repair_script

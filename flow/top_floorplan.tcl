@@ -30,9 +30,9 @@ if {[dict size $lane_members] == 0} {
   error "top_floorplan: no cell matches $lane_register_pattern"
 }
 
-# The fence stops a halo short of the south tiles and of the east strip.
+# The fence stops a halo short of the south tiles.
 set lane_top [expr {round(($quad_y - $macro_halo) * $dbu)}]
-set lane_bottom [$core yMin]
+set lane_bottom [expr {$lane_top - round($lane_fence_height * $dbu)}]
 foreach column [lsort -integer [dict keys $lane_members]] {
   set tile_width [expr {round($width(tile) * $dbu)}]
   set name drain_lanes_$column

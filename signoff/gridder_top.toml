@@ -94,14 +94,7 @@ reason = "request fields held by the bridge's fabric half, taken by the core hal
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["u_frontend.scan_in", "u_tile*.scan_in"]
-reason = "scan data into the partitions' chains, which carries data only while shifting on the one scan clock"
-
-[[crossing]]
-scheme = "other"
-from = ["g_bcast[*].u_bcast_stage.out_products[*]_reg", "g_bcast[*].u_bcast_stage.out_taps[*]_reg", "u_control.u_bridge_core.index_q[*]_reg", "u_frontend.scan_out", "u_tile*.scan_out"]
-to = ["scan_out"]
-reason = "the last flop of a scan chain drives scan_out, which carries data only while shifting on the one scan clock"
+reason = "scan data into the heads of the top's chains and the partitions' chains: with its setup false in functional mode it counts as asynchronous, and it carries data only while shifting on the one scan clock"
 
 # inputs that the design leaves unread by its specification
 [[allow]]

@@ -50,18 +50,22 @@ set fence_size 8.0
 # the tile that drives them (flow/top_floorplan.tcl). The lanes then run down
 # over the south tiles on M7 and east along the drain channel, and leave the
 # middle channel, which carried about 500 horizontal wires in 10 um, to the
-# broadcast and the clock trunks.
+# broadcast and the clock trunks. The legalizer keeps every other cell out
+# of a fence, so the fences take only the channel's upper part, above the
+# fabric trunk that runs along its middle.
 set floorplan_script flow/top_floorplan.tcl
 set lane_register_pattern {u_drain_ctrl?write_data*}
+set lane_fence_height 8.0
 
 # floorplan: pins
 # Named spans are worked out from the floorplan: above_frontend is the west
-# edge over the front end, drain_span the south edge east of the middle of
-# the east tile column, under the drain FIFOs and the output register (from
-# the quad's middle, the pins bunched 60 to 100 um west of the register and
-# drain_tready's fanout missed by 135 ps), below_pll the east edge under the
-# PLL ring, pll the north edge over the PLL's ref_clk pin. The visibility
-# pins face the front end's own.
+# edge over the front end, drain_span the south edge under the east strip,
+# below the drain FIFOs and the output register (from the quad's middle, the
+# pins bunched 60 to 100 um west of the register and drain_tready's fanout
+# missed by 135 ps; from the middle of the east tile column, their buffers
+# could not be placed beside the lane fence), below_pll the east edge under
+# the PLL ring, pll the north edge over the PLL's ref_clk pin. The
+# visibility pins face the front end's own.
 set pin_layers {horizontal M4 vertical M5}
 set pin_sides {
   {west facing_frontend} {vis_*}
@@ -130,6 +134,10 @@ set scan_lockup 1
 
 # placement
 set signal_layers {M1 M7}
+# Repair buffers on the lanes and the FIFOs' write data can land over the
+# tiles, far from any row: before each legalization they move just outside
+# the nearest edge.
+set move_off_blocks 1
 set place_density 0.55
 set slow_corner slow
 set fast_corner fast
