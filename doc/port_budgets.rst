@@ -78,7 +78,10 @@ clocks                ``core_clk``, ``fabric_clk``                          no b
 
 The visibility ports stand at the top's west edge, right behind the top's
 own pins, so they take the top's 400 ps (below) and 20 ps of wire from the
-pin. The front end has no drain lanes.
+pin. The front end has no drain lanes. Its own constraints time every scan
+port against ``core_clk``, but its chains 6 and 7 hold the input FIFO's
+fabric flops, so its view gives those ports fabric timing and the top times
+them against ``fabric_clk`` (below).
 
 Tile
 ~~~~
@@ -120,8 +123,11 @@ drain output          ``drain_tdata``, ``drain_tvalid``,        fabric_clk  550 
                       ``drain_tlast`` out, ``drain_tready`` in
 resets and test       ``fabric_rst_n``, ``core_rst_n``,         fabric_clk  600          400          top, flat
                       ``test_mode`` in
-scan                  ``scan_en``, ``scan_in`` in,              fabric_clk  600          400          top, flat
-                      ``scan_out`` out
+scan enable           ``scan_en`` in                            fabric_clk  600          400          top, flat
+scan, core chains     ``scan_in``, ``scan_out`` 0 to 4 and      core_clk    533.8        355          top, flat
+                      8 to 13, 16 to 47
+scan, fabric chains   ``scan_in``, ``scan_out`` 5 to 7,         fabric_clk  600          400          top, flat
+                      14 and 15
 scan, shift mode      every port                                scan_clk    6,000        4,000        top, flat
 clocks                ``fabric_clk``, ``ref_clk``,                          no budget
                       ``scan_clk``
@@ -145,8 +151,12 @@ in the next cycle, so their logic has to fit the inside share
 ``core_rst_n`` is timed from the fabric clock's mean arrival, which lies
 about 560 ps into the slow corner's tree, so its path into the core
 domain's pin synchronizer is bounded by two core periods (1776 ps) instead
-of one. In functional mode the scan ports keep their 400 ps against
-``fabric_clk`` although they carry nothing while ``scan_en`` is 0. The
-top's worst functional setup in the second full pass, -854 ps from
-``u_frontend/scan_out[0]`` to ``scan_out[8]``, is on such a path (run
+of one. In functional mode each scan data port takes the clock of the flops
+at its chain's ends, 40% of that clock's period: the top's chains 5 to 7
+and the front end's chains 6 and 7 (ports 14 and 15) hold fabric flops,
+every other chain core flops. With ``scan_en`` at 0 they reach only SI pins
+that no flop selects, so their setup is not timed in this mode and their
+hold is. In the second full pass all of them were timed against
+``fabric_clk``, and the top's worst functional setup, -854 ps from
+``u_frontend/scan_out[0]`` to ``scan_out[8]``, was on such a path (run
 record "Second full pass").

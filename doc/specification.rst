@@ -213,7 +213,10 @@ The top adds one register stage on each of the four broadcast branches,
 placed in the middle channel, so that all tiles see a broadcast cycle
 together. Drain steps get one register stage on the way out, and the lanes
 one on the way back, so a step's beat reaches the FIFO write 5 cycles after
-the step leaves the controller.
+the step leaves the controller. The lane registers stand in the drain
+channel under the column of the tile that drives them, so the lanes leave
+the tiles' pins in the middle channel straight down over the south tiles
+on M7, and run east to the FIFOs in the drain channel.
 
 Drain controller
 ~~~~~~~~~~~~~~~~
@@ -359,10 +362,11 @@ per clock after the tree is built and within 50 ps after routing.
 
 Clock nets at the top are routed on M4 to M7, and the tree is built on
 estimates with M5's resistance and capacitance. The routed tree is the
-tree that was timed only where the trunks find room in the channels: the
-middle channel carries about 500 horizontal wires (broadcast and drain
-lanes) in 10 um, and there the global router still sends some clock nets
-round the tiles (run record "Third pass"). The
+tree that was timed only where the trunks find room in the channels. With
+the broadcast and the drain lanes both in the middle channel, about 500
+horizontal wires in 10 um, the global router sent clock nets round the
+tiles (run record "Third pass"), so the lanes now run in the drain channel
+and leave the middle channel about 200. The
 clock slew limit is 60 ps at every pin of the tree at the typical corner;
 the tree is built to 75 ps at the slow corner. The tap spread is a target at the slow and the
 fast corner alike, since buffer chains and wires scale differently.
@@ -484,11 +488,14 @@ The partitions' outlines are fixed from the second full pass.
 At the top, the front end stands against the west edge with the AHB slave
 above it. The four tiles form a quad with 10 um channels, the north row
 mirrored about the x axis so that every tile's pins face the middle
-channel, which carries the broadcast. The east strip holds the PLL in the
-north-east corner inside its 4 um keep-out ring, the core clock mux and the
-PLL configuration register fenced beside the PLL's pins, and the four drain
-FIFO macros and the output register in the south-east, over the drain pins
-on the south edge. The fabric clock mux is fenced beside the ``fabric_clk``
+channel, which carries the broadcast. The drain channel under the quad
+(23.8 um) holds the drain lane registers, fenced in its upper 8 um under
+each tile column, with the fabric trunk along its middle. The east strip
+holds the PLL in the north-east corner inside its 4 um keep-out ring, the
+core clock mux and the PLL configuration register fenced beside the PLL's
+pins, and the four drain FIFO macros and the output register in the
+south-east, over the drain pins, which take the south edge under the east
+strip. The fabric clock mux is fenced beside the ``fabric_clk``
 pin on the west edge. Scan pins are on the east edge below the PLL, and
 ``ref_clk`` on the north edge above it.
 
