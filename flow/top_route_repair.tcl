@@ -6,14 +6,22 @@
 # own legalization then stops (DPL-0036). Those nets keep their wiring: over
 # a partition only M7 is free, whose resistance is a third of the average
 # that placement assumed.
+# A block closer than a few rows to the die's edge takes the strip beside it
+# too: that strip has no rows, and repair put 18 long-wire buffers on the
+# north edge above the tiles, where the global router had run the nets.
 set dbu [$block getDbUnitsPerMicron]
 set inset [expr {2 * $dbu}]
+set strip [expr {5 * $dbu}]
+set die [$block getDieArea]
 set blocked_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend blocked_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    set x0 [expr {[$box xMin] - [$die xMin] < $strip ? [$die xMin] - 1 : [$box xMin] + $inset}]
+    set y0 [expr {[$box yMin] - [$die yMin] < $strip ? [$die yMin] - 1 : [$box yMin] + $inset}]
+    set x1 [expr {[$die xMax] - [$box xMax] < $strip ? [$die xMax] + 1 : [$box xMax] - $inset}]
+    set y1 [expr {[$die yMax] - [$box yMax] < $strip ? [$die yMax] + 1 : [$box yMax] - $inset}]
+    lappend blocked_boxes [list $x0 $y0 $x1 $y1]
   }
 }
 set kept_nets {}
@@ -52,7 +60,7 @@ if {$guided_nets == 0} {
 }
 puts "top_route_repair: $guided_nets nets with guides, [llength $kept_nets] cross a partition or a macro and keep their wiring"
 
-# slew, capacitance and setup on global routes
+# slew and capacitance on global routes, with the kept nets left alone
 repair_design -slew_margin 10 -cap_margin 10
 set placement_reach $route_placement_reach
 global_route -start_incremental
@@ -60,22 +68,26 @@ clear_of_blocks
 detailed_placement -max_displacement $placement_reach
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_design.rpt
 
+# The kept nets are released for setup repair, since with them kept
+# repair_timing stopped (ODB-0373, a connection to the dont_touch net
+# test_mode). Gate cloning and load splitting are left out: this sequence
+# is the one that ran through on the top (run record "Fourth pass").
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -skip_gate_cloning
 
 # hold
 # On global routes each hold buffer costs a legalization of the whole top
 # (about a minute), so hold is repaired on placement parasitics, with the
 # clock tree's own estimate. Hold paths at the top are short, except where
-# they enter a partition, whose pins the tree balanced.
+# they enter a partition, whose pins the tree balanced. The router must see
+# the new buffers' nets: started after them, it crashed on the first move
+# (signal 11 in GlobalRouter::addDirtyNet).
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $route_hold_margin
-
-foreach net $kept_nets {
-  $net setDoNotTouch 0
-}
-
-global_route -start_incremental
 clear_of_blocks
 detailed_placement -max_displacement $placement_reach
 utl::teeStringBegin

@@ -87,14 +87,17 @@ installed `signoff` command, which the project needs and does not wrap.
     make eco LEVEL=gridder_tile            # threshold swaps on the routed level (part of finish)
     make views LEVEL=gridder_tile          # LEF and Liberty of a routed partition
     make finish LEVEL=gridder_top          # the top, after both partitions' views
-    make signoff                           # every level to GDS, sign-off, own checks, flat timing
+    make -j3 signoff                       # every level to GDS, sign-off, own checks, flat timing
     make targets LEVEL=gridder_tile        # own target checks of a routed level
     make handoff                           # hand-off views of every level, with a manifest
     make handoff-check                     # the top's abstract and Liberty against its database
     signoff run signoff/gridder_top.toml --only lock,design,bench --out build/signoff/bench
 
 `build/` is a link to a folder outside the checkout. Each stage reruns only
-when the content of its inputs changes.
+when the content of its inputs changes. Under `make -j3 signoff` the two
+partitions build side by side (7 threads each) and their sign-off runs go
+on beside the top's build (8 threads); results repeat exactly only at those
+thread counts.
 
 ## Test
 
