@@ -68,13 +68,38 @@ clear_of_blocks
 detailed_placement -max_displacement $placement_reach
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_design.rpt
 
-# The kept nets are released for setup repair, since with them kept
-# repair_timing stopped (ODB-0373, a connection to the dont_touch net
-# test_mode). Gate cloning and load splitting are left out: this sequence
-# is the one that ran through on the top (run record "Fourth pass").
+# The kept nets get their slew and capacitance repaired on placement
+# parasitics, in which repair_design legalizes nothing itself, with M2's
+# resistance and capacitance, the worst of the layers that the router gave
+# them. Every other net is held meanwhile. New buffers that land over a
+# partition move off it before legalization.
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] && $net ni $kept_nets} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+global_route -start_incremental
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+clear_of_blocks
+detailed_placement -max_displacement $placement_reach
+global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_kept.rpt
+
+# The kept nets stay free for setup repair, since with them kept
+# repair_timing stopped (ODB-0373, a connection to the dont_touch net
+# test_mode). Gate cloning and load splitting are left out: this sequence
+# is the one that ran through on the top (run record "Fourth pass").
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -skip_gate_cloning
 
