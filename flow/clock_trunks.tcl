@@ -195,8 +195,38 @@ foreach {clock paths} $clock_trunks {
   }
 }
 
-# Trunk and tap buffers go to the nearest legal site now, so that the
-# leaves are built from where they stand.
+# lock-up latches
+# A lock-up latch is clocked with the flop that launches into it, so it
+# moves beside that flop, where the tree builder gives it the same leaf.
+# Left beside the receiving flop, one ended 84 um from the rest of its leaf
+# net, with 87.7 ps of clock slew.
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  # back through the buffers that repair put on the scan path
+  set input [$inst findITerm D]
+  set driver ""
+  for {set step 0} {$step < 8 && $input ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      break
+    }
+    set input [$driver findITerm A]
+  }
+  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+    error "clock_trunks: no flop launches into [$inst getName]"
+  }
+  $inst setLocation {*}[$driver getLocation]
+}
+
+# Trunk and tap buffers and the latches go to the nearest legal site now,
+# so that the leaves are built from where they stand.
 legalize
 
 # leaves
