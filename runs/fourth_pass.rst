@@ -106,3 +106,22 @@ wire length                 288,022 um   282,053 um
 
 The third pass's top had 369,981 um of global routes with the lanes in the
 middle channel.
+
+Lock-up latches beside their launching flops
+--------------------------------------------
+
+The first ``make -j3 signoff`` from a clean checkout (below) stopped in the
+top's tree stage on its own check:
+
+::
+
+  cts: FAIL clock-pin slew 87.7 ps at scan_lockup_6303/CLK over 75 ps
+
+The latch, on the lane registers' gated clock, stood beside its receiving
+flop in the middle channel at (197.7, 122.3) um, while the rest of its
+leaf net was in the drain channel, 84 um away. The scan stage puts a latch
+beside the flop that it feeds, which was harmless while the lanes and the
+next chain element shared the middle channel. The tree stage now moves
+each lock-up latch beside the flop that launches into it (through any
+buffers on the scan path) before the leaves are built. On the same
+placement the tree then had 48.5 ps of clock-pin slew at the slow corner.

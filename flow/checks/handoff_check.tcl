@@ -182,6 +182,11 @@ if {$part eq "timing"} {
   set worst_setup {}
   set worst_output {}
   dict for {pin pin_arcs} $arcs {
+    # In functional mode the scan data ports' setup is a false path, so
+    # flat timing has nothing to compare there.
+    if {$mode eq "func" && [string match scan_* $pin]} {
+      continue
+    }
     dict for {key table} $pin_arcs {
       lassign $key related type kind
       if {$type eq "setup_rising" && ($worst_setup eq "" || [lookup $table 0] > [lindex $worst_setup 1])} {
