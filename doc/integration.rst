@@ -7,9 +7,10 @@ its four tiles, and meets the chip only at its signal pins on the outline
 and at its supply bumps. Nothing inside a copy changes with its place on
 the chip.
 
-The figures are those of the second full pass (run record "Second full
-pass"). The subsystem is not signed off, and the last two sections say
-which figures are checked and which are estimates. The outline, pin and
+The figures are those of the fourth pass's ``make -j3 signoff`` from a
+clean checkout (run record "Fourth pass"). The subsystem is not signed
+off, and the last two sections say which figures are checked and which are
+estimates. The outline, pin and
 bump tables are generated from the routed top's database, and will move
 when the top is built again::
 
@@ -90,12 +91,12 @@ testbench's workload run, gives for each copy:
 ====  ==========  ================  ============================================
 Rail  Power (mW)  Current at 0.7 V  Drawn by
 ====  ==========  ================  ============================================
-VDD   298.6       427 mA            every cell and memory, partitions included
+VDD   298.1       426 mA            every cell and memory, partitions included
 VDDA  5.0         7.1 mA            the PLL, at its stated figure
-VSS   303.6       434 mA            return of both
+VSS   303.1       433 mA            return of both
 ====  ==========  ================  ============================================
 
-The 16 copies draw 4.78 W from VDD and 80 mW from VDDA. Most of the power
+The 16 copies draw 4.77 W from VDD and 80 mW from VDDA. Most of the power
 is drawn by the tiles' register-file banks (52.2 mW of a tile's 61.2 mW at
 the tile's own sign-off), which are analysed at the kit's typical-only
 power plus the 2.5 mW each that the sign-off limits add.
@@ -111,17 +112,17 @@ supply at every bump and budget the package, the bumps and its own grid
 separately.
 
 ============================  =====  ==================================
-Share                         Limit  Second full pass
+Share                         Limit  Fourth pass, clean run
 ============================  =====  ==================================
-top, bumps to partition pins  1.5%   VDD 6.15%, VSS 7.81%, VDDA 0.86%
-partition                     0.5%   tile 0.503%, front end 0.47%
-VDD across both levels        2%     6.65%
+top, bumps to partition pins  1.5%   VDD 1.486%, VSS 1.427%, VDDA 0.116%
+partition                     0.5%   tile 0.497%, front end 0.439%
+VDD across both levels        2%     1.978%
 chip, outside the subsystem   none   not analysed
 ============================  =====  ==================================
 
-The top does not meet its share. Its 304 mW reach the partitions' M6
-supply pins only through the top's M7 straps, and both rails peak over the
-tiles. The next pass needs a denser path from M7 into the partitions.
+Every share is met, with little room: the top's VDD peaks over ``u_tile1``
+and its VSS over ``u_tile2``, and the tile's own drop sits under the banks'
+clock buffers.
 
 Clocks
 ------
@@ -226,23 +227,28 @@ Chains      Level                               Flops per chain                 
 
 A chain of odd length inverts, so its ``scan_out`` shows the complement of
 what entered. The longest chain has 410 flops, so a load or an unload takes
-410 cycles of ``scan_clk``, 4.1 us. On the routed top 45 of the 48 chains
-shift. Chains 0, 2 and 5 lose 4, 11 and 1 bits, which is taken to be the
-shift-mode hold misses of up to 503 ps that flat timing finds (not traced
-further), so the top's scan can't yet be used.
+410 cycles of ``scan_clk``, 4.1 us. On the routed top all 48 chains shift
+(``make scan-shift`` on the final netlist). Where a top chain passes from
+one clock branch to another, a ``DLLx1`` lock-up latch holds the bit for
+half a cycle. Shift-mode hold is still missed by up to 260 ps on paths that
+cross between the functional clock domains (reset-state and Gray pointer
+synchronizers) and that shift mode times on the one scan clock, so at-speed
+margins of the shift have not been shown.
 
 Timing views
 ------------
 
-The chip times each copy by its abstract and timing views. The flow's views
-step (``make views``) writes, for a routed level, a LEF abstract and one
-Liberty view per corner (slow at SS, 0.63 V and 100 C, typical and fast)
-from the extracted database and the level's functional constraints. It has
-been run on the partitions, whose views the top is built and signed off
-with, but not on the top. Views of the top from this pass would be of no
-use to the chip, since the top misses its own timing (below).
+The chip times each copy by its abstract and timing views. ``make
+handoff`` writes, from the routed databases, a LEF abstract and one Liberty
+view per corner (slow at SS, 0.63 V and 100 C, typical and fast) of every
+level, each corner in a session of its own, with the netlist, SPEF and SDC
+of each mode and a manifest. Its own check compares the top's abstract with
+the routed database and its Liberty with flat timing at the ports. In the
+fourth pass it agreed on 107 of 110 items and missed ``vis_tready``, whose
+clock-to-output the view gives 10 to 11 ps early. The top still misses its
+own timing (below), so its views describe a block that is not closed.
 
-Views of the top, once written, are valid:
+The top's views are valid:
 
 - in functional mode only, with ``test_mode`` and ``scan_en`` at 0 (scan
   shift is held to its own budgets instead),
@@ -254,27 +260,29 @@ Views of the top, once written, are valid:
 What was checked
 ----------------
 
-The top routes clean and passes its functional, equivalence,
-crossing, DRC, LVS and routing checks. Its clock tree, built against
-straight wires, came out of routing with 511 ps of skew, so its timing and
-slew are far off, and its IR drop misses for the reason given above.
+The top routes clean and passes its functional, equivalence, crossing,
+constraint, DRC, LVS, routing, power grid and IR drop checks, and its core
+clock meets setup and hold. Its visibility ports miss their setup, because
+their buffers stand far from the pins (run record "Fourth pass").
 
 ================================  =====================================================================
-Check on the routed top           Result
+Check on the routed top           Result (fourth pass, clean run)
 ================================  =====================================================================
 bench, gate-level simulation      pass, gate-level from every start
 equivalence, clock crossings      pass
-DRC, LVS                          LVS clean, partitions traced to their pins; DRC clean on the 161 of
-                                  805 windows that sign-off samples
+DRC, LVS                          clean; LVS traces the partitions to their pins
 routing                           no violations
 keep-out and VDDA                 21 of 21 floorplan items, the ring empty and VDDA only at the PLL
-timing                            setup -854 ps (functional, SS), hold -197 ps (functional) and
-                                  -443 ps (shift)
-flat timing, both levels          functional setup -1163.2 ps and hold -209.2 ps, shift hold -502.8 ps
-PLL configuration pins            met, +598.7 ps setup at SS and +10.3 ps hold at FF
-slew and capacitance              1,010 pins over the slew limit at SS, 23 over capacitance
-IR drop                           over its share (IR drop above)
-scan shift                        45 of 48 chains
+timing                            functional setup -148.7 ps (SS), -59.2 ps (TT), -4.5 ps (FF), all on
+                                  the visibility ports; functional hold met (+0.2 ps); shift hold
+                                  -260.0 ps
+flat timing, both levels          functional setup -262.6 ps (slow), hold -3.1 ps (fast); shift hold
+                                  -260.0 ps
+PLL configuration pins            met, +618.0 ps setup at SS and +15.5 ps hold at FF
+slew and capacitance              206 pins over the slew limit at SS, one over capacitance
+port-register skew                fabric clock 87.6 ps from the mean at SS (limit 50 ps)
+IR drop                           met (IR drop above)
+scan shift                        48 of 48 chains
 ================================  =====================================================================
 
 These were not checked:
@@ -283,7 +291,6 @@ These were not checked:
   the package and the wiring to the pins,
 - a mirrored copy,
 - DRC outside the sampled windows,
-- views of the top, which have not been written,
 - power and drop at any corner but typical, with any workload but the
   testbench's, and the dynamic drop,
 - the PLL itself, which is a black box known only by its views.
@@ -302,4 +309,4 @@ are estimates.
 The PLL's figures are stated, not measured: 150 ps setup and 40 ps hold on
 ``cfg`` and ``lock`` valid 300 ps after ``cfg_clk`` at every corner
 (specification, Clocks), and 5.0 mW on VDDA. The margins on the PLL's
-configuration pins, the VDDA power and its 0.86% drop rest on them.
+configuration pins, the VDDA power and its 0.116% drop rest on them.

@@ -36,7 +36,25 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-25  gridder_frontend  finish      +4.6       0           +0.2        0         0       4012        Third pass
 2026-12-25  gridder_top       placement   -102.5     -22763      -3.7                          1248        Third pass
 2026-12-25  gridder_top       clock tree  -135.2     -32788      +11.5                         1248        Third pass
+2026-12-25  gridder_top       placement   +23.0      0           -3.0                          1283        Fourth pass
+2026-12-25  gridder_top       clock tree  -25.6      -138.7      +10.5                         1283        Fourth pass
+2026-12-25  gridder_top       GR repair   -107.8                 -14.5       0                             Fourth pass
+2026-12-25  gridder_tile      finish      +11.0      0           +10.3       0         0       2724        Fourth pass
+2026-12-25  gridder_frontend  finish      +4.6       0           +0.2        0         0       4012        Fourth pass
+2026-12-25  gridder_top       placement   +11.7      0           -2.4                          1285        Fourth pass
+2026-12-25  gridder_top       clock tree  -13.8      -128.5      +10.9                         1285        Fourth pass
+2026-12-26  gridder_top       finish      -148.7     -1893.6     -260.0      0         0       1571        Fourth pass
+2026-12-26  gridder_top       GR repair   -6.7       -13.7                                                 Fourth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
+
+In the fourth pass, the first three top rows are trial runs on the third
+pass's partition views (4 threads); "GR repair" is the repair on global
+routes, there tried on a saved global route. The next four rows are the
+clean-checkout run, and the last one is the trial with the front end
+2.16 um in from the core's edge, which stopped in the router before
+detailed routing (run record "Fourth pass"). The clean run's finish row is
+sign-off's, as below, with the fabric clock's TNS from the flow's own
+report.
 
 The top's placement and clock-tree rows are its fabric clock (the clock
 tree row's hold is the worst over both clocks). At its first placement its

@@ -8,57 +8,62 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, second full pass](runs/gridder_top_final.png)
+![Routed top level, fourth pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. The two partitions pass sign-off's whole
-run (**SIGNOFF PASS** on `gridder_tile` and on `gridder_frontend`, run
-record "Third pass"). The top has new clock trunks along the channels and a
-new power grid, planned in the specification and reviewed before they were
-built (design review, CR-01 to CR-13), and was routed on them with 0
-violations. Its IR drop and scan shift now pass; its timing does not,
-because clock nets still detour round the tiles where the middle channel
-is full and repair after global routing stops in legalization. The RTL is frozen (specification, RTL freeze).
+The design is **not signed off**. One `make -j3 signoff` from a clean
+checkout (run record "Fourth pass") gave **SIGNOFF PASS** on both
+partitions, `gridder_tile` and `gridder_frontend`. The top routes clean,
+passes DRC, LVS, IR drop, equivalence, crossings and its scan shift, and
+its core clock now meets setup and hold; it is open on setup of the
+visibility ports into the front end, on slew, on hold in shift mode and on
+the fabric clock's port-register skew. The RTL is frozen (specification,
+RTL freeze).
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-Figures that rest on the kit's typical-only memory views (every path into
-or out of a table, bank or FIFO macro, and the macros' power) are
-estimates.
+"Clean run" is the fourth pass's `make -j3 signoff` from a clean checkout
+(partitions at 58f92cf, top at c9b30a4). Figures that rest on the kit's
+typical-only memory views (every path into or out of a table, bank or FIFO
+macro, and the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Third pass, 3a1f846) |
-| Bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level items on the front end | sign-off `bench`, `gatesim` (Third pass, 3a1f846) |
-| Mutants, coverage | limits of the sign-off configuration | pass on both partitions; top 99.2% lines, 96.8% branches | sign-off `mutants`, `coverage` (Third pass; top: Second full pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS**: setup +8.0 ps, hold +10.5 ps, IR 0.491% VDD / 0.496% VSS (estimate, bank power from the requirements) | `signoff run signoff/gridder_tile.toml --record` (Third pass, 56f69bb) |
-| Front-end sign-off | SIGNOFF PASS | **PASS**: setup +4.6 ps, hold +0.2 ps, IR 0.351% / 0.439% (estimate) | `signoff run signoff/gridder_frontend.toml --record` (Third pass, 3a1f846) |
-| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Third pass) |
-| Scan shift, partitions | every chain shifts | 8 of 8 on the final tile and front end | `make scan-shift SCAN_CHECKPOINT=6_final.odb` (Third pass) |
-| SLVT share | at most 35% per level | tile 24.0%, front end 20.5% | ECO report (Third pass) |
-| Clock slew, own target | 60 ps at typical at every tree pin | tile 48.7 ps; front end 65.1 ps at six pins of one gated tree (miss) | `make targets` (Third pass) |
-| Top timing | both clocks, SS and FF | setup -650.6 ps (core), -482.0 ps (fabric), hold -225.1 ps, after extraction; core skew 349.7 ps (511 ps before) | flow's final report (Third pass, 466ca53) |
-| Top IR drop | 1.5% | **VDD 1.486%, VSS 1.427%, VDDA 0.116%** on the routed top (estimate: macro powers from the requirements) | sign-off `ir` (Third pass, 60ac79f) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.978% (top 1.486% + tile 0.491%), VDDA 0.116% | `make ir-split` (Third pass) |
-| Flat timing | clean in both modes across both levels | func setup -798.6 ps, hold -217.0 ps (slow), -225.1 ps (fast); shift hold -286.9 ps | `make flat-timing` (Third pass) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +614.7 ps setup at SS, +11.7 ps hold at FF | `make flat-timing` (Third pass) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Third pass) |
-| Top scan shift | every chain shifts | **48 of 48** with lock-up latches | `make scan-shift LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb` (Third pass) |
-| DRC, LVS | clean | clean on both partitions and on the top with its new grid (Third pass) | sign-off `drc`, `lvs` |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Fourth pass, clean run) |
+| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Fourth pass, clean run) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; five survivors reported at the top have no better test yet | sign-off `mutants`, `coverage` (Fourth pass, clean run) |
+| Tile sign-off | SIGNOFF PASS | **PASS**: setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements), 61.2 mW | `make -j3 signoff` (Fourth pass, clean run, 58f92cf) |
+| Front-end sign-off | SIGNOFF PASS | **PASS**: setup +4.6 ps, hold +0.2 ps, IR 0.439% (estimate), 18.0 mW | `make -j3 signoff` (Fourth pass, clean run, 58f92cf) |
+| Top sign-off | SIGNOFF PASS | open: functional setup -148.7 ps at SS (visibility inputs), hold met (+0.2 ps); shift hold -260.0 ps; 206 pins over the slew limit; fabric port-register skew 87.6 ps (limit 50) | `make -j3 signoff` and `--record` (Fourth pass, clean run, c9b30a4) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fourth pass, clean run) |
+| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` in `make signoff` (Fourth pass, clean run) |
+| SLVT share | at most 35% per level | tile 24.0%, front end 20.5%, top 12.8% | ECO report (Fourth pass, clean run) |
+| Clock slew, own target | 60 ps at typical at every tree pin | tile met; front end 65.1 ps at six pins of one gated tree; top 344.3 ps at a repair buffer on a tree net (misses) | `make targets` (Fourth pass, clean run) |
+| Top clock tree, own target | register skew 60 ps | core 198.8 ps, fabric 258.1 ps at slow (miss) | flow's final report (Fourth pass, clean run) |
+| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Fourth pass, clean run) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.978% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Fourth pass, clean run) |
+| Flat timing | clean in both modes across both levels | func setup -262.6 ps (slow), -78.0 ps (fast), func hold -3.1 ps (fast); shift hold -260.0 ps | `make flat-timing` (Fourth pass, clean run) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +618.0 ps setup at SS, +15.5 ps hold at FF | `make flat-timing` (Fourth pass, clean run) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Fourth pass, clean run) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; 107 of 110 items after the check's scan-port fix, `vis_tready` 9.7 to 11.4 ps apart (tolerance 5 ps) | `make handoff`, `make handoff-check` (Fourth pass, clean run) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Fourth pass, clean run) |
 
 ## Closed and open
 
-Closed: both partitions (sign-off), the constraints handed over are exactly
-the ones signed off (the flow's own lines are in `constraints/*.flow.sdc`),
-the ECO stage (`make eco`, threshold swaps that keep every wire), the
-hand-off views and their own check (`make handoff`, `make handoff-check`),
-`make signoff` counting SIGNOFF OPEN as open.
+Closed: both partitions (sign-off, in the clean run), the top's power grid
+(IR drop), its scan (48 of 48 chains with lock-up latches), its crossings
+and constraints (the scan ports take their chains' clocks), the core
+clock's timing at the top, the ECO stage (it crashed in OpenSTA on the top
+before), repair on the top's global routes, and `make -j3 signoff`, which
+builds and signs off every level from a clean checkout.
 
-Open, each with its figure and cause in `signoff/pending`: the top's timing
-and electrical checks, its clock-tree target, flat timing, and the front
-end's own clock-slew target. The ECO stage crashes in OpenSTA on the top. The top's repair on global routes stops in legalization
-(DPL-0036), and on global routes its core trunk still detours round the
-tiles where the middle channel is full (run record "Third pass").
+Open, each with its figure and cause in `signoff/pending`: the top's setup
+on the visibility ports (their buffers have no rows between the pins and
+the front end; a trial with the front end 2.16 um in from the core's edge
+reached -6.7 ps on global routes), slew on nets that cross a partition,
+hold in shift mode, the fabric port-register skew, the top's own clock
+targets, flat timing, the hand-off check on `vis_tready`, and the front
+end's own clock-slew target. No release has been made.
 
 ## Layout of the repository
 
