@@ -392,6 +392,14 @@ chain count is 8, so each level can hold 4,000 flops. Clock gates are
 enable on ``scan_en``. Synchronizer flops are kept out of the chains, and
 the reset synchronizers are bypassed when ``test_mode`` is 1.
 
+At the top each clock domain has its own chains (core 0 to 4, fabric 5 to
+7), and where a chain passes from one branch of its clock tree to another
+(a clock gate's tree and the register tree) a ``DLLx1`` lock-up latch,
+open while the launching clock is low, holds the bit for half a cycle. The
+latch stands beside the flop that launches into it, so that it shares that
+flop's leaf of the tree. In functional mode each scan data port is timed
+against the clock of its chain's flops (port budgets document).
+
 Memories
 --------
 
