@@ -34,7 +34,7 @@ macro, and the macros' power) are estimates.
 | Mutants, coverage | limits of the sign-off configuration | pass on every level; five survivors reported at the top have no better test yet | sign-off `mutants`, `coverage` (Fourth pass, clean run) |
 | Tile sign-off | SIGNOFF PASS | **PASS**: setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements), 61.2 mW | `make -j3 signoff` (Fourth pass, clean run, 58f92cf) |
 | Front-end sign-off | SIGNOFF PASS | **PASS**: setup +4.6 ps, hold +0.2 ps, IR 0.439% (estimate), 18.0 mW | `make -j3 signoff` (Fourth pass, clean run, 58f92cf) |
-| Top sign-off | SIGNOFF PASS | open: functional setup -148.7 ps at SS (visibility inputs), hold met (+0.2 ps); shift hold -260.0 ps; 206 pins over the slew limit; fabric port-register skew 87.6 ps (limit 50) | `make -j3 signoff` and `--record` (Fourth pass, clean run, c9b30a4) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** with `--record` (26 passed): functional setup -148.7 ps at SS (visibility inputs), hold met (+0.2 ps); shift hold -260.0 ps; 206 pins over the slew limit; fabric port-register skew 87.6 ps (limit 50) | `make -j3 signoff` and `--record` (Fourth pass, clean run, c9b30a4) |
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fourth pass, clean run) |
 | Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` in `make signoff` (Fourth pass, clean run) |
 | SLVT share | at most 35% per level | tile 24.0%, front end 20.5%, top 12.8% | ECO report (Fourth pass, clean run) |
@@ -59,8 +59,8 @@ builds and signs off every level from a clean checkout.
 
 Open, each with its figure and cause in `signoff/pending`: the top's setup
 on the visibility ports (their buffers have no rows between the pins and
-the front end; a trial with the front end 2.16 um in from the core's edge
-reached -6.7 ps on global routes), slew on nets that cross a partition,
+the front end; trials with the front end 2.16 um in from the core's edge
+reached -6.7 ps and -123.0 ps on global routes, not yet routed), slew on nets that cross a partition,
 hold in shift mode, the fabric port-register skew, the top's own clock
 targets, flat timing, the hand-off check on `vis_tready`, and the front
 end's own clock-slew target. No release has been made.
