@@ -162,7 +162,9 @@ hand-off views, check  views built; check 107 of 113, then 107 of 110 (below)
 =====================  ==================================================================
 
 The top's sign-off with ``--record`` was then run on the same database,
-so that ``runs/signoff.csv`` holds this pass's figures.
+so that ``runs/signoff.csv`` holds this pass's figures. It gave **SIGNOFF
+OPEN** (26 passed; open slack, clocks and electrical, each on its pending
+row).
 
 The top, against the third pass:
 
@@ -207,8 +209,12 @@ every corner. What is left at the top:
   routes (-139.2 ps in the clean run), with the visibility paths no longer
   among the worst. It stopped in the router at the last incremental global
   route (``GRT-0183 ... heap underflow during 3D maze routing`` on the
-  clock net ``clknet_0_g_bcast[3].u_bcast_stage.data_clk``), so it was not
-  routed, and the change is not in the flow yet.
+  clock net ``clknet_0_g_bcast[3].u_bcast_stage.data_clk``). A second try,
+  with the non-default rules taken off the tree's nets before repair,
+  passed that step but came to -123.0 ps after repair on global routes,
+  worst at ``u_control.u_pll.config_q[13]_reg/D``; its detailed routing
+  had not ended when this record was written. The change is not in the
+  flow yet.
 - **Slew.** 206 pins over the slew limit, on nets that repair on global
   routes leaves alone because they cross a partition (``test_mode`` to the
   fabric clock mux reaches 985 ps) and on the visibility port buffers.
