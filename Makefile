@@ -83,12 +83,13 @@ place: pdn
 	  "$(LEVEL_INPUTS) $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl" \
 	  env CHECKPOINT=$(BUILD)/3_pdn.odb $(OPENROAD) -log $(BUILD)/4_place.log flow/place.tcl
 
-# Only the top has steps of its own: the lane fences, clock trunks and its
-# repair on global routes.
+# Only the top has steps of its own: the lane fences, clock trunks, its
+# repair on global routes and its ECO.
 TOP_ONLY = $(if $(filter gridder_top,$(LEVEL)),$(1))
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_insert.tcl $(call TOP_ONLY,flow/top_floorplan.tcl)
 CTS_SCRIPTS = flow/cts.tcl $(call TOP_ONLY,flow/clock_trunks.tcl flow/clock_tap_procs.tcl)
 ROUTE_SCRIPTS = flow/route.tcl $(call TOP_ONLY,flow/top_route_repair.tcl)
+ECO_SCRIPTS = flow/eco.tcl $(call TOP_ONLY,flow/eco_gridder_top.tcl flow/clock_tap_procs.tcl)
 
 cts: place
 	@$(STAMP) $(BUILD)/5_cts.stamp \
@@ -105,7 +106,7 @@ route: cts
 eco: route
 	@$(STAMP) $(BUILD)/6_eco.stamp \
 	  "$(BUILD)/6_eco.odb" \
-	  "$(LEVEL_INPUTS) $(BUILD)/6_route.odb flow/eco.tcl" \
+	  "$(LEVEL_INPUTS) $(BUILD)/6_route.odb $(ECO_SCRIPTS)" \
 	  env CHECKPOINT=$(BUILD)/6_route.odb $(OPENROAD) -log $(BUILD)/6_eco.log flow/eco.tcl
 
 finish: eco

@@ -493,8 +493,9 @@ Utilization counts cells, taps and macros over the core, as sign-off does.
 The floorplan scripts size each partition's core for its target within 2
 points (tiles 52%, front end 54%), and the table gives the placed figure.
 The partitions' outlines are fixed from the second full pass.
-At the top, the front end stands against the west edge with the AHB slave
-above it. The four tiles form a quad with 10 um channels, the north row
+At the top, the front end stands 2.16 um in from the core's west edge,
+with the AHB slave above it. The strip of rows between the edge and the
+front end takes the visibility ports' buffers beside their pins. The four tiles form a quad with 10 um channels, the north row
 mirrored about the x axis so that every tile's pins face the middle
 channel, which carries the broadcast. The drain channel under the quad
 (23.8 um) holds the drain lane registers, fenced in its upper 8 um under

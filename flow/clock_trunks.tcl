@@ -248,7 +248,11 @@ while {[llength $pending] > 0} {
     }
   }
 }
+# No non-default rules on the leaf trees: with them the global router
+# stopped on a leaf net at the last incremental route (GRT-0183, heap
+# underflow in 3D maze routing).
 clock_tree_synthesis \
+  -apply_ndr none \
   -clk_nets [join $leaf_nets " "] \
   -buf_list $cts_buffers \
   -sink_clustering_enable \

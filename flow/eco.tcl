@@ -1,11 +1,12 @@
-# Last timing repair on the routed level, by threshold swaps that keep every wire
+# Last timing repair on the routed level, by threshold swaps and the level's own steps
 #
 # Each cell on a failing path is swapped to another threshold flavour of the
 # same size: faster (SLVT) on setup misses at the slow corner, slower on
 # hold misses at the fast corner where the cell has setup slack to give.
-# The flavours share their layout but for the implant, so no wire changes
-# and the routed database stays clean. What this cannot mend is reported,
-# and sign-off judges it.
+# The flavours share their layout but for the implant, so no wire changes.
+# A level with steps of its own (flow/eco_LEVEL.tcl) may add cells and
+# reroute their nets. What this cannot mend is reported, and sign-off
+# judges it.
 set ::clock_tree_built 1
 source flow/common.tcl
 set level $::env(LEVEL)
@@ -162,6 +163,12 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 }
 
+# the level's own ECO steps
+set eco_lines {}
+if {[file exists flow/eco_$level.tcl]} {
+  source flow/eco_$level.tcl
+}
+
 set after_setup [worst $slow_corner max]
 set after_hold [worst $fast_corner min]
 
@@ -188,6 +195,7 @@ foreach line [list \
     "after setup_wns_ps $after_setup hold_wns_ps $after_hold" \
     "swaps setup $setup_swaps hold $hold_swaps" \
     [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / max($cells, 1)}]] \
+    {*}$eco_lines \
     "run_time_s [expr {[clock seconds] - $eco_start}]"] {
   puts $channel $line
   puts "eco: $line"

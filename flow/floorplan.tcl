@@ -196,7 +196,7 @@ switch $level {
     # Partitions sit on a 0.432 um grid, a multiple of the site width and of
     # the M1 to M6 track pitches, so that their pins land on the top's tracks.
     set gap [snap_down $channel 0.432]
-    place_block $frontend $core_lx $core_ly R0
+    place_block $frontend [expr {$core_lx + $frontend_west_rows}] $core_ly R0
     set quad_x [expr {$core_lx + $width(frontend) + $gap}]
     set quad_y [snap_down [expr {$core_uy - $quad_height}] $die_grid]
     foreach tile $tiles slot $tile_slots {

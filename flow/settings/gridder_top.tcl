@@ -14,6 +14,11 @@ set area_growth 1.25
 # floorplan: partitions
 set frontend_pattern gridder_frontend
 set tile_pattern gridder_tile
+# The front end stands this far in from the core's west edge, so that the
+# visibility ports' buffers find rows beside the pins. Flush with the edge,
+# they were legalized up to 150 um away and vis_tdata missed setup by 149 ps.
+# The west channel keeps the rest of its width, and the quad does not move.
+set frontend_west_rows 2.16
 # Tiles in name order go north-west, north-east, south-west, south-east. The
 # north row is mirrored so that every tile faces the middle channel.
 set tile_slots {
