@@ -42,29 +42,67 @@ reset_sweep         each reset at every offset across a core-side AHB transfer a
 Mutants
 -------
 
-Sign-off's mutant check passes (run of commit "Check that the input takes
-nothing while the grid clears after a core reset"). Five mutants survive,
-each with the reason no port shows it:
+Sign-off's mutant check passes, with 28 of 30 mutants caught over all
+modules and 17 of 20 in control logic. The check runs the bench on a
+flattened copy of the design in which only the top's ports keep their names,
+and the bench may not look inside the design, so a mutant can be caught only
+at the ports. Five mutants survive. For each of them we made the mutant by
+hand in a copy of the RTL and compared every output port with the design's,
+cycle by cycle, over all ten runs from a start of zeros and of all ones, and
+over short losses of lock and core resets at 24 phases. Only the fourth
+changed an output, and only where the interface document leaves the outcome
+open.
 
 ==========================================================  ===================================================
 Mutant                                                      Why it survives
 ==========================================================  ===================================================
-``last_c2`` inverted in one tile's decode                   The drain waits for all four tiles, which report
-                                                            done in the same cycle, so one tile reporting early
-                                                            changes nothing.
-``core_rst_n`` stuck in the bridge core half's clear        ``core_hold`` already contains the core reset.
-reset stuck off in one drain-pointer synchronizer           The synchronized pointers are also cleared by the
-                                                            crossing hold before any release.
+``last_c2`` inverted in one tile's decode                   The drain starts only when all four tiles have
+                                                            reported done, and they report in the same cycle,
+                                                            so a tile that reports all the time changes nothing
+                                                            at the top. Its ``ctl_last_done`` becomes a level
+                                                            instead of a pulse, but that port is inside the
+                                                            design.
+``core_rst_n`` stuck in the bridge core half's clear        With ``test_mode`` at 0 the core reset is the
+                                                            inverse of ``core_down``, which ``core_hold``
+                                                            already contains, so the clear is the same signal.
+                                                            Only in test mode does the pin reset the half
+                                                            directly, and no run uses test mode.
+reset stuck off in one drain-pointer synchronizer           The core side clears its write pointer while it
+                                                            holds, and no beat can be written between the
+                                                            release of the core side and that of the fabric
+                                                            side. The bit that keeps running is therefore 0
+                                                            again before the fabric side leaves its hold, and
+                                                            while held the read side is flushed.
 core-side ``core_rst_n`` test stuck off in ``core_down``    The fabric side sees the pin too and requests the
-                                                            core reset, so the core still goes down.
+                                                            core reset, so the core goes down about three
+                                                            fabric cycles late, while the fabric side closes
+                                                            every crossing at the usual time. The only change
+                                                            at the ports was whether a weight write waiting at
+                                                            the reset reached its table, which may go either
+                                                            way for a write that ends with ERROR.
 ``hold_seen_q`` stuck at 1                                  Only a loss of lock that the core sees and the
-                                                            fabric does not would show it; the PLL model
-                                                            changes ``lock`` only at fabric edges.
+                                                            fabric does not would show it. The PLL model reads
+                                                            its stimulus only at ``cfg_clk`` rises and changes
+                                                            ``lock`` 300 ps after one, so every loss lasts past
+                                                            a fabric edge, and no change to the stimulus
+                                                            package alone can shorten it. With a copy of the model that
+                                                            could pull ``lock`` low for 0.9 ns between fabric
+                                                            edges, STATUS.ready came back within 127 fabric
+                                                            cycles on the design and 42 to 54 cycles later on
+                                                            the mutant, which also dropped STATUS.in_service
+                                                            up to three times for one glitch.
 ==========================================================  ===================================================
 
 Known weaknesses
 ----------------
 
+- With ``PLL_CONFIG`` multipliers of 46, 30 and 20 (a core clock of about
+  3.5 ns or slower, outside the specified 888.9 ps), the design stayed out
+  of service after a core reset or a relock (STATUS read 0x1). At such
+  speeds the core can see the crossing hold fall no later than its own
+  line fault clears. This came from probe runs on a copy of the bench
+  while the mutants above were studied; the bench does not run those
+  multipliers.
 - A visibility beat taken in the very cycle in which a loss of core service
   reaches the fabric side is dropped. If it was a one-beat subgrid (TLAST
   with no subgrid open), ``vis_lost`` is not set for it.
