@@ -195,7 +195,7 @@ SIGNOFF_OUT := build/signoff
 picture: finish
 	klayout -zz -r flow/picture.py -rd level=$(LEVEL)
 
-.PHONY: signoff signoff-level targets ir-split targets-test flat-timing flat-timing-test
+.PHONY: signoff signoff-level top-build targets ir-split targets-test flat-timing flat-timing-test
 
 # The Makefile exports LEVEL, so flat timing names the top itself.
 flat-timing:
@@ -215,12 +215,15 @@ targets-test:
 	bash tests/targets_fail.sh
 
 # Under make -j3 the partitions' sign-off runs go on beside the top's build,
-# which needs only their views. Each level keeps its own results file.
+# which needs only their views. The top's own sign-off waits for theirs,
+# since its levels check reads their verdicts when it starts. Each level
+# keeps its own results file.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/results $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l).results)
 	@$(MAKE) --no-print-directory partition-views || echo "fail partition views" >> $(SIGNOFF_OUT)/results
-	@$(MAKE) --no-print-directory $(foreach l,$(LEVELS),signoff-$(l))
+	@$(MAKE) --no-print-directory $(foreach p,$(PARTITIONS),signoff-$(p)) top-build
+	@$(MAKE) --no-print-directory signoff-gridder_top
 	@cat $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l).results) >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory flat-timing > $(SIGNOFF_OUT)/flat_timing.log 2>&1 \
 	  && echo "pass flat timing" >> $(SIGNOFF_OUT)/results || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
@@ -238,6 +241,9 @@ signoff:
 
 signoff-%:
 	@$(MAKE) --no-print-directory signoff-level LEVEL=$* || echo "fail $*" >> $(SIGNOFF_OUT)/$*.results
+
+top-build:
+	@$(MAKE) --no-print-directory finish LEVEL=gridder_top || echo "fail gridder_top build" >> $(SIGNOFF_OUT)/gridder_top.results
 
 LEVEL_RESULTS = $(SIGNOFF_OUT)/$(LEVEL).results
 
