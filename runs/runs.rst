@@ -45,7 +45,26 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-25  gridder_top       clock tree  -13.8      -128.5      +10.9                         1285        Fourth pass
 2026-12-26  gridder_top       finish      -148.7     -1893.6     -260.0      0         0       1571        Fourth pass
 2026-12-26  gridder_top       GR repair   -6.7       -13.7                                                 Fourth pass
+2026-12-26  gridder_tile      finish      +11.0      0           +10.3       0         0       2724        Fifth pass
+2026-12-26  gridder_frontend  finish      +4.6       0           +0.2        0         0       4012        Fifth pass
+2026-12-26  gridder_top       placement   +19.8      0           -2.4                          1285        Fifth pass
+2026-12-26  gridder_top       clock tree  -5.9       -16.0       +11.5                         1285        Fifth pass
+2026-12-26  gridder_top       GR repair   -169.5     -2500.9     +2.3        0                             Fifth pass
+2026-12-26  gridder_top       route       -519.4     -12323.2    -5.9        0         0                   Fifth pass
+2026-12-26  gridder_top       ECO         -720.7     -8301.6     -4.3        0         0                   Fifth pass
+2026-12-26  gridder_top       ECO                                                        747                 Fifth pass
+2026-12-26  gridder_top       ECO         -492.1     -3798.8     -4.9        0         0                   Fifth pass
+2026-12-26  gridder_top       finish      -35.4      -46.3       -174.3      0         0       1592        Fifth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
+
+In the fifth pass every level was built again from committed files. The
+top's placement, clock-tree and "GR repair" rows are those of its final
+build; the "route" row above them is the trial with the PLL configuration
+logic fenced with its flops, timed on the extracted routed database. The
+three "ECO" rows are tries of the top's ECO steps on the same routed
+database, timed by the flow's final report (the second stopped in
+detailed routing with 747 violations), and the finish row is sign-off's
+(run record "Fifth pass").
 
 In the fourth pass, the first three top rows are trial runs on the third
 pass's partition views (4 threads); "GR repair" is the repair on global
