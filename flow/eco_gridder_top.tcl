@@ -235,9 +235,11 @@ set_propagated_clock [all_clocks]
 
 # hold, with the new clock delays
 # Timing repair refuses the extracted parasitics read over estimates
-# (EST-0104), so every net takes placement estimates from here on.
+# (EST-0104), so every net takes placement estimates from here on. The
+# margin covers what those estimates miss: at 5 ps, core_rst_n into its
+# pin synchronizer still missed hold by 0.3 ps at FF in sign-off.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 eco_legalize
 
 # wires of the changed nets
