@@ -53,8 +53,8 @@ the new nets are estimated. It has two steps:
   shift hold slacks of the two crossing directions are equal.
 
 A functional hold repair follows. On this pass's routed top the stage
-added 257 cells (237 port-register delay buffers, 10 scan-clock delay
-buffers and 10 hold buffers), rewired 277 nets and routed them with 0
+added 269 cells (237 port-register delay buffers, 10 scan-clock delay
+buffers and 22 hold buffers), rewired 300 nets and routed them with 0
 violations in 6 minutes. The port-register step found the 519 fabric
 registers that sign-off counts, and moved the earliest from 101.5 ps to
 28.7 ps before their mean (latest 19.6 ps after it):
@@ -129,7 +129,18 @@ its power left out the partitions (40.9 mW against 303.7 mW) and its
 now starts the top's sign-off once the partitions' runs have ended. The
 top's sign-off with ``--record`` on the same database, after the
 partitions' runs, gave **SIGNOFF OPEN** (28 passed; open slack and
-electrical), and ``runs/signoff.csv`` now holds its figures.
+electrical).
+
+That run still found functional hold at -0.3 ps at FF, on ``core_rst_n``
+into its pin synchronizer, a port register that the ECO had moved later.
+The ECO's last hold repair works on placement estimates, so its margin
+went from 5 to 15 ps (commit 5880b5c): 22 hold buffers, 300 nets rewired,
+0 routing violations. The top's sign-off with ``--record``, flat timing,
+the top's own checks and the hand-off views were run again on that
+database. It gave **SIGNOFF OPEN** (28 passed; open slack and electrical)
+with functional hold met at every corner, and ``runs/signoff.csv`` holds
+its figures. Shift hold at SS moved from -174.3 to -180.2 ps. The table
+below is that last build's.
 
 =====================  ==================================================================
 Step                   Result
@@ -140,9 +151,10 @@ gridder_frontend       SIGNOFF PASS (29 passed), scan shift 8 of 8, targets 13 o
 gridder_top            SIGNOFF OPEN with ``--record`` (28 passed), scan shift 48 of 48,
                        targets 20 of 28 (clock skew and clock slew, its own targets)
 top floorplan check    21 of 21
-flat timing            fail: func setup -35.4 ps (slow), func hold -4.5 ps (fast, inside
-                       the front end); shift hold -174.3 ps (slow), -74.4 ps (fast); the
-                       PLL's cfg pins met, +622.2 ps setup (slow), +20.3 ps hold (fast)
+flat timing            fail: func setup -35.4 ps (slow), func hold met (+1.3 ps at fast,
+                       -4.5 ps inside the front end before the hold margin); shift hold
+                       -180.2 ps (slow), -74.4 ps (fast); the PLL's cfg pins met,
+                       +622.2 ps setup (slow), +20.3 ps hold (fast)
 IR split               pass: VDD 1.977% across the levels (top 1.486% + tile 0.492%),
                        VDDA 0.116% (on the record run's report)
 hand-off views, check  built; check 106 of 106
@@ -155,22 +167,22 @@ Figure (sign-off unless named)           Fourth pass           Fifth pass
 =======================================  ====================  ====================
 functional setup, SS / TT / FF           -148.7 / -59.2 /      -35.4 / +68.3 /
                                          -4.5 ps               +99.6 ps
-functional hold, SS / FF                 +0.2 / +0.8 ps        +8.9 / -0.3 ps
-shift hold, SS / TT / FF                 -260.0 ps (SS)        -174.3 / -99.7 /
+functional hold, SS / FF                 +0.2 / +0.8 ps        +18.2 / +1.4 ps
+shift hold, SS / TT / FF                 -260.0 ps (SS)        -180.2 / -103.2 /
                                                                -74.4 ps
 pins over the slew limit, SS             206                   158
 pins over the capacitance limit, SS      1                     0
 port-register skew, fabric, SS           87.6 ps (limit 50)    pass
 register skew, core / fabric (targets)   198.8 / 258.1 ps      206.0 / 188.7 ps
 IR drop VDD                              1.486%                1.486%
-wire length                              259,174 um            235,533 um
-cell area                                1571.1 um2            1591.9 um2
+wire length                              259,174 um            235,540 um
+cell area                                1571.1 um2            1592.8 um2
 =======================================  ====================  ====================
 
 The worst functional path is the configuration loop of
 ``u_control.u_pll.config_q[13]_reg`` (4 endpoints, -46.3 ps in all), the
 worst shift hold path ``u_control.u_reset_ctrl.hold_q_reg`` into
-``u_control.u_core_reset.u_hold_sync.stage_q[0]_reg`` (159 endpoints at
+``u_control.u_core_reset.u_hold_sync.stage_q[0]_reg`` (156 endpoints at
 SS), and the worst slew ``test_mode`` at the fabric clock mux
 (``u_fabric_clock_mux.u_select_inv/A``, 1.304 ns), which comes across the
 die from the east edge.
@@ -198,7 +210,8 @@ Not done in this pass
   incremental route had not been started.
 - Slew at the nets that cross a partition, the top's shift hold and its
   own clock targets stay open, each with its attempts on its pending row.
-- The build was not started from an empty checkout after the last change
-  to the make file (the order of the sign-off runs); the record run stands
-  in for it.
+- The build was not started from an empty checkout after the last changes
+  (the order of the sign-off runs in the make file, and the ECO's hold
+  margin); the top's ECO and finish were rerun by make on the same routed
+  database, and the record run stands in for ``make signoff``.
 - No release: the top is not signed off.

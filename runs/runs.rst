@@ -55,6 +55,7 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-26  gridder_top       ECO                                                        747                 Fifth pass
 2026-12-26  gridder_top       ECO         -492.1     -3798.8     -4.9        0         0                   Fifth pass
 2026-12-26  gridder_top       finish      -35.4      -46.3       -174.3      0         0       1592        Fifth pass
+2026-12-26  gridder_top       finish      -35.4      -46.3       -180.2      0         0       1593        Fifth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -63,7 +64,8 @@ build; the "route" row above them is the trial with the PLL configuration
 logic fenced with its flops, timed on the extracted routed database. The
 three "ECO" rows are tries of the top's ECO steps on the same routed
 database, timed by the flow's final report (the second stopped in
-detailed routing with 747 violations), and the finish row is sign-off's
+detailed routing with 747 violations), and the two finish rows are
+sign-off's, before and after the ECO's hold margin went from 5 to 15 ps
 (run record "Fifth pass").
 
 In the fourth pass, the first three top rows are trial runs on the third

@@ -14,10 +14,10 @@ The design is **not signed off**. In the fifth pass (run record "Fifth
 pass"), both partitions, `gridder_tile` and `gridder_frontend`, gave
 **SIGNOFF PASS**. The top routes clean, passes DRC, LVS, IR drop,
 equivalence, crossings, its clock checks (port-register skew included) and
-its scan shift, and its core clock meets setup and hold; it is open on
-setup of the PLL configuration register's hold loops (-35.4 ps), on hold
-in shift mode between the core and fabric trees (-174.3 ps), and on slew
-at nets that cross a partition. The RTL is frozen (specification, RTL
+its scan shift, its core clock meets setup, and functional hold is met at
+every corner; it is open on setup of the PLL configuration register's hold
+loops (-35.4 ps), on hold in shift mode between the core and fabric trees
+(-180.2 ps), and on slew at nets that cross a partition. The RTL is frozen (specification, RTL
 freeze).
 
 ## Targets and results
@@ -25,8 +25,10 @@ freeze).
 Each figure names the run that gave it; the run records are in `runs/`.
 "Fifth pass" is the fifth pass's `make -j3 signoff` on the build of
 commit 1de9147 (partitions rebuilt from 99f4888, identical to the fourth
-pass's), and "record run" the top's sign-off with `--record` on the same
-database after the partitions' runs had passed. Figures that rest on the
+pass's); the top's ECO and finish were then run again at 5880b5c (hold
+margin), and its sign-off with `--record` ("record run"), flat timing, own
+checks and hand-off views ran on that database after the partitions' runs
+had passed. Figures that rest on the
 kit's typical-only memory views (every path into or out of a table, bank
 or FIFO macro, and the macros' power) are estimates.
 
@@ -37,7 +39,7 @@ or FIFO macro, and the macros' power) are estimates.
 | Mutants, coverage | limits of the sign-off configuration | pass on every level; the five survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Fifth pass) |
 | Tile sign-off | SIGNOFF PASS | **PASS**: setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements), 61.2 mW | `make -j3 signoff` (Fifth pass, 1de9147) |
 | Front-end sign-off | SIGNOFF PASS | **PASS**: setup +4.6 ps, hold +0.2 ps, IR 0.439% (estimate), 18.0 mW | `make -j3 signoff` (Fifth pass, 1de9147) |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (28 passed): functional setup -35.4 ps at SS (PLL configuration loops), functional hold -0.3 ps at FF; shift hold -174.3 ps at SS; 158 pins over the slew limit; port-register skew passes | `--record` (Fifth pass, record run, 1de9147) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (28 passed): functional setup -35.4 ps at SS (PLL configuration loops), functional hold met (+1.4 ps at FF); shift hold -180.2 ps at SS; 158 pins over the slew limit; port-register skew passes | `--record` (Fifth pass, record run, 5880b5c) |
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fifth pass) |
 | Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` in `make signoff` (Fifth pass) |
 | SLVT share | at most 35% per level | tile 24.0%, front end 20.5%, top 13.6% | `make targets` (Fifth pass) |
@@ -45,8 +47,8 @@ or FIFO macro, and the macros' power) are estimates.
 | Top clock tree, own target | register skew 60 ps | core 206.0 ps, fabric 188.7 ps at slow (miss) | `make targets` (Fifth pass) |
 | Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Fifth pass, record run) |
 | IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` on the record run (Fifth pass) |
-| Flat timing | clean in both modes across both levels | func setup -35.4 ps (slow), func hold -4.5 ps (fast, inside the front end); shift hold -174.3 ps (slow), -74.4 ps (fast) | `make flat-timing` (Fifth pass) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +622.2 ps setup at SS, +20.3 ps hold at FF | `make flat-timing` (Fifth pass) |
+| Flat timing | clean in both modes across both levels | func setup -35.4 ps (slow), func hold met (+1.3 ps at fast); shift hold -180.2 ps (slow), -74.4 ps (fast) | `make flat-timing` (Fifth pass, 5880b5c) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +622.2 ps setup at SS, +20.3 ps hold at FF | `make flat-timing` (Fifth pass, 5880b5c) |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Fifth pass) |
 | Hand-off views | built from the final databases, the top's views agree with flat timing | built; 106 of 106 items, `vis_tready` now within tolerance | `make handoff`, `make handoff-check` (Fifth pass) |
 | DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Fifth pass) |
@@ -57,8 +59,8 @@ Closed: both partitions (sign-off), the top's power grid (IR drop), its
 scan (48 of 48 chains with lock-up latches), its crossings and
 constraints, its clock checks (the fabric port registers now lie within
 28.7 ps of their mean after the ECO's clock delays), the visibility
-ports (rows beside their pins), the hand-off check, and the core clock's
-timing at the top.
+ports (rows beside their pins), the hand-off check, functional hold at
+every corner, and the core clock's timing at the top.
 
 Open, each with its figure and cause in `signoff/pending`: the top's setup
 on the PLL configuration register's hold loops, hold in shift mode on the
