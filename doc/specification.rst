@@ -312,7 +312,11 @@ edge. ``PLL_CONFIG`` is placed beside the PLL and drives the pins from
 flops. A write is staged beside the AHB slave in its data phase and reaches
 the register, and the pins, one fabric cycle later, so that no path runs
 from the AHB pins across the die within a cycle; a read in that cycle
-returns the staged value.
+returns the staged value. The register loads through a clock gate whose
+enable is the commit of a staged write or the reset of both domains, so its
+flops have no load-or-hold path. With such a mux, whose logic synthesis
+shared with the read-back, each bit crossed the die twice within a cycle
+and missed setup by 35.4 ps (run record "Fifth pass").
 
 Clock trees
 -----------
@@ -352,8 +356,15 @@ drain FIFOs' write and read clocks and the PLL's ``cfg_clk`` hang on the
 nearest register leaf of their own clock, so they sit at the depth of the
 registers that talk to them.
 
-Each tap is then delayed to the latest tap of its clock by a chain of
-``BUFx4`` buffers ahead of its tap buffer, in two rounds. A register tap's
+Below a register tap the tree builder grows one tree for the registers,
+one for the clock gates, and one below each gate, without balancing them
+against each other. On the fifth pass the branches of one tap lay up to
+140 ps apart after routing, the register tree early and the gated trees
+late. Each branch (a clock gate, or a buffer with only registers below it)
+is therefore first delayed to the latest branch of its own tap by a chain
+of ``BUFx4`` buffers ahead of it, in two rounds. Each tap is then delayed
+to the latest tap of its clock by a chain of ``BUFx4`` buffers ahead of its
+tap buffer, in two rounds. A register tap's
 latency is the mean arrival at its clock pins; a partition tap's is the
 arrival at the pin plus the view's insertion delay, so that a partition's
 launch and the top's capture on the broadcast, drain lanes, table access
@@ -372,7 +383,10 @@ the tree is built to 75 ps at the slow corner. The tap spread is a target at the
 fast corner alike, since buffer chains and wires scale differently.
 
 In shift mode ``scan_clk`` reaches the core mux beside the scan pins and
-the fabric mux across the die. Since every tap of a clock is balanced to
+the fabric mux across the die. ``scan_clk`` and ``test_mode`` get trunk
+buffers of their own every 80 um along the fabric trunk's channels to the
+fabric mux, since the repair buffers that had carried them there left
+their wires on M2 and M3 with up to 1.3 ns of slew. Since every tap of a clock is balanced to
 its latest, the flow delays the early mux's scan input until the flops of
 both clocks see the scan clock together, and keeps that path from later
 repair. The match leaves at most one delay step (about 20 ps) between the
@@ -510,6 +524,11 @@ pin on the west edge. Scan pins are on the east edge below the PLL, and
 
 The keep-out ring has a placement blockage, cut rows and routing blockages
 on M1 to M7, with corridors only at the PLL's own pins.
+
+The top routes signals on M2 to M7, and its global router assigns layers
+by resistance, so that the long nets in the channels take M4 to M7. With
+the default assignment, 23 nets that cross the channels ran on M2 and M3
+and ended over the slew limit (run record "Fifth pass").
 
 Power
 -----

@@ -37,6 +37,19 @@ proc new_buffer {master name x y input} {
   return [list $inst $net]
 }
 
+# the node {name x y ...} nearest a point, by Manhattan distance
+proc nearest_node {nodes x y} {
+  set best ""
+  foreach node $nodes {
+    set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 namespace eval clock_trunks {
   # clock pins of the registers and macros below a net, through buffers and gates
   proc register_pins {net} {
@@ -181,6 +194,143 @@ proc balance_clock_taps {stage measure settle} {
   # balancing has moved, so the constraints are read again.
   read_flow_sdc $::sdc_file
   set_propagated_clock [all_clocks]
+}
+
+# branch balancing
+# Below a register tap the tree builder grows one tree for the registers
+# and one for the clock gates, and each gate's own tree below that, but it
+# balances none of them against the others: on the fifth pass the routed
+# branches of one tap lay up to 140 ps apart (the registers' tree early,
+# the gated trees late), which no tap delay can mend. Each branch (a clock
+# gate, or a buffer on a tap net with only registers below it) is delayed
+# towards the latest branch of its clock, in two rounds like the taps.
+proc clock_branches {} {
+  set branches {}
+  foreach tap [find_clock_taps] {
+    lassign $tap clock inst members
+    if {[llength $members] > 0} {
+      continue
+    }
+    set pending [list [[$inst findITerm Y] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        # a macro's twin follows its leaf buffer after the taps are balanced
+        if {[string match clkbuf_macro_* [$load getName]]} {
+          continue
+        }
+        set output_net NULL
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set output_net [$output getNet]
+          }
+        }
+        if {$output_net eq "NULL"} {
+          continue
+        }
+        if {[string match ICG* $master]} {
+          lappend branches [list [$inst getName] $iterm [::clock_trunks::register_pins $output_net]]
+        } elseif {[string match BUF* $master]} {
+          if {[has_clock_gate $output_net]} {
+            lappend pending $output_net
+          } else {
+            lappend branches [list [$inst getName] $iterm [::clock_trunks::register_pins $output_net]]
+          }
+        }
+      }
+    }
+  }
+  return $branches
+}
+
+proc has_clock_gate {net} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        return 1
+      }
+      if {[string match BUF* $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc balance_clock_branches {stage measure settle} {
+  upvar #0 clock_delay_step clock_delay_step clock_balance_tolerance clock_balance_tolerance \
+    clock_delay_buffer clock_delay_buffer report_lines report_lines
+  set delay_count 0
+  foreach round {1 2 3} {
+    uplevel #0 $measure
+    set branches [clock_branches]
+    set means {}
+    set latest {}
+    foreach branch $branches {
+      lassign $branch tap iterm pins
+      set times {}
+      foreach pin $pins {
+        lappend times [get_property [get_pins $pin] arrival_max_rise]
+      }
+      if {[llength $times] == 0} {
+        lappend means ""
+        continue
+      }
+      set mean [expr {double([::tcl::mathop::+ {*}$times]) / [llength $times]}]
+      lappend means $mean
+      if {![dict exists $latest $tap] || $mean > [dict get $latest $tap]} {
+        dict set latest $tap $mean
+      }
+    }
+    set worst 0.0
+    foreach branch $branches mean $means {
+      if {$mean eq ""} {
+        continue
+      }
+      lassign $branch tap iterm pins
+      set inst [$iterm getInst]
+      set short [expr {[dict get $latest $tap] - $mean}]
+      set worst [expr {max($worst, $short)}]
+      puts [format "clock_branches: %s round %d %s %s/%s %d sinks, mean %.1f ps, %.1f ps early" $stage $round \
+        $tap [$inst getName] [[$iterm getMTerm] getName] [llength $pins] $mean $short]
+      set buffers [expr {int(floor($short / $clock_delay_step))}]
+      if {$round == 3 || $short < $clock_balance_tolerance || $buffers == 0} {
+        continue
+      }
+      set net [$iterm getNet]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        lassign [new_buffer $clock_delay_buffer clkbranch_${stage}_$delay_count [microns $x] [microns $y] $net] \
+          delay_inst net
+        incr delay_count
+      }
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend report_lines [format "branch_balance %s round %d spread_ps %.1f branches %d taps %d" \
+      $stage $round $worst [llength $branches] [dict size $latest]]
+    if {$round < 3} {
+      uplevel #0 $settle
+    }
+  }
+  lappend report_lines "branch_delay_buffers $stage $delay_count"
 }
 
 # Scan clock matched at the two muxes

@@ -101,15 +101,7 @@ foreach {clock paths} $clock_trunks {
       set at $root_point
     } else {
       set start_point [list [resolve [lindex $start 0]] [resolve [lindex $start 1]]]
-      set best ""
-      foreach node $nodes {
-        set distance [expr {abs([lindex $node 1] - [lindex $start_point 0]) + abs([lindex $node 2] - [lindex $start_point 1])}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $node
-          set best_distance $distance
-        }
-      }
-      lassign $best name node_x node_y previous_net depth
+      lassign [nearest_node $nodes {*}$start_point] name node_x node_y previous_net depth
       set at [list $node_x $node_y]
     }
     set carried 0.0
@@ -149,16 +141,7 @@ foreach {clock paths} $clock_trunks {
   set by_node {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
-    set x [microns $x]
-    set y [microns $y]
-    set best ""
-    foreach node $nodes {
-      set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $node
-        set best_distance $distance
-      }
-    }
+    set best [nearest_node $nodes [microns $x] [microns $y]]
     set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "partition" : "register"}]
     dict lappend by_node [lindex $best 0],$kind $iterm
   }
@@ -192,6 +175,114 @@ foreach {clock paths} $clock_trunks {
         lappend tap_nets [$tap_net getName]
       }
     }
+  }
+}
+
+# test trunks
+# scan_clk and test_mode enter on the east edge and also reach the fabric
+# clock mux on the west edge. Buffered by repair, they crossed the die on
+# M2 and M3 with up to 1.3 ns of slew at the mux (fifth pass), so each gets
+# trunk buffers of its own along the fabric trunk's channels. Each of its
+# sinks there takes the nearest buffer, and the repair buffers left without
+# a load are removed.
+proc remove_dead_buffers {net} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+  return $removed
+}
+
+if {[info exists test_trunks]} {
+  set fabric_mux [lindex [get_cells $fabric_mux_pattern -filter "ref_name =~ AO22*"] 0]
+  lassign [[$block findInst [get_full_name $fabric_mux]] getLocation] x y
+  set point(target_x) [microns $x]
+  set point(target_y) [microns $y]
+  foreach port $test_trunks {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set point(port_x) [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set point(port_y) [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+    # sinks: the fabric mux's scan input, or every load of test_mode
+    set old_nets {}
+    if {$port eq "scan_clk"} {
+      lassign [scan_source_pin $fabric_mux_pattern] pin path
+      set sinks [list [$block findITerm [get_full_name $pin]]]
+      lappend old_nets [[lindex $path 0] getName]
+    } else {
+      set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
+
+    set nodes [list [list $port $point(port_x) $point(port_y) $port_net]]
+    set previous_net $port_net
+    set at [list $point(port_x) $point(port_y)]
+    set carried 0.0
+    set count 0
+    foreach corner $test_trunk_path {
+      lassign $at x0 y0
+      set x1 [resolve [lindex $corner 0]]
+      set y1 [resolve [lindex $corner 1]]
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set walked [expr {$clock_trunk_step - $carried}]
+      while {$walked <= $length} {
+        set fraction [expr {$walked / $length}]
+        set name testtrunk_${port}_$count
+        lassign [new_buffer $clock_trunk_buffer $name [expr {$x0 + ($x1 - $x0) * $fraction}] \
+          [expr {$y0 + ($y1 - $y0) * $fraction}] $previous_net] inst previous_net
+        lappend nodes [list $name [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}] $previous_net]
+        incr count
+        set walked [expr {$walked + $clock_trunk_step}]
+      }
+      set carried [expr {$length - ($walked - $clock_trunk_step)}]
+      set at [list $x1 $y1]
+    }
+    if {$carried > 1.0} {
+      lassign $at x y
+      set name testtrunk_${port}_$count
+      lassign [new_buffer $clock_trunk_buffer $name $x $y $previous_net] inst previous_net
+      lappend nodes [list $name $x $y $previous_net]
+      incr count
+    }
+
+    set moved 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set net [lindex [nearest_node $nodes [microns $x] [microns $y]] 3]
+      if {[$iterm getNet] ne $net} {
+        lappend old_nets [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+      }
+    }
+    set removed 0
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        incr removed [remove_dead_buffers $net]
+      }
+    }
+    puts "clock_trunks: $port trunk of $count buffers, $moved sinks moved, $removed repair buffers removed"
+    lappend report_lines "test_trunk $port buffers $count sinks_moved $moved repair_buffers_removed $removed"
   }
 }
 
@@ -259,3 +350,9 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance
+
+# branches below each tap, before the taps themselves are balanced
+balance_clock_branches cts {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} {legalize}

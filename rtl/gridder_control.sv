@@ -145,6 +145,7 @@ module gridder_control
 
   gridder_control_pll u_pll (
     .fabric_clk   (fabric_clk),
+    .scan_en      (scan_en),
     .full_rst_n   (full_rst_n),
     .config_write (pll_commit),
     .config_data  (pll_staged),

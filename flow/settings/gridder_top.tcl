@@ -196,6 +196,10 @@ set clock_trunks {
     {{west_x mid_y} {{west_x south_y} {fifo_x south_y} {fifo_x fifo_y}}}
   }
 }
+# scan_clk and test_mode reach the fabric mux along the fabric trunk's
+# channels, from their pins on the east edge
+set test_trunks {scan_clk test_mode}
+set test_trunk_path {{east_x port_y} {east_x mid_y} {west_x mid_y} {west_x north_y} {target_x target_y}}
 
 # routing
 # M1 is left to pin access, so global routes start on M2.
@@ -205,6 +209,11 @@ set clock_route_layers {M4 M7}
 # horizontal wires in 10 um; at 0.25 the global router sent some trunks
 # round the tiles (580 ps of slew).
 set route_adjustment 0.15
+# Layers by resistance: long nets went to M2 and M3 otherwise, and 23 nets
+# across the channels ended over the slew limit (fifth pass). On the fifth
+# pass's tree the global-route estimate before repair went from -701.8 to
+# -55.2 ps of setup slack, and hold from -159.2 to +1.1 ps.
+set route_resistance_aware 1
 # Repair on global routes is the top's own (flow/top_route_repair.tcl):
 # twice repair_design's own legalization could not place 14 long-wire
 # buffers that it had put over the tiles (DPL-0036), so nets routed over a
