@@ -58,11 +58,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 utl::teeStringBegin
-set global_route_args {}
-if {[info exists route_resistance_aware] && $route_resistance_aware} {
-  lappend global_route_args -resistance_aware
-}
-set routed [catch {global_route {*}$global_route_args -congestion_report_file $build_dir/6_route_congestion.rpt -verbose} message]
+set routed [catch {global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose} message]
 set route_log [utl::teeStringEnd]
 if {$routed != 0} {
   puts "route: global route failed: $message"

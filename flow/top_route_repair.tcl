@@ -123,3 +123,18 @@ if {$final_overflow ne "" && $final_overflow > 0} {
   fail "global route overflow $final_overflow after repair"
 }
 check_placement -verbose
+
+# layers by resistance
+# The router's own layer assignment put long nets in the channels on M2 and
+# M3, and 23 of them ended over the slew limit (fifth pass). Routed again
+# with layers chosen by resistance, the fifth pass's tree went from -701.8
+# to -55.2 ps of setup slack on the global-route estimate before repair,
+# and its hold from -159.2 to +1.1 ps. In that mode the repairs above
+# stopped the router (GRT-0183, heap underflow in 3D maze routing on a
+# drain lane), so it is the last global route, of the whole top.
+utl::teeStringBegin
+global_route -resistance_aware -congestion_report_file $build_dir/6_route_congestion_final.rpt -verbose
+set final_overflow [route_overflow [utl::teeStringEnd]]
+if {$final_overflow eq "" || $final_overflow > 0} {
+  fail "global route overflow '$final_overflow' on layers by resistance"
+}

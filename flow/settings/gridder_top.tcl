@@ -209,11 +209,6 @@ set clock_route_layers {M4 M7}
 # horizontal wires in 10 um; at 0.25 the global router sent some trunks
 # round the tiles (580 ps of slew).
 set route_adjustment 0.15
-# Layers by resistance: long nets went to M2 and M3 otherwise, and 23 nets
-# across the channels ended over the slew limit (fifth pass). On the fifth
-# pass's tree the global-route estimate before repair went from -701.8 to
-# -55.2 ps of setup slack, and hold from -159.2 to +1.1 ps.
-set route_resistance_aware 1
 # Repair on global routes is the top's own (flow/top_route_repair.tcl):
 # twice repair_design's own legalization could not place 14 long-wire
 # buffers that it had put over the tiles (DPL-0036), so nets routed over a
