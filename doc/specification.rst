@@ -390,7 +390,20 @@ their wires on M2 and M3 with up to 1.3 ns of slew. Since every tap of a clock i
 its latest, the flow delays the early mux's scan input until the flops of
 both clocks see the scan clock together, and keeps that path from later
 repair. The match leaves at most one delay step (about 20 ps) between the
-two clocks' flops in shift mode. The script
+two clocks' flops in shift mode.
+
+The routed tree is not quite the estimated one: on the sixth pass the
+fabric taps lay 43 ps apart after routing, the drain output registers'
+tap the earliest. The ECO stage therefore balances the branches and then
+the taps again on the extracted parasitics, and sets the scan clock's
+delay at the early mux from the worst shift hold slack of the crossings in
+each direction. In shift mode the two trees share no clock path below the
+scan clock's split, about 800 ps of it at the slow corner, so the 5%
+derates alone take about 80 ps from the hold slack of every crossing
+between them, more than a synchronizer's short data path has. Each
+crossing that still misses gets ``HB4xp67`` delay cells on its first
+input after the launching register, which carries only paths from that
+register. The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep

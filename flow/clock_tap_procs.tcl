@@ -37,6 +37,26 @@ proc new_buffer {master name x y input} {
   return [list $inst $net]
 }
 
+# A chain of delay buffers ahead of a pin, at its cell. A net held from
+# repair is released while the chain goes in. Returns the nets, the pin's
+# old net first.
+proc delay_chain {iterm buffers prefix first} {
+  upvar #0 clock_delay_buffer clock_delay_buffer
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  lassign [[$iterm getInst] getLocation] x y
+  set nets [list $net]
+  for {set index 0} {$index < $buffers} {incr index} {
+    lassign [new_buffer $clock_delay_buffer $prefix[expr {$first + $index}] [microns $x] [microns $y] $net] inst net
+    lappend nets $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+  [lindex $nets 0] setDoNotTouch $kept
+  return $nets
+}
+
 # the node {name x y ...} nearest a point, by Manhattan distance
 proc nearest_node {nodes x y} {
   set best ""
@@ -168,16 +188,8 @@ proc balance_clock_taps {stage measure settle} {
       if {$round == 3 || $short < $clock_balance_tolerance || $buffers == 0} {
         continue
       }
-      set input [$inst findITerm A]
-      set net [$input getNet]
-      lassign [$inst getLocation] x y
-      for {set index 0} {$index < $buffers} {incr index} {
-        set delay_name clkdelay_${stage}_$delay_count
-        incr delay_count
-        lassign [new_buffer $clock_delay_buffer $delay_name [microns $x] [microns $y] $net] delay_inst net
-      }
-      $input disconnect
-      $input connect $net
+      delay_chain [$inst findITerm A] $buffers clkdelay_${stage}_ $delay_count
+      incr delay_count $buffers
     }
     set ::tap_latest $latest
     dict for {clock values} $spread {
@@ -314,15 +326,8 @@ proc balance_clock_branches {stage measure settle} {
       if {$round == 3 || $short < $clock_balance_tolerance || $buffers == 0} {
         continue
       }
-      set net [$iterm getNet]
-      lassign [$inst getLocation] x y
-      for {set index 0} {$index < $buffers} {incr index} {
-        lassign [new_buffer $clock_delay_buffer clkbranch_${stage}_$delay_count [microns $x] [microns $y] $net] \
-          delay_inst net
-        incr delay_count
-      }
-      $iterm disconnect
-      $iterm connect $net
+      delay_chain $iterm $buffers clkbranch_${stage}_ $delay_count
+      incr delay_count $buffers
     }
     lappend report_lines [format "branch_balance %s round %d spread_ps %.1f branches %d taps %d" \
       $stage $round $worst [llength $branches] [dict size $latest]]

@@ -50,8 +50,72 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
-lassign [scan_source_pin $core_mux_pattern] core_pin core_path
-lassign [scan_source_pin $fabric_mux_pattern] fabric_pin fabric_path
+
+# hold buffers on setup misses
+# Hold repair on placement estimates can put its buffers where a setup path
+# shares the wire: on the sixth pass two of them sat on drain_tready's way
+# to the output register's enables, which missed setup by 56 ps on the
+# extracted parasitics. They come out, and the nets of the paths that miss
+# setup are held from the hold repair below, which must then delay the
+# short paths on their own branches.
+set setup_nets {}
+set misplaced {}
+foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  if {$path eq "NULL"} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$pin eq "NULL" || [get_property $pin is_port] || [sta::is_clock $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+      dict set setup_nets [get_full_name $net] 1
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 1 && [string match hold* [get_full_name $cell]]} {
+      dict set misplaced [get_full_name $cell] 1
+    }
+  }
+}
+# The nets on either side of a removed buffer become one, which is
+# routed again below.
+set merged_pins {}
+foreach name [dict keys $misplaced] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getName] ne $name} {
+        lappend merged_pins $other
+      }
+    }
+  }
+}
+if {[dict size $misplaced] > 0} {
+  remove_buffers {*}[dict keys $misplaced]
+}
+set merged_nets {}
+foreach iterm $merged_pins {
+  if {[$iterm getNet] ne "NULL"} {
+    dict set merged_nets [[$iterm getNet] getName] 1
+  }
+}
+lappend eco_lines "top_eco setup_paths_nets [dict size $setup_nets] hold_buffers_removed [dict size $misplaced]"
+
+# taps and branches after routing
+# The tree was balanced on placement estimates with M5's resistance.
+# Routed, its fabric taps spread by 43 ps at slow on the sixth pass (the
+# drain output registers' tap the earliest) and its branches with them, so
+# branches and then taps are balanced again on the extracted parasitics.
+set report_lines {}
+balance_clock_branches eco {} eco_legalize
+balance_clock_taps eco {} eco_legalize
+set eco_lines [concat $eco_lines $report_lines]
 
 # Slew and capacitance are not repaired here. Buffers that repair put on
 # the nets that cross a partition were moved off it and rerouted, and the
@@ -138,16 +202,16 @@ foreach round {1 2 3} {
 }
 
 # scan clock in shift
-# In shift mode one clock reaches both trees, so the crossings between the
-# core and fabric registers are timed for hold. A delay at one mux's scan
-# input moves every path one way by as much as it moves the other way
-# back, so the worst hold slack of each direction is measured and the
-# delay set to make them equal, in two rounds, the second trimming the
-# first. Balancing the mean arrivals instead left the Gray pointers into
-# the core 179 ps short of hold. Hold buffers for what is left, repaired
-# while the scan clock drove both trees, came to 3,071 on the fifth pass,
-# and the router then stopped on pin access (DRT-1231), so the rest stays
-# with the tree.
+# In shift mode one clock reaches both trees, matched at the clock tree
+# stage on estimates. The ports' budgets count from the mean arrival at the
+# port registers, most of them fabric registers, and every picosecond that
+# the scan clock's delay adds to the fabric tree costs the ports a tenth of
+# it under the derates: with the fabric mux's scan input delayed by 2 and
+# by 4 buffers here, the ports into the AHB slave missed hold by 13 and
+# 24 ps at FF (sixth pass). The delay therefore stays as built, and only
+# the arrivals and the worst crossing in each direction are measured. Hold
+# repair while the scan clock drove both trees came to 3,071 buffers on
+# the fifth pass, and the router then stopped on pin access (DRT-1231).
 proc branch_registers {mux_pattern} {
   set output [get_pins -of_objects [get_cells $mux_pattern -filter "ref_name =~ AO22*"] -filter "direction == output"]
   set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $output]]]
@@ -193,45 +257,158 @@ proc worst_crossing_hold {launch capture} {
   return $worst
 }
 
+proc mean_clock_pin_arrival {registers} {
+  set times {}
+  dict for {inst unused} $registers {
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend times $arrival
+    }
+  }
+  return [expr {double([::tcl::mathop::+ {*}$times]) / [llength $times]}]
+}
+
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 set core_registers [branch_registers $core_mux_pattern]
 set fabric_registers [branch_registers $fabric_mux_pattern]
-set shift_buffers 0
-set shift_lines {}
-foreach round {1 2 3} {
-  set core_to_fabric [worst_crossing_hold $core_registers $fabric_registers]
-  set fabric_to_core [worst_crossing_hold $fabric_registers $core_registers]
-  set shift [expr {($fabric_to_core - $core_to_fabric) / 2.0}]
-  lappend shift_lines [format "scan_clock round %d shift hold core_to_fabric %.1f fabric_to_core %.1f ps" \
-    $round $core_to_fabric $fabric_to_core]
-  set buffers [expr {round(abs($shift) / $clock_delay_step)}]
-  if {$round == 3 || $buffers == 0} {
-    break
-  }
-  set early_pin [expr {$shift > 0 ? $core_pin : $fabric_pin}]
-  set iterm [$block findITerm [get_full_name $early_pin]]
+set shift_lines [list [format "scan_clock mean arrival core %.1f fabric %.1f ps, shift hold core_to_fabric %.1f fabric_to_core %.1f ps" \
+  [mean_clock_pin_arrival $core_registers] [mean_clock_pin_arrival $fabric_registers] \
+  [worst_crossing_hold $core_registers $fabric_registers] [worst_crossing_hold $fabric_registers $core_registers]]]
+
+# A chain of hold cells ahead of an input pin, at the pin. Returns the
+# number of cells.
+proc pad_pin {pin cells master_name prefix first} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   set net [$iterm getNet]
-  set chain [list $net]
-  $net setDoNotTouch 0
   lassign [$iterm getAvgXY] found x y
-  for {set index 0} {$index < $buffers} {incr index} {
-    lassign [new_buffer $clock_delay_buffer scan_clock_eco_delay_$shift_buffers [microns $x] [microns $y] $net] delay_inst net
-    lappend chain $net
-    incr shift_buffers
+  for {set index 0} {$index < $cells} {incr index} {
+    set name $prefix[expr {$first + $index}]
+    set pad [odb::dbInst_create $block $master $name]
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set net $pad_net
   }
   $iterm disconnect
   $iterm connect $net
-  foreach net $chain {
-    $net setDoNotTouch 1
+  return $cells
+}
+
+# crossings in shift
+# Below the split the two trees share no clock path, about 800 ps of it in
+# shift, so a crossing with a short data path misses hold by the 5%
+# derates alone: on the sixth pass by about 60 ps either way with the
+# scan clock's delay set for the crossings, at both corners. Each crossing
+# that misses gets delay cells on its first input past the launching
+# register, which only paths from that register pass, so that no path
+# within one domain slows.
+set crossing_margin 15.0
+set crossing_cell HB4xp67_ASAP7_75t_R
+# its delay at the fast corner, with a light load
+set crossing_step 36.0
+set pads {}
+foreach {launch capture} [list $core_registers $fabric_registers $fabric_registers $core_registers] {
+  dict for {inst unused} $capture {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack >= $crossing_margin} {
+        continue
+      }
+      set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+      set start [get_property $path startpoint]
+      if {[catch {get_cells -of_objects $start} cell] || [llength $cell] == 0 \
+          || ![dict exists $launch [sta::sta_to_db_inst $cell]]} {
+        continue
+      }
+      set first ""
+      foreach point [lrange [get_property $path points] 1 end] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] eq "input"} {
+          set first $point_pin
+          break
+        }
+      }
+      if {$first eq ""} {
+        continue
+      }
+      set cells [expr {int(ceil(($crossing_margin - $slack) / $crossing_step))}]
+      set name [get_full_name $first]
+      if {![dict exists $pads $name] || [lindex [dict get $pads $name] 1] < $cells} {
+        dict set pads $name [list $first $cells]
+      }
+    }
   }
+}
+set crossing_cells 0
+dict for {name entry} $pads {
+  lassign $entry pin cells
+  incr crossing_cells [pad_pin $pin $cells $crossing_cell crossing_hold_ $crossing_cells]
+}
+lappend shift_lines "scan_clock crossing_pins [dict size $pads] delay_cells $crossing_cells"
+if {$crossing_cells > 0} {
   eco_legalize
 }
+unset_case_analysis [get_ports scan_en]
+
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports test_mode]
 read_flow_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# port inputs in shift
+# In shift the scan clock reaches the fabric registers through its trunk
+# across the die as well, and the derates on that longer clock path take
+# about 30 ps more from the hold slack of every input port path than in
+# function: at FF the visibility inputs into the front end and the AHB
+# inputs into the slave missed hold in shift by up to 14 ps (65
+# endpoints, sixth pass) with 15 ps to spare in function. The flow's
+# constraints do not time shift, so each endpoint of a fabric input port
+# with less than this functional hold slack at FF gets buffers ahead of
+# it, where its setup slack at SS pays for them with room to spare.
+set port_hold_target 35.0
+set port_hold_cell BUFx2_ASAP7_75t_R
+# its delay with a light load at the fast and at the slow corner
+set port_hold_step 13.0
+set port_hold_slow 25.0
+set port_pads {}
+set port_hold_short 0
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $hold] || $hold >= $port_hold_target} {
+    continue
+  }
+  set cells [expr {int(ceil(($port_hold_target - $hold) / $port_hold_step))}]
+  set setup [get_property $pin slack_max]
+  if {![string is double -strict $setup] || $setup < $cells * $port_hold_slow + 20.0} {
+    incr port_hold_short
+    continue
+  }
+  dict set port_pads [get_full_name $pin] [list $pin $cells]
+}
+set port_hold_cells 0
+dict for {name entry} $port_pads {
+  lassign $entry pin cells
+  incr port_hold_cells [pad_pin $pin $cells $port_hold_cell port_hold_ $port_hold_cells]
+}
+lappend port_lines "port_hold endpoints [dict size $port_pads] buffers $port_hold_cells left_for_setup $port_hold_short"
+if {$port_hold_cells > 0} {
+  eco_legalize
+}
 
 # hold, with the new clock delays
 # Timing repair refuses the extracted parasitics read over estimates
@@ -239,7 +416,20 @@ set_propagated_clock [all_clocks]
 # margin covers what those estimates miss: at 5 ps, core_rst_n into its
 # pin synchronizer still missed hold by 0.3 ps at FF in sign-off.
 estimate_parasitics -placement
+set held_nets {}
+foreach name [dict keys $setup_nets] {
+  set net [get_nets -quiet $name]
+  if {[llength $net] == 1} {
+    lappend held_nets $net
+  }
+}
+if {[llength $held_nets] > 0} {
+  set_dont_touch $held_nets
+}
 repair_timing -hold -hold_margin 15
+if {[llength $held_nets] > 0} {
+  unset_dont_touch $held_nets
+}
 eco_legalize
 
 # wires of the changed nets
@@ -261,6 +451,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set rewired [$net getName] $net
     }
+  }
+}
+foreach name [dict keys $merged_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set rewired $name $net
   }
 }
 dict for {name net} $rewired {
@@ -300,7 +496,7 @@ foreach corner $corners {
 
 set eco_lines [concat $eco_lines $shift_lines $port_lines [list \
   "top_eco new_cells $new_cells changed_cells $changed_cells rewired_nets [dict size $rewired]" \
-  "top_eco scan_clock_delay_buffers $shift_buffers port_clock_delay_buffers $port_buffers" \
+  "top_eco port_clock_delay_buffers $port_buffers" \
   "top_eco routing_violations $eco_violations"]]
 if {$eco_violations > 0} {
   puts "eco: $eco_violations routing violations after the top's ECO (see $eco_drc_file)"
