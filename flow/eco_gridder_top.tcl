@@ -377,9 +377,10 @@ set_propagated_clock [all_clocks]
 # function: at FF the visibility inputs into the front end and the AHB
 # inputs into the slave missed hold in shift by up to 14 ps (65
 # endpoints, sixth pass) with 15 ps to spare in function. The flow's
-# constraints do not time shift, so each endpoint of a fabric input port
-# with less than this functional hold slack at FF gets buffers ahead of
-# it, where its setup slack at SS pays for them with room to spare.
+# constraints do not time shift, so each register endpoint of a fabric
+# input port with less than this functional hold slack at FF gets buffers
+# ahead of it, where its setup slack at SS pays for them with room to
+# spare.
 set port_hold_target 35.0
 set port_hold_cell BUFx2_ASAP7_75t_R
 # its delay with a light load at the fast and at the slow corner
@@ -388,6 +389,12 @@ set port_hold_slow 25.0
 set port_pads {}
 set port_hold_short 0
 foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  # A buffer at a partition pin lands beside the partition's edge, where
+  # the port buffers fill the rows: on the sixth pass such buffers were
+  # legalized tens of microns away and took vis_tdata to -375.6 ps.
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
   set hold [get_property $pin slack_min]
   if {![string is double -strict $hold] || $hold >= $port_hold_target} {
     continue
