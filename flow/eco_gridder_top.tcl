@@ -82,29 +82,35 @@ foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path
 }
 # The nets on either side of a removed buffer become one, which is
 # routed again below.
-set merged_pins {}
-foreach name [dict keys $misplaced] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[[$other getInst] getName] ne $name} {
-        lappend merged_pins $other
+set merged_nets {}
+proc remove_hold_buffers {names} {
+  upvar #0 merged_nets merged_nets
+  set block [ord::get_db_block]
+  set merged_pins {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getName] ne $name} {
+          lappend merged_pins $other
+        }
       }
     }
   }
-}
-if {[dict size $misplaced] > 0} {
-  remove_buffers {*}[dict keys $misplaced]
-}
-set merged_nets {}
-foreach iterm $merged_pins {
-  if {[$iterm getNet] ne "NULL"} {
-    dict set merged_nets [[$iterm getNet] getName] 1
+  # With no names remove_buffers would take out every buffer.
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  foreach iterm $merged_pins {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set merged_nets [[$iterm getNet] getName] 1
+    }
   }
 }
+remove_hold_buffers [dict keys $misplaced]
 lappend eco_lines "top_eco setup_paths_nets [dict size $setup_nets] hold_buffers_removed [dict size $misplaced]"
 
 # taps and branches after routing
@@ -271,8 +277,10 @@ proc mean_clock_pin_arrival {registers} {
   return [expr {double([::tcl::mathop::+ {*}$times]) / [llength $times]}]
 }
 
+# scan_en stays free: held at 1, it would stop OpenSTA's clock at every
+# clock gate and hide the gated registers' crossings (the bridge's among
+# them, sixth pass).
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 set core_registers [branch_registers $core_mux_pattern]
@@ -363,7 +371,6 @@ lappend shift_lines "scan_clock crossing_pins [dict size $pads] delay_cells $cro
 if {$crossing_cells > 0} {
   eco_legalize
 }
-unset_case_analysis [get_ports scan_en]
 
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports test_mode]
@@ -388,7 +395,8 @@ set port_hold_step 13.0
 set port_hold_slow 25.0
 set port_pads {}
 set port_hold_short 0
-foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+set scan_inputs [get_ports scan_in*]
+foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only -flat] {
   # A buffer at a partition pin lands beside the partition's edge, where
   # the port buffers fill the rows: on the sixth pass such buffers were
   # legalized tens of microns away and took vis_tdata to -375.6 ps.
