@@ -56,6 +56,13 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-26  gridder_top       ECO         -492.1     -3798.8     -4.9        0         0                   Fifth pass
 2026-12-26  gridder_top       finish      -35.4      -46.3       -174.3      0         0       1592        Fifth pass
 2026-12-26  gridder_top       finish      -35.4      -46.3       -180.2      0         0       1593        Fifth pass
+2026-12-26  gridder_top       placement   +16.3      0           -4.2                          1272        Sixth pass
+2026-12-26  gridder_top       clock tree  +5.5       0           +0.9                                      Sixth pass
+2026-12-26  gridder_top       GR repair   -5.5       -10.1       +4.1        0                             Sixth pass
+2026-12-26  gridder_top       route       -73.2                  -7.9        0         0                   Sixth pass
+2026-12-26  gridder_top       finish      -56.0                  -68.6       0         0                   Sixth pass
+2026-12-26  gridder_top       finish      -26.5                  -66.5       0         0                   Sixth pass
+2026-12-26  gridder_top       finish      -22.4      -57.7       -1.9        0         0       1614        Sixth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -87,3 +94,9 @@ Area at finish is sign-off's cell area, which counts the clock and hold
 buffers; DRC is sign-off's deck run on the GDS. Up to the clock tree the
 top is timed with the partitions' Liberty views; sign-off times it flat,
 partitions included.
+
+The sixth pass's route row is the extracted routed top before its ECO
+(the ECO stage's own figures). Its first two finish rows are sign-off's
+timing checks alone, after the fifth pass's ECO steps and after the
+re-balancing ECO; the last is the record run, whose TNS is sign-off's sum
+of the setup misses.

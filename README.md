@@ -8,65 +8,70 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, fifth pass](runs/gridder_top_final.png)
+![Routed top level, sixth pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. In the fifth pass (run record "Fifth
+The design is **not signed off**. In the sixth pass (run record "Sixth
 pass"), both partitions, `gridder_tile` and `gridder_frontend`, gave
 **SIGNOFF PASS**. The top routes clean, passes DRC, LVS, IR drop,
-equivalence, crossings, its clock checks (port-register skew included) and
-its scan shift, its core clock meets setup, and functional hold is met at
-every corner; it is open on setup of the PLL configuration register's hold
-loops (-35.4 ps), on hold in shift mode between the core and fabric trees
-(-180.2 ps), and on slew at nets that cross a partition. The RTL is frozen (specification, RTL
-freeze).
+equivalence, crossings, its clock checks and its scan shift, and meets
+functional hold at every corner and shift hold at SS and TT. It is open on
+functional setup into the drain FIFOs' read enables (-22.4 ps at SS, 8
+endpoints), on shift hold at FF on three AHB address inputs (-1.9 ps),
+and on slew at 186 pins on nets that detour where the channels cross. The
+RTL is frozen (specification, RTL freeze); this pass changed the PLL
+configuration register for a reason from the timing reports.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Fifth pass" is the fifth pass's `make -j3 signoff` on the build of
-commit 1de9147 (partitions rebuilt from 99f4888, identical to the fourth
-pass's); the top's ECO and finish were then run again at 5880b5c (hold
-margin), and its sign-off with `--record` ("record run"), flat timing, own
-checks and hand-off views ran on that database after the partitions' runs
-had passed. Figures that rest on the
-kit's typical-only memory views (every path into or out of a table, bank
-or FIFO macro, and the macros' power) are estimates.
+"Sixth pass" is the sign-off of the build of commit 016aaf8: the
+partitions' runs (their builds unchanged from the fifth pass) and the
+top's run with `--record`, its scan shift, own checks, flat timing, IR
+split and hand-off views on the same database. No `make signoff` has yet
+run from a clean checkout on this commit. Figures that rest on the kit's
+typical-only memory views (every path into or out of a table, bank or
+FIFO macro, and the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Fifth pass, 1de9147) |
-| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Fifth pass) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the five survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Fifth pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS**: setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements), 61.2 mW | `make -j3 signoff` (Fifth pass, 1de9147) |
-| Front-end sign-off | SIGNOFF PASS | **PASS**: setup +4.6 ps, hold +0.2 ps, IR 0.439% (estimate), 18.0 mW | `make -j3 signoff` (Fifth pass, 1de9147) |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (28 passed): functional setup -35.4 ps at SS (PLL configuration loops), functional hold met (+1.4 ps at FF); shift hold -180.2 ps at SS; 158 pins over the slew limit; port-register skew passes | `--record` (Fifth pass, record run, 5880b5c) |
-| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fifth pass) |
-| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` in `make signoff` (Fifth pass) |
-| SLVT share | at most 35% per level | tile 24.0%, front end 20.5%, top 13.6% | `make targets` (Fifth pass) |
-| Clock slew, own target | 60 ps at typical at every tree pin | tile met; front end 65.1 ps at six pins of one gated tree; top 341.5 ps at a repair buffer on a fabric trunk net (misses) | `make targets` (Fifth pass) |
-| Top clock tree, own target | register skew 60 ps | core 206.0 ps, fabric 188.7 ps at slow (miss) | `make targets` (Fifth pass) |
-| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Fifth pass, record run) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` on the record run (Fifth pass) |
-| Flat timing | clean in both modes across both levels | func setup -35.4 ps (slow), func hold met (+1.3 ps at fast); shift hold -180.2 ps (slow), -74.4 ps (fast) | `make flat-timing` (Fifth pass, 5880b5c) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +622.2 ps setup at SS, +20.3 ps hold at FF | `make flat-timing` (Fifth pass, 5880b5c) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Fifth pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; 106 of 106 items, `vis_tready` now within tolerance | `make handoff`, `make handoff-check` (Fifth pass) |
-| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Fifth pass) |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Sixth pass, 016aaf8) |
+| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Sixth pass) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; the five survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Sixth pass) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make signoff-gridder_tile` (Sixth pass, 016aaf8) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +4.6 ps, hold +0.2 ps, IR 0.439% (estimate) | `make signoff-gridder_frontend` (Sixth pass, 016aaf8) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (28 passed): functional setup -22.4 ps at SS (drain FIFO read enables, estimate: typical-only FIFO view), functional hold met; shift hold met at SS and TT, -1.9 ps at FF (3 AHB inputs); 186 pins over the slew limit | `--record` (Sixth pass, 016aaf8) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Sixth pass) |
+| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Sixth pass) |
+| SLVT share | at most 35% per level | tile 24.0%, front end 20.5%, top 9.4% | `make targets` (Sixth pass) |
+| Clock slew, own target | 60 ps at typical at every tree pin | tile met; front end 65.1 ps at six pins of one gated tree; top met in func (58.8 ps), 69.3 ps in shift at the scan clock's first trunk buffer (misses) | `make targets` (Sixth pass) |
+| Top clock tree, own target | register skew 60 ps | core 80.2 ps, fabric 111.8 ps at slow (miss) | `make targets` (Sixth pass) |
+| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Sixth pass, record run) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` on the record run (Sixth pass) |
+| Flat timing | clean in both modes across both levels | func setup -19.1 ps (slow), func hold met (+1.3 ps at fast); shift hold -4.6 ps (slow), -22.7 ps (fast, inside the front end) | `make flat-timing` (Sixth pass, 016aaf8) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +593.5 ps setup at SS, +10.8 ps hold at FF | `make flat-timing` (Sixth pass, 016aaf8) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Sixth pass) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 106 of 106 | `make handoff`, `make handoff-check` (Sixth pass) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Sixth pass) |
 
 ## Closed and open
 
 Closed: both partitions (sign-off), the top's power grid (IR drop), its
 scan (48 of 48 chains with lock-up latches), its crossings and
-constraints, its clock checks (the fabric port registers now lie within
-28.7 ps of their mean after the ECO's clock delays), the visibility
-ports (rows beside their pins), the hand-off check, functional hold at
-every corner, and the core clock's timing at the top.
+constraints, its clock checks (port-register skew), the PLL configuration
+register's timing (a clock-gated load since the sixth pass), functional
+hold at every corner, the hold of the crossings between the core and
+fabric trees in shift (delay cells on their first inputs), the hand-off
+check, and the top's clock slew in functional mode.
 
-Open, each with its figure and cause in `signoff/pending`: the top's setup
-on the PLL configuration register's hold loops, hold in shift mode on the
-crossings between the core and fabric trees, slew on nets that cross a
-partition, the top's own clock targets, flat timing, and the front end's
-own clock-slew target. No release has been made.
+Open, each with its figure and cause in `signoff/pending`: the top's
+setup into the drain FIFOs' read enables, hold in shift at FF on three
+AHB address inputs, slew on nets that detour where the channels cross,
+the top's own register-skew target and its clock slew in shift, flat
+timing (the same setup, and shift hold inside the front end and on
+`scan_en` into the tiles), and the front end's own clock-slew target. A
+probe also found the scan inputs to the front end at 1.6 ns of slew at
+the partition's pins, which sign-off's slew check does not count. No
+release has been made.
 
 ## Layout of the repository
 
