@@ -395,15 +395,19 @@ two clocks' flops in shift mode.
 The routed tree is not quite the estimated one: on the sixth pass the
 fabric taps lay 43 ps apart after routing, the drain output registers'
 tap the earliest. The ECO stage therefore balances the branches and then
-the taps again on the extracted parasitics, and sets the scan clock's
-delay at the early mux from the worst shift hold slack of the crossings in
-each direction. In shift mode the two trees share no clock path below the
-scan clock's split, about 800 ps of it at the slow corner, so the 5%
-derates alone take about 80 ps from the hold slack of every crossing
-between them, more than a synchronizer's short data path has. Each
-crossing that still misses gets ``HB4xp67`` delay cells on its first
-input after the launching register, which carries only paths from that
-register. The script
+the taps again on the extracted parasitics. In shift mode the two trees
+share no clock path below the scan clock's split, about 800 ps of it at
+the slow corner, so the 5% derates alone take about 80 ps from the hold
+slack of every crossing between them, more than a synchronizer's short
+data path has. Each crossing that misses gets ``HB4xp67`` delay cells on
+its first input after the launching register, which carries only paths
+from that register, and the scan clock's delay stays as the tree stage
+set it, since every picosecond added to the fabric tree's clock path
+costs the input ports a tenth of one in hold. The input ports lose about
+30 ps of hold slack in shift against function for the same reason, so
+each register endpoint of a fabric or scan input with less than 35 ps of
+functional hold slack at FF gets buffers where its setup slack allows
+(sixth pass: 154 buffers at 130 endpoints, 19 left for setup). The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep
