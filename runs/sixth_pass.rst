@@ -216,6 +216,14 @@ two clock pins the top's two trees drive in shift, misses hold by 22.7 ps
 at fast: the same derates on the unshared clock path, inside a partition,
 where the top's ECO cannot pad.
 
+``make -j3 signoff`` then ran on the same build at commit 35340ae (every
+stage up to date, so nothing was rebuilt) and ended with 9 passed, 1 open
+and 3 failed: both partitions SIGNOFF PASS, the top SIGNOFF OPEN (29
+passed, its ``record`` check now within 2% of the record run), every scan
+shift, the top's floorplan check, the IR split and the hand-off views and
+their check passed; the top's and the front end's own targets and flat
+timing failed on the items above and the front end's clock-slew target.
+
 Still open
 ----------
 

@@ -27,8 +27,12 @@ Each figure names the run that gave it; the run records are in `runs/`.
 "Sixth pass" is the sign-off of the build of commit 016aaf8: the
 partitions' runs (their builds unchanged from the fifth pass) and the
 top's run with `--record`, its scan shift, own checks, flat timing, IR
-split and hand-off views on the same database. No `make signoff` has yet
-run from a clean checkout on this commit. Figures that rest on the kit's
+split and hand-off views on the same database. `make -j3 signoff` then
+ran on that build at commit 35340ae and gave the same verdicts (9
+passed, 1 open, 3 failed: the top's sign-off open, and the top's and the
+front end's own targets and flat timing failed, each listed in
+`signoff/pending`). No `make signoff` has yet run from a clean checkout
+on this commit. Figures that rest on the kit's
 typical-only memory views (every path into or out of a table, bank or
 FIFO macro, and the macros' power) are estimates.
 
