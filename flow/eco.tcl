@@ -35,15 +35,19 @@ lappend commands [list write_spef $spef]
 set channel [open $extract_script w]
 puts $channel [join $commands "\n"]
 close $channel
-file delete -force $spef
-if {[catch {exec env CHECKPOINT=$checkpoint openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) \
-    -log $build_dir/6_eco_extract.log $extract_script >& /dev/null} message] || ![file exists $spef]} {
-  puts "eco: extraction failed: $message (see $build_dir/6_eco_extract.log)"
-  exit 1
+proc extract_level {database log} {
+  upvar #0 spef spef extract_script extract_script corners corners
+  file delete -force $spef
+  if {[catch {exec env CHECKPOINT=$database openroad -exit -no_init -no_splash -threads $::env(NUM_THREADS) \
+      -log $log $extract_script >& /dev/null} message] || ![file exists $spef]} {
+    puts "eco: extraction failed: $message (see $log)"
+    exit 1
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+extract_level $checkpoint $build_dir/6_eco_extract.log
 set_propagated_clock [all_clocks]
 
 # worst slack over every path group

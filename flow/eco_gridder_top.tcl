@@ -503,12 +503,6 @@ if {[file exists $eco_drc_file]} {
   close $channel
 }
 
-# The stage's after figures take the extracted parasitics again, with
-# placement estimates only on the nets that were rewired.
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-
 set eco_lines [concat $eco_lines $shift_lines $port_lines [list \
   "top_eco new_cells $new_cells changed_cells $changed_cells rewired_nets [dict size $rewired]" \
   "top_eco port_clock_delay_buffers $port_buffers" \
@@ -518,3 +512,90 @@ if {$eco_violations > 0} {
   write_db $build_dir/6_eco_failed.odb
   exit 1
 }
+
+# threshold swaps on the routed ECO
+# Hold repair above works on placement estimates and puts buffers on paths
+# that met setup when the swaps ran: on the sixth pass three of them sat on
+# drain_tready's way to the drain FIFOs' read enables, which then missed
+# setup by 22.4 ps at SS in sign-off with 55 ps of functional hold to
+# spare at FF on the extracted wires. The routed ECO is extracted again,
+# and cells on setup misses take faster flavours while their own hold slack
+# stays above the port paths' target, since those paths have about 30 ps
+# less hold in shift than in function. Then port endpoints below that
+# target take slower flavours where their setup allows. Swaps keep the
+# layout, so nothing is routed again.
+set routed_database $build_dir/6_eco_routed.odb
+write_db $routed_database
+extract_level $routed_database $build_dir/6_eco_extract_routed.log
+set swap_lines [list "top_eco routed setup_wns_ps [worst $slow_corner max] hold_wns_ps [worst $fast_corner min]"]
+
+# A swap is kept only if the cell's own slack on the other side stays
+# above its floor: the port paths' hold target, and 8 ps of setup, which
+# covers the 3 ps that sign-off read below the flow on the first trial
+# of these swaps (seventh pass).
+set swap_hold_floor $port_hold_target
+set swap_setup_floor 8.0
+# Setup swaps start below this slack, for the same reason.
+set swap_setup_target 5.0
+proc swap_within {inst output order side floor} {
+  set master [$inst getMaster]
+  if {![swap_to $inst $order]} {
+    return 0
+  }
+  set slack [get_property $output [expr {$side eq "hold" ? "slack_min" : "slack_max"}]]
+  if {[string is double -strict $slack] && $slack >= $floor} {
+    return 1
+  }
+  $inst swapMaster $master
+  return 0
+}
+
+set final_setup_swaps 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 500 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $swap_setup_target] {
+    lappend candidates {*}[path_cells $path]
+  }
+  set swapped 0
+  set seen {}
+  foreach cell $candidates {
+    lassign $cell inst output
+    if {![dict exists $seen $inst]} {
+      dict set seen $inst 1
+      incr swapped [swap_within $inst $output $faster hold $swap_hold_floor]
+    }
+  }
+  incr final_setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+
+set final_hold_swaps 0
+foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only -flat] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= $port_hold_target} {
+      break
+    }
+    set path [lindex [find_timing_paths -path_delay min -corner $fast_corner -to $pin -group_path_count 1] 0]
+    set swapped 0
+    foreach cell [path_cells $path] {
+      lassign $cell inst output
+      incr swapped [swap_within $inst $output $slower setup $swap_setup_floor]
+      if {[get_property $pin slack_min] >= $port_hold_target} {
+        break
+      }
+    }
+    incr final_hold_swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+lappend swap_lines "top_eco routed_swaps setup $final_setup_swaps hold $final_hold_swaps"
+set eco_lines [concat $eco_lines $swap_lines]
