@@ -407,7 +407,18 @@ costs the input ports a tenth of one in hold. The input ports lose about
 30 ps of hold slack in shift against function for the same reason, so
 each register endpoint of a fabric or scan input with less than 35 ps of
 functional hold slack at FF gets buffers where its setup slack allows
-(sixth pass: 154 buffers at 130 endpoints, 19 left for setup). The script
+(sixth pass: 154 buffers at 130 endpoints, 19 left for setup).
+
+The ECO's hold repair works on placement estimates, the clock nets
+included, and can put buffers on a path that has hold to spare once it is
+extracted. The routed ECO is therefore extracted once more, and threshold
+flavours are swapped on the extracted wires, which needs no new routing.
+A cell on a path with less than 5 ps of setup slack at SS takes a faster
+flavour if its own hold slack stays at 35 ps or more, the port target
+above. Then a port endpoint under that target takes slower flavours along
+its hold path while each cell keeps 8 ps of setup slack. The 5 and 8 ps
+cover the few picoseconds by which sign-off reads setup below the flow
+(seventh pass: 24 faster and 60 slower swaps). The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep

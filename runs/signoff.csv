@@ -38,11 +38,11 @@ gridder_top,core_area_um2,76179.9
 gridder_top,die_area_um2,78634
 gridder_top,excepted_endpoints,483
 gridder_top,exceptions,11
-gridder_top,hold_slack_ns,-0.001949
+gridder_top,hold_slack_ns,0.001102
 gridder_top,max_delays_ns,2.664
 gridder_top,period_ns,1
-gridder_top,power_mw,303.165
-gridder_top,setup_slack_ns,-0.022444
+gridder_top,power_mw,303.164
+gridder_top,setup_slack_ns,0.003965
 gridder_top,synth_cells,7209
 gridder_top,timed_endpoints,12004
 gridder_top,wire_length_um,243199

@@ -1,0 +1,100 @@
+Seventh pass: threshold swaps on the routed ECO, and clean-checkout runs
+=========================================================================
+
+The sixth pass left the top open on functional setup into the drain FIFOs'
+read enables (-22.4 ps at SS), on shift hold at FF on three AHB address
+inputs (-1.9 ps) and on slew where the channels cross (run record "Sixth
+pass"). This pass changed only the top's ECO stage. The extraction of the
+routed level in ``flow/eco.tcl`` became a procedure that the top's steps
+call again, so the partitions' ECO stage reran, with the same commands.
+Trials ran on the main build at 8 threads. ``make -j3 signoff`` then ran
+twice from a clean checkout, each with ``build/`` an empty link.
+
+Where the setup went
+--------------------
+
+On the sixth pass's routed top the worst path ran from ``drain_tready``
+through eight hold buffers to ``u_drain_ram3.u_macro/ren_in``. Three of
+them (``hold5124``, ``hold5125``, ``hold5126``) were new in the ECO: its
+hold repair works on placement estimates, with the clock nets estimated as
+well, and saw a miss there. On the extracted wires the same path had
++55.2 ps of functional hold at FF and +26.2 ps in shift::
+
+    hold5124 BUFx2_ASAP7_75t_R setup_slow=-19.587776 hold_fast=55.182774
+    hold5126 BUFx2_ASAP7_75t_R setup_slow=-19.587776 hold_fast=55.182831
+    hold4865 BUFx2_ASAP7_75t_L setup_slow=-19.587776 hold_fast=64.870605
+
+The same path also shows why the window is so narrow. The port budgets
+count from the mean arrival at the fabric port registers, whose branch
+carries 19 delay buffers, while the drain FIFOs' read clocks come along
+the fabric trunk, whose delay is mostly wire. Cell delay scales with the
+corner and wire delay does not, so the read clocks arrive 56 ps before the
+reference at SS and 69 ps after it at FF. Setup at SS and hold at FF then
+both lose on this path.
+
+Swaps on the routed ECO
+-----------------------
+
+The ECO now writes its routed database, extracts it in a session of its
+own, and swaps threshold flavours on the extracted wires, which needs no
+new routing. Cells on setup misses take faster flavours. A swap is kept
+only while the cell's own hold slack stays at 35 ps or more, the target
+that the port paths need, since they have about 30 ps less hold in shift
+than in function. Then every port endpoint under that target takes slower
+flavours along its hold path while the cell's own setup slack stays at
+8 ps or more. Each trial below ran the ECO and finish stages on the sixth
+pass's routed top and then ``signoff run --only timing``:
+
+=============================================  =========  ============  ============  =============
+ECO trial                                       Swaps      Setup, SS     Hold, FF      Shift hold,
+                                                (setup /   (sign-off)    func          FF
+                                                hold)
+=============================================  =========  ============  ============  =============
+sixth pass (record run)                         none       -22.4 ps, 8   +4.0 ps       -1.9 ps, 3
+hold checked before each swap (40 ps), setup    12 / 57    -1.3 ps, 3    +4.0 ps       +1.1 ps
+swaps on paths below 0 ps
+each swap kept only if its floor holds after    12 / 58    -1.3 ps, 3    +4.0 ps       +1.1 ps
++ setup swaps on paths below 5 ps               24 / 60    **+4.0 ps**   +4.0 ps       **+1.1 ps**
+=============================================  =========  ============  ============  =============
+
+Before the swaps, the ECO's own report read -18.7 ps of setup on the
+extracted routed top. The miss left by the second trial was
+``ahb_haddr[7]`` into ``u_control.u_slave.index_q[0]_reg``, which the
+flow read at +1.6 ps and sign-off at -1.3 ps, so setup swaps now start
+below 5 ps. With the last trial every setup and hold check of sign-off's
+``slack`` group passes in both modes at every corner, and the top's
+``slack`` row left ``signoff/pending`` (commit 0f9d95d). Sign-off's
+TT and FF setup stayed at +117.7 and +173.1 ps. The slew figures did not
+change (186 pins at SS).
+
+A buffer at the scan clock's pin
+--------------------------------
+
+The top's own clock-slew target misses in shift at one pin,
+``testtrunk_scan_clk_0/A`` (85.4 ps at slow, 69.3 ps at typical), since
+the scan clock's port reaches its first trunk buffer over 80 um with only
+the constraints' driving cell behind it. A trial put a trunk buffer at the
+pin in the clock tree stage and rebuilt the top from there. The route came
+out differently: the route stage's estimate after repair was -63.7 ps
+(-5.5 ps before), the ECO started from -46.0 ps on the extracted wires and
+ended at -15.7 ps, and sign-off read -20.8 ps at SS on 28 endpoints (the
+AHB inputs into ``hrdata_q``). The change was dropped, and the trial's
+clock slew was not measured.
+
+Flat timing
+-----------
+
+With the last trial, flat timing passes in function (setup +7.3 ps at
+slow, hold +1.3 ps at fast). Shift hold still misses by 4.6 ps at slow and
+22.7 ps at fast, both on the same crossing inside the front end: its input
+FIFO's entry registers (fabric side) into ``u_issue.record`` (core side).
+The sixth pass's record put the slow figure on ``scan_en`` into the tiles,
+which was the first path in the report but a setup path. In shift the top
+delivers the scan clock to the front end's ``core_clk`` pin about 80 ps
+after its ``fabric_clk`` pin. The front end's flow times the functional
+mode only, where the FIFO's two sides are asynchronous, and its shift
+constraints start both pins at the same instant, so neither sees the gap.
+The fix belongs to the front end: its flow should time the shift mode
+with the top's arrival difference between the two pins, so that its hold
+repair pads the FIFO's data paths. That is a partition change and was not
+made here.
