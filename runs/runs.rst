@@ -63,6 +63,17 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-26  gridder_top       finish      -56.0                  -68.6       0         0                   Sixth pass
 2026-12-26  gridder_top       finish      -26.5                  -66.5       0         0                   Sixth pass
 2026-12-26  gridder_top       finish      -22.4      -57.7       -1.9        0         0       1614        Sixth pass
+2026-12-26  gridder_top       finish      -1.3       -2.8        +1.1        0         0                  Seventh pass
+2026-12-26  gridder_top       finish      +4.0       0           +1.1        0         0      1614        Seventh pass
+2026-12-26  gridder_top       GR repair   -63.7      -722.2      +5.3        0                            Seventh pass
+2026-12-26  gridder_top       route       -56.5                  -4.6        0         0                  Seventh pass
+2026-12-26  gridder_top       finish      -20.8      -230.0      +5.5        0         0                  Seventh pass
+2026-12-26  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Seventh pass
+2026-12-26  gridder_frontend  finish      +4.6       0           +0.2        0         0      4012        Seventh pass
+2026-12-26  gridder_top       finish      -22.4      -57.7       -1.9        0         0      1614        Seventh pass
+2026-12-26  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Seventh pass
+2026-12-26  gridder_frontend  finish      +4.6       0           +0.2        0         0      4012        Seventh pass
+2026-12-26  gridder_top       finish      +4.0       0           +1.1        0         0      1614        Seventh pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -100,3 +111,14 @@ The sixth pass's route row is the extracted routed top before its ECO
 timing checks alone, after the fifth pass's ECO steps and after the
 re-balancing ECO; the last is the record run, whose TNS is sign-off's sum
 of the setup misses.
+
+In the seventh pass the first two top rows are sign-off's timing checks
+after the ECO's first and last trial of threshold swaps on the sixth
+pass's routed top (hold is the worst of both modes; the last row's area is
+the record run's). The next three are the trial with a trunk buffer at the
+scan clock's pin, rebuilt from the clock tree: the route stage's estimate
+after repair, the extracted routed top before its ECO, and sign-off's
+timing. Then come the clean-checkout run of commit 6b18786 (the sixth
+pass's flow, which it repeated) and the clean-checkout run of commit
+279463c, the release; their finish rows are sign-off's.
+

@@ -98,3 +98,69 @@ The fix belongs to the front end: its flow should time the shift mode
 with the top's arrival difference between the two pins, so that its hold
 repair pads the FIFO's data paths. That is a partition change and was not
 made here.
+
+Clean-checkout runs
+-------------------
+
+``make -j3 signoff`` first ran from a clean checkout of commit 6b18786,
+the sixth pass's flow, in 138 minutes. It repeated the sixth pass
+exactly: the partitions' LEF and Liberty views came out byte for byte as
+on the main build, the top's route stage gave the same figures (-411.0 ps
+before repair and -5.5 ps after it on global routes, 242,583 um, 117,367
+vias), and the summary was the same (9 passed, 1 open, 3 failed; the top
+SIGNOFF OPEN on slack and electrical, flat timing at -19.1, -4.6 and
+-22.7 ps).
+
+A second run, from commit 0f9d95d, was stopped after 40 minutes, once it
+was clear that its top would fail sign-off's ``record`` check:
+``runs/signoff.csv`` still held the sixth pass's slack figures, and the
+check wants the run's figures within 2% of it. A trial also showed that a
+``signoff/pending`` row under which nothing fails is itself a failure::
+
+    FAIL  parasitics   3 of 4 items passed, 100 s
+            fail pending/*: nothing fails under the pending row gridder_top:parasitics: remove the row
+
+The top's run with ``--record`` on the main build (the last trial's
+database) then gave **SIGNOFF OPEN** with 29 passed and only
+``electrical`` open, and wrote its figures (``setup_slack_ns=0.003965
+hold_slack_ns=0.001102 power_mw=303.16``) into ``runs/signoff.csv``
+(commit 279463c).
+
+The release run
+---------------
+
+``make -j3 signoff`` then ran from a clean checkout of commit 279463c. Its
+top sign-off ended 154 minutes after the start, and its last steps were
+still running when this record was written. The partitions' LEF and
+Liberty views came out byte for byte as in the run from 6b18786, and the
+top's netlist as on the main build.
+
+=====================  ==================================================================
+Step                   Result
+=====================  ==================================================================
+gridder_tile           SIGNOFF PASS (29 passed), scan shift 8 of 8, targets pass
+gridder_frontend       SIGNOFF PASS (29 passed), scan shift 8 of 8, targets 13 of 17
+                       (the listed clock-slew miss, 65.1 ps at typical)
+gridder_top            SIGNOFF OPEN (30 passed, open: electrical, 186 pins over the slew
+                       limit at SS); setup +4.0 ps at SS, hold +1.1 ps (shift, FF); the
+                       netlist byte for byte that of the record run
+flat timing            fail, our own run of ``flow/flat_timing.sh`` on the same build:
+                       func setup +7.3 ps (slow), func hold +1.3 ps (fast); shift hold
+                       -4.6 ps (slow) and -22.7 ps (fast), inside the front end's input
+                       FIFO; the PLL's cfg pins met (+593.5 ps setup, +10.8 ps hold)
+top scan shift         pass
+targets, IR split,     still running when this record was written; on the main build's
+hand-off               identical top our targets check gave 23 of 28 (the listed register
+                       skew and shift clock slew); the hand-off check was not run on this
+                       top before the record was written
+=====================  ==================================================================
+
+``signoff run --release`` on the same build, each level in a run of its
+own: ``gridder_tile`` SIGNOFF PASS (29 passed), ``gridder_frontend``
+SIGNOFF PASS (29 passed), ``gridder_top`` SIGNOFF FAIL (30 passed;
+failed: electrical, the open slew item, which the release bars count as
+failed).
+
+Not run or not measured in this pass: the clock slew of the trial with a
+buffer at the scan clock's pin, any change aimed at the front end's FIFO
+crossing in shift, and any new attempt at the top's slew.
