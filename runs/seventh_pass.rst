@@ -130,8 +130,8 @@ The release run
 ---------------
 
 ``make -j3 signoff`` then ran from a clean checkout of commit 279463c. Its
-top sign-off ended 154 minutes after the start, and its last steps were
-still running when this record was written. The partitions' LEF and
+run took 172 minutes and ended 9 passed, 1 open and 3 failed, as listed
+in ``signoff/pending``. The partitions' LEF and
 Liberty views came out byte for byte as in the run from 6b18786, and the
 top's netlist as on the main build.
 
@@ -144,15 +144,15 @@ gridder_frontend       SIGNOFF PASS (29 passed), scan shift 8 of 8, targets 13 o
 gridder_top            SIGNOFF OPEN (30 passed, open: electrical, 186 pins over the slew
                        limit at SS); setup +4.0 ps at SS, hold +1.1 ps (shift, FF); the
                        netlist byte for byte that of the record run
-flat timing            fail, our own run of ``flow/flat_timing.sh`` on the same build:
+flat timing            fail (the same figures in the run and in a run of ours beside it):
                        func setup +7.3 ps (slow), func hold +1.3 ps (fast); shift hold
                        -4.6 ps (slow) and -22.7 ps (fast), inside the front end's input
                        FIFO; the PLL's cfg pins met (+593.5 ps setup, +10.8 ps hold)
-top scan shift         pass
-targets, IR split,     still running when this record was written; on the main build's
-hand-off               identical top our targets check gave 23 of 28 (the listed register
-                       skew and shift clock slew); the hand-off check was not run on this
-                       top before the record was written
+top scan shift         48 of 48 chains
+top targets            23 of 28 (the listed register skew and shift clock slew)
+top floorplan check    pass
+IR split               pass: VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116%
+hand-off views, check  built; check 106 of 106
 =====================  ==================================================================
 
 ``signoff run --release`` on the same build, each level in a run of its

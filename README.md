@@ -26,11 +26,9 @@ Each figure names the run that gave it; the run records are in `runs/`.
 "Seventh pass" is `make -j3 signoff` from a clean checkout of commit
 279463c, with `build/` an empty link: every level built to GDS, sign-off
 on each level, scan shift, own checks, flat timing, IR split and hand-off
-views. The top's own targets, IR split and hand-off check in
-that run had not ended when the release commit was made; the figures
-below for them come from the same scripts on the main build (own targets,
-on the identical top netlist) or from the sixth pass (IR split,
-hand-off check). The top's scan shift passed in that run. Figures that rest on the kit's typical-only memory views (every
+views. It took 172 minutes and ended 9 passed, 1 open (the top's
+sign-off) and 3 failed (the top's and the front end's own targets, and
+flat timing, each listed in `signoff/pending`). Figures that rest on the kit's typical-only memory views (every
 path into or out of a table, bank or FIFO macro, and the macros' power)
 are estimates.
 
@@ -48,11 +46,11 @@ are estimates.
 | Clock slew, own target | 60 ps at typical at every tree pin | tile met; front end 65.1 ps at six pins of one gated tree; top met in func (58.8 ps), 69.3 ps in shift at the scan clock's first trunk buffer (misses) | `make targets` (Seventh pass) |
 | Top clock tree, own target | register skew 60 ps | core 80.2 ps, fabric 111.8 ps at slow (miss) | `make targets` (Seventh pass) |
 | Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Seventh pass) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Sixth pass; the seventh pass's record run gave the same top figure) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Seventh pass) |
 | Flat timing | clean in both modes across both levels | func setup +7.3 ps (slow), func hold +1.3 ps (fast); shift hold -4.6 ps (slow) and -22.7 ps (fast), both inside the front end's input FIFO | `make flat-timing` (Seventh pass, 279463c) |
 | PLL pins | 150 ps setup, 40 ps hold on `cfg` | +593.5 ps setup at SS, +10.8 ps hold at FF | `make flat-timing` (Seventh pass, 279463c) |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Seventh pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 106 of 106 | `make handoff`, `make handoff-check` (Sixth pass, and the run from 6b18786) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 106 of 106 | `make handoff`, `make handoff-check` (Seventh pass, 279463c) |
 | DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Seventh pass) |
 
 ## Closed and open
