@@ -14,5 +14,10 @@ set_max_delay 3000 -from [get_ports scan_en]
 # functional mode leaves out.
 unset_path_exceptions -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_min_delay 0 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The top drives our core_clk pin later than our fabric_clk pin in shift
+# mode, 36 ps at the fast corner and 80 ps at the slow one (flat timing,
+# seventh pass), so the FIFO's fabric-to-core paths are held 40 ps longer
+# than our own trees need. Hold repair binds at the fast corner, where
+# these paths are shortest.
+set_min_delay 40 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_min_delay 0 -from [get_clocks core_clk] -to [get_clocks fabric_clk]

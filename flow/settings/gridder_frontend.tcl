@@ -64,9 +64,11 @@ set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_buffer_distance 60
-# Clock-pin slew must stay under 60 ps at the typical corner. The tree is
-# repaired to this limit at the slow corner, which is about 1.3 times slower.
-set cts_max_slew 75
+# Clock-pin slew must stay under 60 ps at the typical corner. The column-tap
+# gate's tree nets are long enough that their slew is wire-bound, nearly the
+# same at every corner (65.1 ps typical, 71.5 ps slow when built to 75), so
+# this level's tree is repaired to the typical limit at the slow corner.
+set cts_max_slew 60
 # The tables' clock pins leave the tree builder's macro tree, which clocks
 # them well ahead of the flops, and are hung on the nearest register leaf.
 set cts_detached_macros {fakeram_256x128 fakeram7_256x32}
