@@ -83,6 +83,15 @@ port against ``core_clk``, but its chains 6 and 7 hold the input FIFO's
 fabric flops, so its view gives those ports fabric timing and the top times
 them against ``fabric_clk`` (below).
 
+In shift mode both clock pins carry ``scan_clk``, and the front end's own
+shift constraints start them together. The top's trees reach the
+``core_clk`` pin later than the ``fabric_clk`` pin, by 36 ps at the fast
+corner and 80 ps at the slow one (flat timing, seventh pass), so the input
+FIFO's paths from its fabric-side entries into ``u_issue.record`` have
+that much less hold at the top than alone. The front end's flow holds
+every fabric-to-core path 40 ps longer than its own trees need, and flat
+timing checks the real difference.
+
 Tile
 ~~~~
 

@@ -413,12 +413,21 @@ The ECO's hold repair works on placement estimates, the clock nets
 included, and can put buffers on a path that has hold to spare once it is
 extracted. The routed ECO is therefore extracted once more, and threshold
 flavours are swapped on the extracted wires, which needs no new routing.
-A cell on a path with less than 5 ps of setup slack at SS takes a faster
+A cell on a path with less than 15 ps of setup slack at SS takes a faster
 flavour if its own hold slack stays at 35 ps or more, the port target
 above. Then a port endpoint under that target takes slower flavours along
-its hold path while each cell keeps 8 ps of setup slack. The 5 and 8 ps
-cover the few picoseconds by which sign-off reads setup below the flow
-(seventh pass: 24 faster and 60 slower swaps). The script
+its hold path while each cell keeps 8 ps of setup slack and its output
+slew stays under 288 ps. The 15 ps guard cover the picoseconds by which
+sign-off reads port paths below the flow: the port budgets count from the
+register nearest the mean clock arrival, which sign-off picks at each
+corner alone and the flow with both corners loaded, and on an eighth-pass
+trial the two readings of one AHB address path differed by more than
+10 ps. The same guard keeps the ECO's hold repair off the nets of every
+path with less than 15 ps of setup slack on the extracted wires. Once
+its cells are placed, the ECO takes every signal wire off and the detailed
+router wires the whole top again on the global routes, since routing only
+the changed nets stopped on pins that no change had touched (eighth
+pass). The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep
@@ -557,6 +566,20 @@ The top routes signals on M2 to M7, and its global router assigns layers
 by resistance, so that the long nets in the channels take M4 to M7. With
 the default assignment, 23 nets that cross the channels ran on M2 and M3
 and ended over the slew limit (run record "Fifth pass").
+
+A net that runs across a row of tiles must go round them, since only M7
+passes over a partition. Where the channels are full the router takes the
+strip between the north tiles and the die's edge, or the tiles' own
+margins, and such a net is routed at two to four times its pins' distance
+on M2 and M3 (``net3499`` in the seventh pass: 84 um apart, 310 um of wire,
+911 ps of slew at SS). Repair on estimates does not see the detour. The
+ECO therefore reads each net's routed wire, and a net with load pins over
+288 ps at SS (the libraries' 320 ps less 10%) whose loads stand within
+20 um of one another gets a ``BUFx4`` every 80 um of its own route, at the
+first place past each step where a cell can stand. Where the route runs on
+over a partition or the die's edge, the buffer goes at the last place
+before it. A buffer that drives loads spread further apart takes the next
+size up. The router then wires the pieces again.
 
 Power
 -----

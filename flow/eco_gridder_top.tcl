@@ -55,16 +55,24 @@ foreach corner $corners {
 # Hold repair on placement estimates can put its buffers where a setup path
 # shares the wire: on the sixth pass two of them sat on drain_tready's way
 # to the output register's enables, which missed setup by 56 ps on the
-# extracted parasitics. They come out, and the nets of the paths that miss
-# setup are held from the hold repair below, which must then delay the
-# short paths on their own branches.
+# extracted parasitics. They come out, and the nets of the paths within a
+# guard of a setup miss are held from the hold repair below, which must
+# then delay the short paths on their own branches. Sign-off picks the port
+# paths' reference register at each corner alone, and this session with
+# both corners loaded, and on a trial of the eighth pass the two readings
+# of ahb_hready into hrdata_q[23] differed by more than 10 ps, so the guard
+# is 15 ps. Only buffers on paths that miss come out: with the guard,
+# removing them stopped the incremental router (GRT-0703, no segment at a
+# pin).
+set setup_guard 15.0
 set setup_nets {}
 set misplaced {}
 foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0] {
+    -endpoint_path_count 1 -slack_max $setup_guard] {
   if {$path eq "NULL"} {
     continue
   }
+  set missed [expr {[get_property $path slack] < 0}]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {$pin eq "NULL" || [get_property $pin is_port] || [sta::is_clock $pin]} {
@@ -75,7 +83,7 @@ foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path
       dict set setup_nets [get_full_name $net] 1
     }
     set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] == 1 && [string match hold* [get_full_name $cell]]} {
+    if {$missed && [llength $cell] == 1 && [string match hold* [get_full_name $cell]]} {
       dict set misplaced [get_full_name $cell] 1
     }
   }
@@ -123,10 +131,11 @@ balance_clock_branches eco {} eco_legalize
 balance_clock_taps eco {} eco_legalize
 set eco_lines [concat $eco_lines $report_lines]
 
-# Slew and capacitance are not repaired here. Buffers that repair put on
-# the nets that cross a partition were moved off it and rerouted, and the
-# new wires came out so resistive (607 ps across one of them, 1.83 ns of
-# slew at its end) that setup fell from -41 to -492 ps.
+# Slew is not repaired here by the resizer. Buffers that it put on the
+# nets that cross a partition were moved off it and rerouted, and the new
+# wires came out so resistive (607 ps across one of them, 1.83 ns of slew
+# at its end) that setup fell from -41 to -492 ps. Slow nets are split
+# along their own routes further down instead.
 
 # port registers
 # Port budgets count from the mean clock arrival at the registers on port
@@ -425,6 +434,343 @@ if {$port_hold_cells > 0} {
   eco_legalize
 }
 
+# slew along the routed wires
+# Nets that cross the tile quad in the channels were routed at two to four
+# times their pins' distance, on M2 and M3 (net3499: 84 um apart, 310 um
+# of wire, 911 ps of slew at SS on the seventh pass), and repair on
+# estimates never saw the detour. Each such net gets buffers along its own
+# route, one every 80 um of wire where the route passes a row, so that the
+# router finds the same way in shorter pieces. Nets are split from 10%
+# below the cell libraries' limit, the margin of every other slew repair.
+set slew_limit 320.0
+set slew_threshold [expr {0.9 * $slew_limit}]
+set slew_step 80.0
+set slew_buffer BUFx4_ASAP7_75t_R
+set dbu [$block getDbUnitsPerMicron]
+
+# Places where a buffer can stand: in the core, off the partitions, macros
+# and the PLL, and outside placement blockages.
+set core [$block getCoreArea]
+set unplaceable {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend unplaceable [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend unplaceable [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc placeable {x y} {
+  upvar #0 core core unplaceable unplaceable dbu dbu
+  if {$x < [$core xMin] + $dbu || $x > [$core xMax] - $dbu || $y < [$core yMin] + $dbu || $y > [$core yMax] - $dbu} {
+    return 0
+  }
+  foreach box $unplaceable {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A routed net as a graph of its wire's points, in database units. Every
+# point that lies inside another segment splits it, so that branches join.
+proc route_graph {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set points {}
+  set segments {}
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH} {
+      set last {}
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+      set last [dict get $points [$decoder getJunctionValue]]
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict set points [$decoder getJunctionId] $point
+      if {$last ne "" && $last ne $point} {
+        lappend segments [list {*}$last {*}$point]
+      }
+      set last $point
+    }
+  }
+  set nodes [lsort -unique [concat {*}[lmap segment $segments {
+    list [lrange $segment 0 1] [lrange $segment 2 3]
+  }]]]
+  set graph [dict create]
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set cuts [list [list $x0 $y0] [list $x1 $y1]]
+    foreach node $nodes {
+      lassign $node x y
+      if {($x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1))
+          || ($y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+        lappend cuts $node
+      }
+    }
+    set cuts [lsort -integer -index [expr {$x0 == $x1 ? 1 : 0}] $cuts]
+    for {set i 1} {$i < [llength $cuts]} {incr i} {
+      set a [lindex $cuts [expr {$i - 1}]]
+      set b [lindex $cuts $i]
+      set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend graph $a [list $b $length]
+      dict lappend graph $b [list $a $length]
+    }
+  }
+  return $graph
+}
+
+proc nearest_node {graph x y} {
+  set best {}
+  set best_distance {}
+  foreach node [dict keys $graph] {
+    set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Shortest way through the graph from one node to another, as a node list.
+proc route_path {graph from to} {
+  set distance [dict create $from 0]
+  set previous [dict create]
+  set open [list $from]
+  set done [dict create]
+  while {[llength $open] > 0} {
+    set node [lindex [lsort -integer -index 1 [lmap candidate $open {
+      list $candidate [dict get $distance $candidate]
+    }]] 0 0]
+    set open [lsearch -all -inline -not -exact $open $node]
+    if {$node eq $to} {
+      break
+    }
+    dict set done $node 1
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set previous $next $node
+        if {$next ni $open} {
+          lappend open $next
+        }
+      }
+    }
+  }
+  if {![dict exists $distance $to]} {
+    return {}
+  }
+  set path [list $to]
+  while {[lindex $path 0] ne $from} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  return $path
+}
+
+# Points along a path, one each slew_step of wire where a buffer can stand.
+# Where the wire runs on over a partition or the die's edge, the buffer
+# goes at the last place before it, so that the stretch that no buffer can
+# split starts fresh.
+proc path_cuts {path} {
+  upvar #0 slew_step step dbu dbu
+  set step_dbu [expr {$step * $dbu}]
+  set walk [expr {2 * $dbu}]
+  set cuts {}
+  set since 0
+  set last_place {}
+  set since_last_place 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x0 y0
+    lassign [lindex $path $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set along 0} {$along < $length} {incr along $walk} {
+      set x [expr {$x0 + ($x1 - $x0) * $along / $length}]
+      set y [expr {$y0 + ($y1 - $y0) * $along / $length}]
+      set here [placeable $x $y]
+      if {$since >= $step_dbu} {
+        if {$here} {
+          lappend cuts [list $x $y]
+          set since 0
+          set last_place {}
+        } elseif {$last_place ne "" && $since_last_place > $step_dbu / 4} {
+          lappend cuts $last_place
+          set since [expr {$since - $since_last_place}]
+          set last_place {}
+        }
+      }
+      if {$here} {
+        set last_place [list $x $y]
+        set since_last_place $since
+      }
+      incr since [expr {min($walk, $length - $along)}]
+    }
+  }
+  # no buffer in the last tenth of a step before the loads
+  if {[llength $cuts] > 0 && $since < $step_dbu / 10} {
+    set cuts [lrange $cuts 0 end-1]
+  }
+  return $cuts
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Signal nets whose worst load pin is over a slew, with the pins over it
+proc slow_nets {threshold} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set over 0
+    foreach iterm $loads {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $threshold} {
+          incr over
+        }
+      }
+    }
+    if {$over > 0} {
+      lappend found [list $net $driver $loads $over]
+    }
+  }
+  return $found
+}
+
+# A buffer that drives loads spread apart takes the next size up instead:
+# on a trial of the eighth pass, a BUFx6f on the output register's enables
+# (87 loads, 77 fF) left 40 of them up to 40 ps over the limit.
+set stronger {
+  BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f
+  BUFx8 BUFx12f BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f
+}
+# Every new buffer and every larger one costs its path time: on the
+# eighth pass's top they took a lock-up latch's half-cycle path and
+# drain_tready's way to the output register below zero. A net is split
+# only where its loads have the guard and 60 ps a buffer of setup slack
+# at SS, and a buffer is enlarged only where its loads and its own input
+# have the guard and 20 ps.
+proc worst_slack {iterms} {
+  set worst 1e9
+  foreach iterm $iterms {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+set slew_nets {}
+set slew_upsized 0
+set slew_unsplit 0
+set slew_for_setup 0
+set slew_skipped 0
+foreach entry [slow_nets $slew_threshold] {
+  lassign $entry net driver loads
+  set slack [worst_slack $loads]
+  # Only nets whose loads stand together are split along the route; a
+  # buffer would take the others off their branches.
+  set centers [lmap iterm $loads {pin_center $iterm}]
+  set xs [lmap center $centers {lindex $center 0}]
+  set ys [lmap center $centers {lindex $center 1}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= 20 * $dbu
+      && [llength [$net getBTerms]] == 0 && [$net getWire] ne "NULL"} {
+    set graph [route_graph $net]
+    set start [nearest_node $graph {*}[pin_center $driver]]
+    # the load farthest along the wire
+    set path {}
+    foreach iterm $loads {
+      set candidate [route_path $graph $start [nearest_node $graph {*}[pin_center $iterm]]]
+      if {[llength $candidate] > [llength $path]} {
+        set path $candidate
+      }
+    }
+    set cuts [path_cuts $path]
+    if {[llength $cuts] == 0} {
+      incr slew_unsplit
+    } elseif {$slack < $setup_guard + 60.0 * [llength $cuts]} {
+      incr slew_for_setup
+    } else {
+      lappend slew_nets [list $net $loads $cuts]
+    }
+    continue
+  }
+  set inst [$driver getInst]
+  set inputs [lmap iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else {continue}
+  }]
+  if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]
+      && [dict exists $stronger $size]} {
+    set master [[ord::get_db] findMaster "[dict get $stronger $size]_$flavour"]
+    if {$master ne "NULL" && min($slack, [worst_slack $inputs]) < $setup_guard + 20.0} {
+      incr slew_for_setup
+    } elseif {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr slew_upsized
+    } else {
+      incr slew_skipped
+    }
+    continue
+  }
+  incr slew_skipped
+}
+
+# Buffer insertion, like timing repair, refuses the extracted parasitics
+# read over estimates (EST-0104), so every net takes placement estimates
+# from here on.
+estimate_parasitics -placement
+set slew_buffers 0
+foreach entry $slew_nets {
+  lassign $entry net loads cuts
+  # From the loads back to the driver, each buffer drives the one after it.
+  set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  foreach cut [lreverse $cuts] {
+    lassign $cut x y
+    set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $load_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_buffer -net_name slew_net]
+    set load_pins [get_pins "[get_full_name $buffer]/A"]
+    incr slew_buffers
+  }
+}
+lappend eco_lines "top_eco slew_nets [llength $slew_nets] buffers $slew_buffers unsplit $slew_unsplit upsized $slew_upsized kept_for_setup $slew_for_setup skipped $slew_skipped"
+eco_legalize
+
 # hold, with the new clock delays
 # Timing repair refuses the extracted parasitics read over estimates
 # (EST-0104), so every net takes placement estimates from here on. The
@@ -485,13 +831,22 @@ global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestio
 set eco_route_log [utl::teeStringEnd]
 check_placement -verbose
 
-# detailed route of the changed nets
+# detailed route of the whole top
+# Routing the changed nets alone stopped on pins that no change touched
+# (DRT-1231, no access point at g_staging[1].staging_q[1]_reg/SI and at
+# write_data[72]_reg/SE on the eighth pass's top, with the slew step and
+# without it), and again after their nets were unrouted in the same
+# session. Every wire therefore goes, the guides stay, and the whole top
+# is routed again as in the route stage.
+set unrouted_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted_nets
+  }
+}
 set eco_drc_file $build_dir/6_eco_drc.rpt
 file delete -force $eco_drc_file
-# The router can stop on a pin without an access point (DRT-1231) on a
-# cell that the ECO did not touch. A second run in the same session after
-# such a stop, with that cell's nets unrouted, stayed at 747 violations, so
-# the stage stops there.
 if {[catch {detailed_route -output_drc $eco_drc_file -verbose 1} message]} {
   write_db $build_dir/6_eco_failed.odb
   error "eco: detailed route stopped: $message"
@@ -504,7 +859,7 @@ if {[file exists $eco_drc_file]} {
 }
 
 set eco_lines [concat $eco_lines $shift_lines $port_lines [list \
-  "top_eco new_cells $new_cells changed_cells $changed_cells rewired_nets [dict size $rewired]" \
+  "top_eco new_cells $new_cells changed_cells $changed_cells rewired_nets [dict size $rewired] routed_again $unrouted_nets" \
   "top_eco port_clock_delay_buffers $port_buffers" \
   "top_eco routing_violations $eco_violations"]]
 if {$eco_violations > 0} {
@@ -528,6 +883,11 @@ set routed_database $build_dir/6_eco_routed.odb
 write_db $routed_database
 extract_level $routed_database $build_dir/6_eco_extract_routed.log
 set swap_lines [list "top_eco routed setup_wns_ps [worst $slow_corner max] hold_wns_ps [worst $fast_corner min]"]
+set slew_pins 0
+foreach entry [slow_nets $slew_limit] {
+  incr slew_pins [lindex $entry 3]
+}
+lappend swap_lines "top_eco routed slew_pins_over_limit $slew_pins"
 
 # A swap is kept only if the cell's own slack on the other side stays
 # above its floor: the port paths' hold target, and 8 ps of setup, which
@@ -535,15 +895,18 @@ set swap_lines [list "top_eco routed setup_wns_ps [worst $slow_corner max] hold_
 # of these swaps (seventh pass).
 set swap_hold_floor $port_hold_target
 set swap_setup_floor 8.0
-# Setup swaps start below this slack, for the same reason.
-set swap_setup_target 5.0
+# Setup swaps start below the guard of the hold repair above.
+set swap_setup_target $setup_guard
 proc swap_within {inst output order side floor} {
   set master [$inst getMaster]
   if {![swap_to $inst $order]} {
     return 0
   }
   set slack [get_property $output [expr {$side eq "hold" ? "slack_min" : "slack_max"}]]
-  if {[string is double -strict $slack] && $slack >= $floor} {
+  # A slower flavour drives less, so its slew is held to the split threshold.
+  set slew [get_property $output slew_max]
+  if {[string is double -strict $slack] && $slack >= $floor
+      && ($side eq "hold" || $slew <= $::slew_threshold)} {
     return 1
   }
   $inst swapMaster $master
