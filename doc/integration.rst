@@ -7,10 +7,10 @@ its four tiles, and meets the chip only at its signal pins on the outline
 and at its supply bumps. Nothing inside a copy changes with its place on
 the chip.
 
-The figures are those of the fourth pass's ``make -j3 signoff`` from a
-clean checkout (run record "Fourth pass"). The subsystem is not signed
-off, and the last two sections say which figures are checked and which are
-estimates. The outline, pin and
+The figures are those of the eighth pass, the sign-off runs and our own
+checks on the build of commit 609bb24 (run record "Eighth pass"). The
+subsystem is not signed off, and the last two sections say which figures
+are checked and which are estimates. The outline, pin and
 bump tables are generated from the routed top's database, and will move
 when the top is built again::
 
@@ -112,11 +112,11 @@ supply at every bump and budget the package, the bumps and its own grid
 separately.
 
 ============================  =====  ==================================
-Share                         Limit  Fourth pass, clean run
+Share                         Limit  Eighth pass
 ============================  =====  ==================================
 top, bumps to partition pins  1.5%   VDD 1.486%, VSS 1.427%, VDDA 0.116%
 partition                     0.5%   tile 0.497%, front end 0.439%
-VDD across both levels        2%     1.978%
+VDD across both levels        2%     1.977%
 chip, outside the subsystem   none   not analysed
 ============================  =====  ==================================
 
@@ -230,10 +230,11 @@ what entered. The longest chain has 410 flops, so a load or an unload takes
 410 cycles of ``scan_clk``, 4.1 us. On the routed top all 48 chains shift
 (``make scan-shift`` on the final netlist). Where a top chain passes from
 one clock branch to another, a ``DLLx1`` lock-up latch holds the bit for
-half a cycle. Shift-mode hold is still missed by up to 260 ps on paths that
-cross between the functional clock domains (reset-state and Gray pointer
-synchronizers) and that shift mode times on the one scan clock, so at-speed
-margins of the shift have not been shown.
+half a cycle. In the eighth pass, shift-mode hold at the top missed by
+4.4 ps at FF on ``vis_tvalid`` into the front end, and flat timing missed
+by 15.8 ps at FF inside the front end's input FIFO, from its read pointer
+into the fabric-side synchronizer (run record "Eighth pass"). Shift at
+100 MHz has ample setup, but these hold misses are not yet closed.
 
 Timing views
 ------------
@@ -244,9 +245,8 @@ view per corner (slow at SS, 0.63 V and 100 C, typical and fast) of every
 level, each corner in a session of its own, with the netlist, SPEF and SDC
 of each mode and a manifest. Its own check compares the top's abstract with
 the routed database and its Liberty with flat timing at the ports. In the
-fourth pass it agreed on 107 of 110 items and missed ``vis_tready``, whose
-clock-to-output the view gives 10 to 11 ps early. The top still misses its
-own timing (below), so its views describe a block that is not closed.
+eighth pass it agreed on all 106 items. The top still misses its own
+timing (below), so its views describe a block that is not closed.
 
 The top's views are valid:
 
@@ -262,25 +262,26 @@ What was checked
 
 The top routes clean and passes its functional, equivalence, crossing,
 constraint, DRC, LVS, routing, power grid and IR drop checks, and its core
-clock meets setup and hold. Its visibility ports miss their setup, because
-their buffers stand far from the pins (run record "Fourth pass").
+clock meets setup and hold. On the fabric clock it misses setup from
+``drain_tready`` into the output register, and in shift mode hold on
+``vis_tvalid`` into the front end (run record "Eighth pass").
 
 ================================  =====================================================================
-Check on the routed top           Result (fourth pass, clean run)
+Check on the routed top           Result (eighth pass)
 ================================  =====================================================================
 bench, gate-level simulation      pass, gate-level from every start
 equivalence, clock crossings      pass
 DRC, LVS                          clean; LVS traces the partitions to their pins
 routing                           no violations
 keep-out and VDDA                 21 of 21 floorplan items, the ring empty and VDDA only at the PLL
-timing                            functional setup -148.7 ps (SS), -59.2 ps (TT), -4.5 ps (FF), all on
-                                  the visibility ports; functional hold met (+0.2 ps); shift hold
-                                  -260.0 ps
-flat timing, both levels          functional setup -262.6 ps (slow), hold -3.1 ps (fast); shift hold
-                                  -260.0 ps
-PLL configuration pins            met, +618.0 ps setup at SS and +15.5 ps hold at FF
-slew and capacitance              206 pins over the slew limit at SS, one over capacitance
-port-register skew                fabric clock 87.6 ps from the mean at SS (limit 50 ps)
+timing                            functional setup -23.1 ps (SS) on ``drain_tready``, +78.2 ps (TT),
+                                  +127.0 ps (FF); functional hold met (+6.9 ps at FF); shift hold
+                                  -4.4 ps at FF on ``vis_tvalid``
+flat timing, both levels          functional setup -23.7 ps (slow), hold +1.4 ps (fast); shift hold
+                                  +8.0 ps (slow), -15.8 ps (fast) inside the front end's input FIFO
+PLL configuration pins            met, +598.6 ps setup at SS and +11.2 ps hold at FF
+slew and capacitance              33 pins over the slew limit at SS, none over capacitance
+port-register skew                met (fabric clock within 50 ps of the mean at every corner)
 IR drop                           met (IR drop above)
 scan shift                        48 of 48 chains
 ================================  =====================================================================

@@ -579,7 +579,11 @@ ECO therefore reads each net's routed wire, and a net with load pins over
 first place past each step where a cell can stand. Where the route runs on
 over a partition or the die's edge, the buffer goes at the last place
 before it. A buffer that drives loads spread further apart takes the next
-size up. The router then wires the pieces again.
+size up. Both cost their paths time, so a net is split only where its
+loads have 15 ps and 60 ps a buffer of setup slack at SS, and a buffer is
+enlarged only where its loads and its input have 15 and 20 ps. The router
+then wires the pieces again (eighth pass: 278 buffers on 157 nets, 21
+larger buffers, 16 nets left whole for setup).
 
 Power
 -----

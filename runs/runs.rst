@@ -74,6 +74,14 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-26  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Seventh pass
 2026-12-26  gridder_frontend  finish      +4.6       0           +0.2        0         0      4012        Seventh pass
 2026-12-26  gridder_top       finish      +4.0       0           +1.1        0         0      1614        Seventh pass
+2026-12-26  gridder_frontend  finish      +1.1       0           +0.3        0         0      4067        Eighth pass
+2026-12-26  gridder_top       finish      -5.9       -23.7       +2.3        0         0                  Eighth pass
+2026-12-26  gridder_top       finish      -2.6       -12.3       +2.3        0         0                  Eighth pass
+2026-12-26  gridder_top       finish      -2.6       -12.9       +1.8        0         0                  Eighth pass
+2026-12-26  gridder_top       finish      -2.6       -12.9       +2.0        0         0                  Eighth pass
+2026-12-26  gridder_top       GR repair   -52.6      -1754.9     -1.6        0                            Eighth pass
+2026-12-26  gridder_top       finish      -22.2      -560.2      +6.6        0         0                  Eighth pass
+2026-12-27  gridder_top       finish      -23.1      -637.4      -4.4        0         0      1629        Eighth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -122,3 +130,10 @@ timing. Then come the clean-checkout run of commit 6b18786 (the sixth
 pass's flow, which it repeated) and the clean-checkout run of commit
 279463c, the release; their finish rows are sign-off's.
 
+In the eighth pass the front end's row is its record run. The next four
+top rows are sign-off's timing checks on the seventh pass's routed top
+after the ECO trials with the slew step (run record "Eighth pass"; hold is
+the worst of both modes, TNS sign-off's sum of the setup misses). Then
+come the rebuilt top's route stage (estimate after repair), its first
+complete ECO with the slew step and no setup check on the splits (the
+flow's own final report), and the record run of commit 609bb24.

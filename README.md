@@ -8,69 +8,68 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, seventh pass](runs/gridder_top_final.png)
+![Routed top level, eighth pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. In the seventh pass, `make -j3 signoff`
-from a clean checkout of commit 279463c (run record "Seventh pass") gave
-**SIGNOFF PASS** on both partitions, `gridder_tile` and
-`gridder_frontend`. The top routes clean and passes DRC, LVS, IR drop,
-equivalence, crossings, its clock checks, its scan shift, and setup and
-hold in both modes at every corner. It is open on one item: slew at 186
-pins on nets that detour where the channels cross. Flat timing is clean in
-function and misses hold in shift inside the front end's input FIFO. The
-RTL is frozen (specification, RTL freeze).
+The design is **not signed off**. In the eighth pass (run record "Eighth
+pass"), on the build of commit 609bb24, `gridder_tile` and
+`gridder_frontend` give **SIGNOFF PASS**. The top routes clean and passes
+DRC, LVS, IR drop, equivalence, crossings, its clock checks and its scan
+shift. It is SIGNOFF OPEN on two items: setup at SS on `drain_tready`
+into the output register (-23.1 ps) with shift hold at FF on `vis_tvalid`
+(-4.4 ps), and slew at 33 pins (186 in the seventh pass). Flat timing
+misses the same setup path in function and hold in shift inside the front
+end's input FIFO. Release 1.0 (below) is the seventh pass. The RTL is
+frozen (specification, RTL freeze).
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Seventh pass" is `make -j3 signoff` from a clean checkout of commit
-279463c, with `build/` an empty link: every level built to GDS, sign-off
-on each level, scan shift, own checks, flat timing, IR split and hand-off
-views. It took 172 minutes and ended 9 passed, 1 open (the top's
-sign-off) and 3 failed (the top's and the front end's own targets, and
-flat timing, each listed in `signoff/pending`). Figures that rest on the kit's typical-only memory views (every
-path into or out of a table, bank or FIFO macro, and the macros' power)
-are estimates.
+"Eighth pass" is the build of commit 609bb24 made by `make` on a kept build
+folder (the tile as in the seventh pass, the front end and the top rebuilt),
+with sign-off on each level (`--record` on the front end and the top),
+scan shift, own checks, flat timing, IR split and hand-off views on that
+build. No clean-checkout `make signoff` ran in that pass. Figures that rest
+on the kit's typical-only memory views (every path into or out of a table,
+bank or FIFO macro, and the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Seventh pass, 279463c) |
-| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Seventh pass) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the five survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Seventh pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Seventh pass, 279463c) |
-| Front-end sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +4.6 ps, hold +0.2 ps, IR 0.439% (estimate) | `make -j3 signoff` (Seventh pass, 279463c) |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (30 passed, open: electrical): functional setup +4.0 ps at SS (estimate: typical-only macro views), functional hold +4.0 ps at FF, shift hold +1.1 ps at FF; 186 pins over the slew limit | `make -j3 signoff` (Seventh pass, 279463c) |
-| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Seventh pass) |
-| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` in `make signoff` (Seventh pass) |
-| SLVT share | at most 35% per level | tile 24.0%, front end 20.5%, top 9.3% | `make targets` (Seventh pass) |
-| Clock slew, own target | 60 ps at typical at every tree pin | tile met; front end 65.1 ps at six pins of one gated tree; top met in func (58.8 ps), 69.3 ps in shift at the scan clock's first trunk buffer (misses) | `make targets` (Seventh pass) |
-| Top clock tree, own target | register skew 60 ps | core 80.2 ps, fabric 111.8 ps at slow (miss) | `make targets` (Seventh pass) |
-| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Seventh pass) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Seventh pass) |
-| Flat timing | clean in both modes across both levels | func setup +7.3 ps (slow), func hold +1.3 ps (fast); shift hold -4.6 ps (slow) and -22.7 ps (fast), both inside the front end's input FIFO | `make flat-timing` (Seventh pass, 279463c) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +593.5 ps setup at SS, +10.8 ps hold at FF | `make flat-timing` (Seventh pass, 279463c) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Seventh pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 106 of 106 | `make handoff`, `make handoff-check` (Seventh pass, 279463c) |
-| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Seventh pass) |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Eighth pass, 609bb24) |
+| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Eighth pass) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Eighth pass; tile: Seventh pass) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Seventh pass, 279463c; unchanged since) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed with `--record`): setup +1.1 ps, hold +0.3 ps, IR 0.439% (estimate) | sign-off (Eighth pass, 423a61d) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (28 passed, open: slack, electrical): setup -23.1 ps at SS on `drain_tready` (estimate: typical-only macro views), functional hold +6.9 ps at FF, shift hold -4.4 ps at FF; 33 pins over the slew limit | sign-off with `--record` (Eighth pass, 609bb24) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Eighth pass; tile: Seventh pass) |
+| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Eighth pass; tile: Seventh pass) |
+| SLVT share | at most 35% per level | tile 24.0%, front end 20.1%, top 10.6% | `make targets` (Eighth pass; tile: Seventh pass) |
+| Clock slew, own target | 60 ps at typical at every tree pin | tile met; front end met (55.3 ps); top 64.7 ps at `clktrunk_fabric_clk_3/A` in both modes and 65.5 ps in shift at the scan clock's first trunk buffer (misses) | `make targets` (Eighth pass) |
+| Top clock tree, own target | register skew 60 ps | core 75.5 ps, fabric 107.3 ps at slow (miss) | `make targets` (Eighth pass) |
+| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Eighth pass) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Eighth pass) |
+| Flat timing | clean in both modes across both levels | func setup -23.7 ps (slow), func hold +1.4 ps (fast); shift hold +8.0 ps (slow) and -15.8 ps (fast), inside the front end's input FIFO | `make flat-timing` (Eighth pass, 609bb24) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +598.6 ps setup at SS, +11.2 ps hold at FF | `make flat-timing` (Eighth pass, 609bb24) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Eighth pass) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 106 of 106 | `make handoff`, `make handoff-check` (Eighth pass, 609bb24) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Eighth pass; tile: Seventh pass) |
 
 ## Closed and open
 
-Closed: both partitions (sign-off), the top's timing in both modes at
-every corner (since the seventh pass, by threshold swaps on the extracted
-routed ECO), its power grid (IR drop), its scan (48 of 48 chains with
-lock-up latches), its crossings and constraints, its clock checks
-(port-register skew), the PLL configuration register's timing, flat timing
-in function, the hand-off check, and the top's clock slew in functional
-mode.
+Closed: both partitions (sign-off), the front end's own targets (its
+clock slew since the eighth pass), the top's power grid (IR drop), its
+scan (48 of 48 chains with lock-up latches), its crossings and
+constraints, its clock checks (port-register skew), the PLL configuration
+register's timing, flat timing on the front end's FIFO data paths in
+shift, and the hand-off check.
 
-Open, each with its figure and cause in `signoff/pending`: slew on nets
-that detour where the channels cross (the top's only open sign-off item),
-flat timing in shift (hold inside the front end's input FIFO, whose two
-clock pins the top's two trees drive in shift about 80 ps apart), the
-top's own register-skew target and its clock slew in shift, and the front
-end's own clock-slew target. A probe also found the scan inputs to the
-front end at 1.6 ns of slew at the partition's pins, which sign-off's slew
-check does not count.
+Open, each with its figure and cause in `signoff/pending`: the top's setup
+on `drain_tready` into the output register and its shift hold on
+`vis_tvalid`, both from the route of the rebuilt top; slew at 33 pins on
+nets that run round the tiles over ground where no buffer can stand; flat
+timing in shift, now from the front end's FIFO read pointer into its
+fabric-side synchronizer, since the rebuilt top drives the front end's two
+clock pins in the other order; the top's own register-skew and clock-slew
+targets.
 
 ## Release 1.0
 
@@ -97,6 +96,11 @@ end's clock slew (65.1 ps against 60 ps at six pins).
 | `gridder_tile` | SIGNOFF PASS (29 passed) |
 | `gridder_frontend` | SIGNOFF PASS (29 passed) |
 | `gridder_top` | SIGNOFF FAIL (30 passed; failed: electrical, the 186 slew pins, which the release bars count as failed) |
+
+The eighth pass came after the release and is not a release: it closes
+the front end's clock slew and its FIFO data paths in shift and cuts the
+top's slew misses from 186 to 33 pins, but its rebuilt top misses setup
+and shift hold that the release's top met.
 
 ## Layout of the repository
 
