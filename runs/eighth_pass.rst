@@ -153,6 +153,12 @@ through the output register's enable tree into its data gates::
     152.39 1528.21 v _07891_/Y (OA211x2_ASAP7_75t_SL)
            1528.27 v u_drain_output.drain_tdata[164]_reg/D
 
+``place2832`` drives 72 of the output register's data gates, 53 fF at SS
+(24.6 fF of it wire), from the south-east corner. Splitting that net into
+a small tree, or repair that may add cells after routing, is the next
+thing to try; the ECO's routed swaps only change flavours, and these
+cells are SLVT already.
+
 Sign-off with ``--record`` on this build, and our own checks:
 
 =========================================  ===================  =======================
