@@ -219,6 +219,9 @@ Not done
 - No clean-checkout ``make -j3 signoff`` ran in this pass: each level was
   built by make on the kept build folder and signed off on it, and the
   top's and the front end's sign-off ran with ``--record``.
+- Sign-off's slew check does not judge the partitions' input pins. A
+  probe of ours on the final top found 4 of them over 320 ps at SS, the
+  worst 551 ps at ``u_tile1/bcast_last``.
 - No change was aimed at the top's setup miss on ``drain_tready``, its
   shift hold miss on ``vis_tvalid``, its register skew or its clock slew.
 - The slew step's trials on the seventh pass's route ran at 6 threads for

@@ -68,8 +68,12 @@ on `drain_tready` into the output register and its shift hold on
 nets that run round the tiles over ground where no buffer can stand; flat
 timing in shift, now from the front end's FIFO read pointer into its
 fabric-side synchronizer, since the rebuilt top drives the front end's two
-clock pins in the other order; the top's own register-skew and clock-slew
-targets.
+clock pins in the other order, and in function on the same
+`drain_tready` path as the top; the top's own register-skew and
+clock-slew targets. Sign-off's slew check does not judge the partitions'
+input pins: a probe on the eighth pass's top found 4 of them over 320 ps,
+the worst 551 ps at `u_tile1/bcast_last` (the seventh pass had the front
+end's scan inputs at 1.6 ns).
 
 ## Release 1.0
 
