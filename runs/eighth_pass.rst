@@ -154,10 +154,30 @@ through the output register's enable tree into its data gates::
            1528.27 v u_drain_output.drain_tdata[164]_reg/D
 
 ``place2832`` drives 72 of the output register's data gates, 53 fF at SS
-(24.6 fF of it wire), from the south-east corner. Splitting that net into
-a small tree, or repair that may add cells after routing, is the next
-thing to try; the ECO's routed swaps only change flavours, and these
-cells are SLVT already.
+(24.6 fF of it wire), from the south-east corner. The ECO's routed swaps
+only change flavours, and these cells are SLVT already.
+
+A last trial, after the record run, cloned every buffer with 24 or more
+loads on a path that missed setup in the ECO's first reading: the twin
+takes the buffer's input and the half of its loads on the wider side, so
+no stage is added. On the same routed top it cloned one buffer
+(``place2832``), and ``signoff run --only timing`` then read:
+
+=====================================  ====================  ====================
+Top, sign-off timing                   Record run            With the clone
+=====================================  ====================  ====================
+setup at SS                            -23.1 ps, 51          -12.1 ps, 5
+                                       endpoints (-637 ps)   endpoints (-21 ps),
+                                                             ``ahb_haddr[8]``
+shift hold at FF                       -4.4 ps, 43           -6.9 ps, 49
+                                       endpoints             endpoints
+pins over the slew limit, SS           33                    30
+=====================================  ====================  ====================
+
+The clone took ``drain_tready`` off the list; what misses setup is the
+AHB address paths again, as in the trials on the seventh pass's route.
+The step was not put into the flow in this pass, for lack of time to
+sign it off again, and is the first thing to add next.
 
 Sign-off with ``--record`` on this build, and our own checks:
 
@@ -222,7 +242,10 @@ Not done
 - Sign-off's slew check does not judge the partitions' input pins. A
   probe of ours on the final top found 4 of them over 320 ps at SS, the
   worst 551 ps at ``u_tile1/bcast_last``.
-- No change was aimed at the top's setup miss on ``drain_tready``, its
-  shift hold miss on ``vis_tvalid``, its register skew or its clock slew.
+- The top's setup miss on ``drain_tready`` had one trial (the clone
+  above), not in the flow. No change was aimed at its shift hold miss on
+  ``vis_tvalid``, whose endpoint is the front end's pin, which the ECO's
+  port hold step leaves to the partition, nor at its register skew or its
+  clock slew.
 - The slew step's trials on the seventh pass's route ran at 6 threads for
   the last two rows, so those rows do not repeat at the flow's 8 threads.
