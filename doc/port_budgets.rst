@@ -84,13 +84,23 @@ fabric flops, so its view gives those ports fabric timing and the top times
 them against ``fabric_clk`` (below).
 
 In shift mode both clock pins carry ``scan_clk``, and the front end's own
-shift constraints start them together. The top's trees reach the
-``core_clk`` pin later than the ``fabric_clk`` pin, by 36 ps at the fast
-corner and 80 ps at the slow one (flat timing, seventh pass), so the input
-FIFO's paths from its fabric-side entries into ``u_issue.record`` have
-that much less hold at the top than alone. The front end's flow holds
-every fabric-to-core path 40 ps longer than its own trees need, and flat
-timing checks the real difference.
+shift constraints start them together. The top's trees do not match the
+two pins, and the order has changed between builds: ``core_clk`` came
+36 ps after ``fabric_clk`` at the fast corner on the seventh pass (80 ps
+at the slow one), and ``fabric_clk`` 88 ps after ``core_clk`` at the fast
+corner on the eighth (flat timing). A crossing path has that much less
+hold at the top than alone, so the front end's flow holds every
+fabric-to-core path (the input FIFO's entries) 40 ps longer than its own
+trees need, and every core-to-fabric path (the few read pointer bits)
+100 ps longer. Flat timing checks the real difference.
+
+The visibility inputs' minimum budget is 0 ps. In shift mode the top
+counts their input delay from a register on its core tree, and the front
+end's registers behind these pins are clocked later than that register,
+so the top missed hold into ``vis_tvalid``
+and ``vis_tdata`` by up to 4.4 ps at FF (eighth pass). The front end's
+flow therefore pads those paths as if the budget were -25 ps, which moves
+the hold requirement in its view 25 ps down.
 
 Tile
 ~~~~

@@ -346,7 +346,11 @@ builder grows only the registers' leaves below them:
   ``fabric_clk`` pin, turns down the channel west of the tiles and splits:
   one branch runs east along the middle channel and up the east strip to
   the PLL configuration register and ``u_pll/cfg_clk``, the other east
-  along the south strip to the drain FIFOs and the output register.
+  along the south strip to the drain FIFOs and the output register. A
+  trunk buffer stands at the split itself. Without it the south branch
+  left from the buffer 40 um east of the split, which then drove 179 um
+  of wire, and the next buffer on the middle channel saw 64.7 ps of slew
+  at typical (eighth pass).
 
 Every sink hangs on a tap at its nearest trunk buffer. The partitions' clock
 pins get tap buffers of their own. The top's registers get one tap buffer
@@ -386,7 +390,9 @@ In shift mode ``scan_clk`` reaches the core mux beside the scan pins and
 the fabric mux across the die. ``scan_clk`` and ``test_mode`` get trunk
 buffers of their own every 80 um along the fabric trunk's channels to the
 fabric mux, since the repair buffers that had carried them there left
-their wires on M2 and M3 with up to 1.3 ns of slew. Since every tap of a clock is balanced to
+their wires on M2 and M3 with up to 1.3 ns of slew. The first of them
+stands 40 um from the pin, because the pin's own driver gave 65.5 ps of
+slew at typical at a buffer a whole step away (eighth pass). Since every tap of a clock is balanced to
 its latest, the flow delays the early mux's scan input until the flops of
 both clocks see the scan clock together, and keeps that path from later
 repair. The match leaves at most one delay step (about 20 ps) between the
@@ -405,25 +411,46 @@ from that register, and the scan clock's delay stays as the tree stage
 set it, since every picosecond added to the fabric tree's clock path
 costs the input ports a tenth of one in hold. The input ports lose about
 30 ps of hold slack in shift against function for the same reason, so
-each register endpoint of a fabric or scan input with less than 35 ps of
-functional hold slack at FF gets buffers where its setup slack allows
-(sixth pass: 154 buffers at 130 endpoints, 19 left for setup).
+each register or macro endpoint of a fabric or scan input with less than
+60 ps of functional hold slack at FF gets buffers (35 ps up to the eighth
+pass, which left the AHB address-phase registers up to 23 ps short in
+shift on the ninth). Every other endpoint with less than
+15 ps at FF on the extracted wires gets them too, since the ECO's hold
+repair works on placement estimates (ninth pass: the drain lane registers
+into the FIFO macros' write data read -12.5 ps after routing). The
+buffers go ahead of the pin nearest the endpoint along its hold path whose
+own setup slack at SS pays for them, since the AHB address-phase registers
+are also ends of long decode paths and take none at their D pins. Partition
+pins are left out, since the port buffers fill the rows along the front
+end's edge.
+
+Hold buffers from earlier repair can sit where a setup path shares the
+wire. At the start of the ECO, every hold buffer on a path within 50 ps of
+a setup miss at SS is taken out and its loads joined to its input net
+(eighth pass: a ``BUFx2`` at ``ahb_haddr[8]`` took 34 ps from the paths
+into the slave's read data register). The ECO's hold repair must then
+delay the short paths on their own branches, so it may not touch the nets
+of paths within 15 ps of a miss, nor the input ports' nets and their port
+buffers' nets on paths within 50 ps, since a buffer there delays every
+branch of the port. A buffer on a failing setup path that drives 24 loads
+or more gets a twin beside the half of its loads on one side, with the
+same input (eighth pass: ``drain_tready``'s enable buffer drove 72 data
+gates of the output register, 53 fF, at 115 ps).
 
 The ECO's hold repair works on placement estimates, the clock nets
 included, and can put buffers on a path that has hold to spare once it is
 extracted. The routed ECO is therefore extracted once more, and threshold
 flavours are swapped on the extracted wires, which needs no new routing.
 A cell on a path with less than 15 ps of setup slack at SS takes a faster
-flavour if its own hold slack stays at 35 ps or more, the port target
-above. Then a port endpoint under that target takes slower flavours along
+flavour if its own hold slack stays at 35 ps or more. Then a port
+endpoint under 35 ps takes slower flavours along
 its hold path while each cell keeps 8 ps of setup slack and its output
-slew stays under 288 ps. The 15 ps guard cover the picoseconds by which
+slew stays under 288 ps. The 15 ps guard covers the picoseconds by which
 sign-off reads port paths below the flow: the port budgets count from the
 register nearest the mean clock arrival, which sign-off picks at each
 corner alone and the flow with both corners loaded, and on an eighth-pass
 trial the two readings of one AHB address path differed by more than
-10 ps. The same guard keeps the ECO's hold repair off the nets of every
-path with less than 15 ps of setup slack on the extracted wires. Once
+10 ps. Once
 its cells are placed, the ECO takes every signal wire off and the detailed
 router wires the whole top again on the global routes, since routing only
 the changed nets stopped on pins that no change had touched (eighth
@@ -576,14 +603,22 @@ on M2 and M3 (``net3499`` in the seventh pass: 84 um apart, 310 um of wire,
 ECO therefore reads each net's routed wire, and a net with load pins over
 288 ps at SS (the libraries' 320 ps less 10%) whose loads stand within
 20 um of one another gets a ``BUFx4`` every 80 um of its own route, at the
-first place past each step where a cell can stand. Where the route runs on
-over a partition or the die's edge, the buffer goes at the last place
-before it. A buffer that drives loads spread further apart takes the next
-size up. Both cost their paths time, so a net is split only where its
-loads have 15 ps and 60 ps a buffer of setup slack at SS, and a buffer is
-enlarged only where its loads and its input have 15 and 20 ps. The router
-then wires the pieces again (eighth pass: 278 buffers on 157 nets, 21
-larger buffers, 16 nets left whole for setup).
+first place past each step where a cell can stand, on the wire or up to
+6 um beside it. Where the route runs on over a partition or the die's
+edge, the buffer goes at the last place before it. Nets between the west
+control block and the east strip ran 200 um along the strip above the
+north tiles, where the one place for a buffer is the gap between the two
+tiles, 1 um below the wire. A buffer that drives loads spread further
+apart takes the next size up, and a ``BUFx16f`` with 24 loads or more gets
+a twin as above. Any other driver of spread loads (a partition pin or a
+gate) gets a chain along the route to each load that is over, which takes
+that load alone. A partition pin whose net is over also gets a ``BUFx8``
+beside it that takes every load left on the net, since it drives weakly
+(the front end's broadcast pins: 530 ps into 82 fF at SS, ninth pass). All of these cost their paths time, so a load is split
+off only where it has 15 ps and 60 ps a buffer of setup slack at SS, and a
+buffer is enlarged or cloned only where its loads and its input have 15
+and 20 ps. The router then wires the pieces again (eighth pass: 278
+buffers on 157 nets, 21 larger buffers, 16 nets left whole for setup).
 
 Power
 -----

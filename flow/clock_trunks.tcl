@@ -86,6 +86,18 @@ foreach {clock paths} $clock_trunks {
   set sinks [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
   # trunk buffers every trunk step along each path
+  # A branch starts from the trunk buffer nearest its start, so a buffer
+  # stands at every point where a branch leaves. Without one the fabric
+  # branch to the drain FIFOs left from a buffer 40 um past its corner,
+  # which then drove 179 um of wire, and the next trunk buffer's input
+  # reached 64.7 ps of slew at typical (eighth pass).
+  set branch_points {}
+  foreach path $paths {
+    set start [lindex $path 0]
+    if {$start ne "root"} {
+      lappend branch_points [list [resolve [lindex $start 0]] [resolve [lindex $start 1]]]
+    }
+  }
   set nodes {}
   set count 0
   foreach path $paths {
@@ -124,6 +136,14 @@ foreach {clock paths} $clock_trunks {
       }
       set carried [expr {$length - ($walked - $clock_trunk_step)}]
       set at $target
+      if {$carried > 1.0 && [lsearch -exact $branch_points $target] >= 0} {
+        set name clktrunk_${clock}_$count
+        lassign [new_buffer $clock_trunk_buffer $name $x1 $y1 $previous_net] inst previous_net
+        incr depth
+        lappend nodes [list $name $x1 $y1 $previous_net $depth]
+        incr count
+        set carried 0.0
+      }
     }
     # a buffer at the end of every path
     if {$carried > 1.0} {
@@ -235,7 +255,10 @@ if {[info exists test_trunks]} {
     set nodes [list [list $port $point(port_x) $point(port_y) $port_net]]
     set previous_net $port_net
     set at [list $point(port_x) $point(port_y)]
-    set carried 0.0
+    # The port's own driver reaches the first buffer, half a step in: a
+    # whole step gave 65.5 ps of slew at typical at its input in shift
+    # (eighth pass).
+    set carried [expr {$clock_trunk_step / 2}]
     set count 0
     foreach corner $test_trunk_path {
       lassign $at x0 y0

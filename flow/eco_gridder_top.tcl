@@ -51,28 +51,37 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
-# hold buffers on setup misses
+# hold buffers on setup paths
 # Hold repair on placement estimates can put its buffers where a setup path
 # shares the wire: on the sixth pass two of them sat on drain_tready's way
 # to the output register's enables, which missed setup by 56 ps on the
-# extracted parasitics. They come out, and the nets of the paths within a
-# guard of a setup miss are held from the hold repair below, which must
-# then delay the short paths on their own branches. Sign-off picks the port
-# paths' reference register at each corner alone, and this session with
-# both corners loaded, and on a trial of the eighth pass the two readings
-# of ahb_hready into hrdata_q[23] differed by more than 10 ps, so the guard
-# is 15 ps. Only buffers on paths that miss come out: with the guard,
-# removing them stopped the incremental router (GRT-0703, no segment at a
-# pin).
+# extracted parasitics, and on the eighth a BUFx2 at ahb_haddr[8] took
+# 34 ps from five paths into the slave's read data register that then
+# missed by up to 12 ps. The paths' wires and their reference register
+# move between here and sign-off: on trials of this step the next address
+# input lost about 20 ps, and sign-off picks the port paths' reference
+# register at each corner alone while this session has both corners
+# loaded (two readings of ahb_hready into hrdata_q[23] differed by more
+# than 10 ps). So every hold buffer on a path within 50 ps of a setup miss
+# is taken out, its loads joined to its input net. The nets of the paths
+# within 15 ps are held from the hold repair below, and so are the input
+# ports' own nets and their port buffers' nets on paths within 50 ps,
+# since a buffer there delays every branch of the port (the repair put a
+# BUFx2 on ahb_haddr[9] and the same five paths missed by 14.8 ps). The
+# repair must then delay the short paths on their own branches. Holding
+# every net within 50 ps took setup to -86 ps on a trial. The buffers are
+# taken out by hand: remove_buffers inside the incremental route left a
+# net that the router could not join to its pins (GRT-0703, eighth pass).
 set setup_guard 15.0
+set hold_buffer_guard 50.0
 set setup_nets {}
 set misplaced {}
-foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $setup_guard] {
+foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $hold_buffer_guard] {
   if {$path eq "NULL"} {
     continue
   }
-  set missed [expr {[get_property $path slack] < 0}]
+  set guarded [expr {[get_property $path slack] < $setup_guard}]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {$pin eq "NULL" || [get_property $pin is_port] || [sta::is_clock $pin]} {
@@ -80,46 +89,44 @@ foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path
     }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 1} {
-      dict set setup_nets [get_full_name $net] 1
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set at_port [expr {[llength [get_ports -quiet -of_objects $net]] > 0
+        || ([llength $drivers] == 1 && [string match input* [get_full_name [get_cells -of_objects $drivers]]])}]
+      if {$guarded || $at_port} {
+        dict set setup_nets [get_full_name $net] 1
+      }
     }
     set cell [get_cells -quiet -of_objects $pin]
-    if {$missed && [llength $cell] == 1 && [string match hold* [get_full_name $cell]]} {
+    if {[llength $cell] == 1 && [string match hold* [get_full_name $cell]]} {
       dict set misplaced [get_full_name $cell] 1
     }
   }
 }
-# The nets on either side of a removed buffer become one, which is
-# routed again below.
 set merged_nets {}
-proc remove_hold_buffers {names} {
-  upvar #0 merged_nets merged_nets
-  set block [ord::get_db_block]
-  set merged_pins {}
-  foreach name $names {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[[$other getInst] getName] ne $name} {
-          lappend merged_pins $other
-        }
-      }
+set hold_buffers_removed 0
+foreach name [dict keys $misplaced] {
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
     }
   }
-  # With no names remove_buffers would take out every buffer.
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
+  if {[$output_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$output_net getWire]
   }
-  foreach iterm $merged_pins {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set merged_nets [[$iterm getNet] getName] 1
-    }
-  }
+  dict unset setup_nets [$output_net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict set merged_nets [$input_net getName] 1
+  incr hold_buffers_removed
 }
-remove_hold_buffers [dict keys $misplaced]
-lappend eco_lines "top_eco setup_paths_nets [dict size $setup_nets] hold_buffers_removed [dict size $misplaced]"
+lappend eco_lines "top_eco setup_paths_nets [dict size $setup_nets] hold_buffers_removed $hold_buffers_removed"
 
 # taps and branches after routing
 # The tree was balanced on placement estimates with M5's resistance.
@@ -394,10 +401,26 @@ set_propagated_clock [all_clocks]
 # inputs into the slave missed hold in shift by up to 14 ps (65
 # endpoints, sixth pass) with 15 ps to spare in function. The flow's
 # constraints do not time shift, so each register endpoint of a fabric
-# input port with less than this functional hold slack at FF gets buffers
+# input port with less than a target of functional hold slack at FF gets buffers
 # ahead of it, where its setup slack at SS pays for them with room to
-# spare.
+# spare. Any other endpoint with less than 15 ps of hold at FF on the
+# extracted wires gets the same: the hold repair below works on placement
+# estimates, and on the ninth pass's top the drain lane registers into the
+# FIFO macros' write data read -12.5 ps after routing with it.
+#
+# The buffers go ahead of the pin nearest the endpoint along its hold
+# path whose own setup slack pays for them. At the endpoint itself the
+# AHB address-phase registers could take none, since their long decode
+# paths end there too, and missed hold in shift by up to 35 ps (ninth
+# pass); their short paths from other address bits enter by a gate input
+# of their own.
 set port_hold_target 35.0
+# Pads at port endpoints aim higher. With 35 ps the AHB address-phase
+# registers missed hold in shift by up to 23 ps on the ninth pass; with
+# 60 ps by up to 29 ps, but setup, slew and functional hold came out
+# better on the same routed top (run record "Ninth pass").
+set port_pad_target 60.0
+set hold_target 15.0
 set port_hold_cell BUFx2_ASAP7_75t_R
 # its delay with a light load at the fast and at the slow corner
 set port_hold_step 13.0
@@ -405,34 +428,140 @@ set port_hold_slow 25.0
 set port_pads {}
 set port_hold_short 0
 set scan_inputs [get_ports scan_in*]
+set hold_endpoints {}
 foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only -flat] {
+  dict set hold_endpoints [get_full_name $pin] [list $pin $port_pad_target]
+}
+foreach path [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_target] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port] && ![dict exists $hold_endpoints [get_full_name $pin]]} {
+    dict set hold_endpoints [get_full_name $pin] [list $pin $hold_target]
+  }
+}
+proc on_partition {pin} {
+  upvar #0 frontend_pattern frontend_pattern tile_pattern tile_pattern
+  return [expr {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName] in [list $frontend_pattern $tile_pattern]}]
+}
+dict for {name entry} $hold_endpoints {
+  lassign $entry pin target
   # A buffer at a partition pin lands beside the partition's edge, where
   # the port buffers fill the rows: on the sixth pass such buffers were
-  # legalized tens of microns away and took vis_tdata to -375.6 ps.
-  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+  # legalized tens of microns away and took vis_tdata to -375.6 ps. The
+  # drain FIFO macros' pins in the east strip take them.
+  if {[on_partition $pin]} {
     continue
   }
   set hold [get_property $pin slack_min]
-  if {![string is double -strict $hold] || $hold >= $port_hold_target} {
+  if {![string is double -strict $hold] || $hold >= $target} {
     continue
   }
-  set cells [expr {int(ceil(($port_hold_target - $hold) / $port_hold_step))}]
-  set setup [get_property $pin slack_max]
-  if {![string is double -strict $setup] || $setup < $cells * $port_hold_slow + 20.0} {
+  set cells [expr {int(ceil(($target - $hold) / $port_hold_step))}]
+  set path [lindex [find_timing_paths -path_delay min -corner $fast_corner -to $pin -group_path_count 1] 0]
+  set chosen ""
+  foreach point [lreverse [get_property $path points]] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"
+        || [on_partition $point_pin] || [sta::is_clock $point_pin]} {
+      continue
+    }
+    # Not ahead of a driver of many loads: on a trial 118 pins went over
+    # the slew limit, most of them on the scan enable's tree (whose setup
+    # slack is the 3 ns bound) and on a bridge select of 104 loads.
+    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $point_pin] -filter "direction == output"]] -filter "direction == input"]] > 8} {
+      continue
+    }
+    set setup [get_property $point_pin slack_max]
+    if {[string is double -strict $setup] && $setup >= $cells * $port_hold_slow + 20.0} {
+      set chosen $point_pin
+      break
+    }
+  }
+  if {$chosen eq ""} {
     incr port_hold_short
     continue
   }
-  dict set port_pads [get_full_name $pin] [list $pin $cells]
+  set chosen_name [get_full_name $chosen]
+  if {![dict exists $port_pads $chosen_name] || [lindex [dict get $port_pads $chosen_name] 1] < $cells} {
+    dict set port_pads $chosen_name [list $chosen $cells]
+  }
 }
 set port_hold_cells 0
 dict for {name entry} $port_pads {
   lassign $entry pin cells
   incr port_hold_cells [pad_pin $pin $cells $port_hold_cell port_hold_ $port_hold_cells]
 }
-lappend port_lines "port_hold endpoints [dict size $port_pads] buffers $port_hold_cells left_for_setup $port_hold_short"
+lappend port_lines "hold_pads endpoints_checked [dict size $hold_endpoints] pins [dict size $port_pads] buffers $port_hold_cells left_for_setup $port_hold_short"
 if {$port_hold_cells > 0} {
   eco_legalize
 }
+
+# wide nets on setup misses
+# The output register's enable on drain_tready is one BUFx12f driving 72
+# data gates (53 fF, 115 ps at SS on the eighth pass), and the gate ahead
+# of it takes another 152 ps. A buffer on a failing path that drives many
+# loads is cloned: the twin takes its input and the half of its loads on
+# one side of the wider spread, so each drives half the load with no
+# stage added.
+set clone_fanout 24
+set clone_nets {}
+foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] - 1 < $clone_fanout} {
+      continue
+    }
+    dict set clone_nets [$net getName] [list $inst $net]
+  }
+}
+# The twin takes the driver's input and the half of its loads on one side
+# of the wider spread, and stands at their centre.
+set clone_count 0
+proc clone_driver {inst net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set half [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  set name clone_[incr ::clone_count]
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set x_sum 0
+  set y_sum 0
+  foreach load $half {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $twin setLocation [expr {$x_sum / [llength $half]}] [expr {$y_sum / [llength $half]}]
+  $twin setPlacementStatus PLACED
+}
+dict for {name entry} $clone_nets {
+  clone_driver {*}$entry
+}
+global_connect
+lappend eco_lines "top_eco clones [dict size $clone_nets]"
+eco_legalize
 
 # slew along the routed wires
 # Nets that cross the tile quad in the channels were routed at two to four
@@ -446,6 +575,7 @@ set slew_limit 320.0
 set slew_threshold [expr {0.9 * $slew_limit}]
 set slew_step 80.0
 set slew_buffer BUFx4_ASAP7_75t_R
+set slew_driver_buffer BUFx8_ASAP7_75t_R
 set dbu [$block getDbUnitsPerMicron]
 
 # Places where a buffer can stand: in the core, off the partitions, macros
@@ -582,6 +712,29 @@ proc route_path {graph from to} {
   return $path
 }
 
+# A place for a buffer at a point of a wire, or beside it across the
+# wire's direction within slew_reach. Nets between the west control block
+# and the east strip ran 200 um along the north edge above the tiles (the
+# eighth pass), where the one place for a buffer is in the gap between
+# the north tiles, a few microns below the wire.
+proc place_near {x y horizontal} {
+  upvar #0 slew_reach reach dbu dbu
+  if {[placeable $x $y]} {
+    return [list $x $y]
+  }
+  for {set offset $dbu} {$offset <= $reach * $dbu} {incr offset $dbu} {
+    foreach sign {-1 1} {
+      set nx [expr {$horizontal ? $x : $x + $sign * $offset}]
+      set ny [expr {$horizontal ? $y + $sign * $offset : $y}]
+      if {[placeable $nx $ny]} {
+        return [list $nx $ny]
+      }
+    }
+  }
+  return {}
+}
+set slew_reach 6
+
 # Points along a path, one each slew_step of wire where a buffer can stand.
 # Where the wire runs on over a partition or the die's edge, the buffer
 # goes at the last place before it, so that the stretch that no buffer can
@@ -601,10 +754,11 @@ proc path_cuts {path} {
     for {set along 0} {$along < $length} {incr along $walk} {
       set x [expr {$x0 + ($x1 - $x0) * $along / $length}]
       set y [expr {$y0 + ($y1 - $y0) * $along / $length}]
-      set here [placeable $x $y]
+      set place [place_near $x $y [expr {$y0 == $y1}]]
+      set here [expr {[llength $place] > 0}]
       if {$since >= $step_dbu} {
         if {$here} {
-          lappend cuts [list $x $y]
+          lappend cuts $place
           set since 0
           set last_place {}
         } elseif {$last_place ne "" && $since_last_place > $step_dbu / 4} {
@@ -614,7 +768,7 @@ proc path_cuts {path} {
         }
       }
       if {$here} {
-        set last_place [list $x $y]
+        set last_place $place
         set since_last_place $since
       }
       incr since [expr {min($walk, $length - $along)}]
@@ -700,9 +854,17 @@ set slew_upsized 0
 set slew_unsplit 0
 set slew_for_setup 0
 set slew_skipped 0
+set slew_cloned 0
+set slew_drivers {}
 foreach entry [slow_nets $slew_threshold] {
   lassign $entry net driver loads
   set slack [worst_slack $loads]
+  # A partition pin drives weakly (the front end's broadcast pins: 530 ps
+  # into 82 fF at SS on the ninth pass), so it also gets a BUFx8 beside it
+  # that takes every load left on its net.
+  if {[llength [$net getBTerms]] == 0 && [[[$driver getInst] getMaster] getName] in [list $frontend_pattern $tile_pattern] && $slack >= $setup_guard + 40.0} {
+    lappend slew_drivers $net
+  }
   # Only nets whose loads stand together are split along the route; a
   # buffer would take the others off their branches.
   set centers [lmap iterm $loads {pin_center $iterm}]
@@ -721,6 +883,7 @@ foreach entry [slow_nets $slew_threshold] {
       }
     }
     set cuts [path_cuts $path]
+    puts [format "top_eco slew net %s loads %d cuts %d slack %.1f" [$net getName] [llength $loads] [llength $cuts] $slack]
     if {[llength $cuts] == 0} {
       incr slew_unsplit
     } elseif {$slack < $setup_guard + 60.0 * [llength $cuts]} {
@@ -734,6 +897,17 @@ foreach entry [slow_nets $slew_threshold] {
   set inputs [lmap iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {set iterm} else {continue}
   }]
+  # The largest buffer is cloned instead: on a trial of this step a
+  # BUFx16f driving 128 drain-side gates left them at 325 ps.
+  if {[regexp {^BUFx16f_} [[$inst getMaster] getName]] && [llength $loads] >= $clone_fanout} {
+    if {min($slack, [worst_slack $inputs]) < $setup_guard + 20.0} {
+      incr slew_for_setup
+    } else {
+      clone_driver $inst $net
+      incr slew_cloned
+    }
+    continue
+  }
   if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]
       && [dict exists $stronger $size]} {
     set master [[ord::get_db] findMaster "[dict get $stronger $size]_$flavour"]
@@ -747,8 +921,35 @@ foreach entry [slow_nets $slew_threshold] {
     }
     continue
   }
-  incr slew_skipped
+  # Any other driver of spread loads, a partition pin or a gate, gets a
+  # chain along the route to each load that is over, which takes that
+  # load alone: on the eighth pass these were the front end's broadcast
+  # pins, each with three loads in the middle channel.
+  if {[llength [$net getBTerms]] > 0 || [$net getWire] eq "NULL"} {
+    incr slew_skipped
+    continue
+  }
+  set graph [route_graph $net]
+  set start [nearest_node $graph {*}[pin_center $driver]]
+  foreach iterm $loads {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= $slew_threshold} {
+      continue
+    }
+    set cuts [path_cuts [route_path $graph $start [nearest_node $graph {*}[pin_center $iterm]]]]
+    puts [format "top_eco slew net %s load %s cuts %d slack %.1f" [$net getName] [[$iterm getInst] getName] \
+      [llength $cuts] [worst_slack [list $iterm]]]
+    if {[llength $cuts] == 0} {
+      incr slew_unsplit
+    } elseif {[worst_slack [list $iterm]] < $setup_guard + 60.0 * [llength $cuts]} {
+      incr slew_for_setup
+    } else {
+      lappend slew_nets [list $net [list $iterm] $cuts]
+    }
+  }
 }
+
+global_connect
 
 # Buffer insertion, like timing repair, refuses the extracted parasitics
 # read over estimates (EST-0104), so every net takes placement estimates
@@ -768,7 +969,31 @@ foreach entry $slew_nets {
     incr slew_buffers
   }
 }
-lappend eco_lines "top_eco slew_nets [llength $slew_nets] buffers $slew_buffers unsplit $slew_unsplit upsized $slew_upsized kept_for_setup $slew_for_setup skipped $slew_skipped"
+foreach net $slew_drivers {
+  set load_pins {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [pin_center $driver] x y
+  set place [place_near $x $y 1]
+  if {$place eq ""} {
+    set place [place_near $x $y 0]
+  }
+  if {$place eq "" || [llength $load_pins] == 0} {
+    continue
+  }
+  lassign $place x y
+  insert_buffer -buffer_cell $slew_driver_buffer -load_pins $load_pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name slew_buffer -net_name slew_net
+  incr slew_buffers
+}
+lappend eco_lines "top_eco slew_nets [llength $slew_nets] partition_pins [llength $slew_drivers] buffers $slew_buffers unsplit $slew_unsplit upsized $slew_upsized cloned $slew_cloned kept_for_setup $slew_for_setup skipped $slew_skipped"
 eco_legalize
 
 # hold, with the new clock delays
