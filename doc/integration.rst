@@ -7,8 +7,8 @@ its four tiles, and meets the chip only at its signal pins on the outline
 and at its supply bumps. Nothing inside a copy changes with its place on
 the chip.
 
-The figures are those of the eighth pass, the sign-off runs and our own
-checks on the build of commit 609bb24 (run record "Eighth pass"). The
+The figures are those of the ninth pass, the sign-off runs and our own
+checks on the build of commit 1463166 (run record "Ninth pass"). The
 subsystem is not signed off, and the last two sections say which figures
 are checked and which are estimates. The outline, pin and
 bump tables are generated from the routed top's database, and will move
@@ -112,7 +112,7 @@ supply at every bump and budget the package, the bumps and its own grid
 separately.
 
 ============================  =====  ==================================
-Share                         Limit  Eighth pass
+Share                         Limit  Ninth pass
 ============================  =====  ==================================
 top, bumps to partition pins  1.5%   VDD 1.486%, VSS 1.427%, VDDA 0.116%
 partition                     0.5%   tile 0.497%, front end 0.439%
@@ -230,11 +230,11 @@ what entered. The longest chain has 410 flops, so a load or an unload takes
 410 cycles of ``scan_clk``, 4.1 us. On the routed top all 48 chains shift
 (``make scan-shift`` on the final netlist). Where a top chain passes from
 one clock branch to another, a ``DLLx1`` lock-up latch holds the bit for
-half a cycle. In the eighth pass, shift-mode hold at the top missed by
-4.4 ps at FF on ``vis_tvalid`` into the front end, and flat timing missed
-by 15.8 ps at FF inside the front end's input FIFO, from its read pointer
-into the fabric-side synchronizer (run record "Eighth pass"). Shift at
-100 MHz has ample setup, but these hold misses are not yet closed.
+half a cycle. In the ninth pass, shift-mode hold at the top missed by
+28.6 ps at FF on the AHB address inputs into the slave's address-phase
+registers, and flat timing by 26.3 ps on the same paths (run record
+"Ninth pass"). Shift at 100 MHz has ample setup, but these hold misses
+are not yet closed.
 
 Timing views
 ------------
@@ -245,7 +245,7 @@ view per corner (slow at SS, 0.63 V and 100 C, typical and fast) of every
 level, each corner in a session of its own, with the netlist, SPEF and SDC
 of each mode and a manifest. Its own check compares the top's abstract with
 the routed database and its Liberty with flat timing at the ports. In the
-eighth pass it agreed on all 106 items. The top still misses its own
+ninth pass it agreed on all 106 items. The top still misses its own
 timing (below), so its views describe a block that is not closed.
 
 The top's views are valid:
@@ -261,26 +261,27 @@ What was checked
 ----------------
 
 The top routes clean and passes its functional, equivalence, crossing,
-constraint, DRC, LVS, routing, power grid and IR drop checks, and its core
-clock meets setup and hold. On the fabric clock it misses setup from
-``drain_tready`` into the output register, and in shift mode hold on
-``vis_tvalid`` into the front end (run record "Eighth pass").
+constraint, DRC, LVS, routing, power grid and IR drop checks. It misses
+setup on the fabric clock from ``drain_tready`` into the output register,
+hold on the core clock from one drain lane register into a FIFO macro,
+and in shift mode hold on the AHB address inputs (run record "Ninth
+pass").
 
 ================================  =====================================================================
-Check on the routed top           Result (eighth pass)
+Check on the routed top           Result (ninth pass)
 ================================  =====================================================================
 bench, gate-level simulation      pass, gate-level from every start
 equivalence, clock crossings      pass
 DRC, LVS                          clean; LVS traces the partitions to their pins
 routing                           no violations
 keep-out and VDDA                 21 of 21 floorplan items, the ring empty and VDDA only at the PLL
-timing                            functional setup -23.1 ps (SS) on ``drain_tready``, +78.2 ps (TT),
-                                  +127.0 ps (FF); functional hold met (+6.9 ps at FF); shift hold
-                                  -4.4 ps at FF on ``vis_tvalid``
-flat timing, both levels          functional setup -23.7 ps (slow), hold +1.4 ps (fast); shift hold
-                                  +8.0 ps (slow), -15.8 ps (fast) inside the front end's input FIFO
-PLL configuration pins            met, +598.6 ps setup at SS and +11.2 ps hold at FF
-slew and capacitance              33 pins over the slew limit at SS, none over capacitance
+timing                            functional setup -6.3 ps (SS) on ``drain_tready``, +80.7 ps (TT),
+                                  +116.8 ps (FF); functional hold -3.2 ps at FF into a FIFO macro;
+                                  shift hold -28.6 ps at FF on the AHB address inputs
+flat timing, both levels          functional setup -4.8 ps (slow), hold -3.2 ps (fast); shift hold
+                                  +6.2 ps (slow), -26.3 ps (fast) on the AHB address inputs
+PLL configuration pins            met, +584.2 ps setup at SS and +17.1 ps hold at FF
+slew and capacitance              18 pins over the slew limit at SS (61 at FF), none over capacitance
 port-register skew                met (fabric clock within 50 ps of the mean at every corner)
 IR drop                           met (IR drop above)
 scan shift                        48 of 48 chains

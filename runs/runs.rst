@@ -82,6 +82,17 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-26  gridder_top       GR repair   -52.6      -1754.9     -1.6        0                            Eighth pass
 2026-12-26  gridder_top       finish      -22.2      -560.2      +6.6        0         0                  Eighth pass
 2026-12-27  gridder_top       finish      -23.1      -637.4      -4.4        0         0      1629        Eighth pass
+2026-12-27  gridder_frontend  finish      +0.9       0           +1.2        0         0      4078        Ninth pass
+2026-12-27  gridder_top       finish      -14.8      -34.0       -5.3        0         0                  Ninth pass
+2026-12-27  gridder_top       finish      -11.9      -21.9       -14.3       0         0                  Ninth pass
+2026-12-27  gridder_top       finish      -15.8      -39.8       -16.7       0         0                  Ninth pass
+2026-12-27  gridder_top       GR repair   -349.6     -1645.1     +18.0       0                            Ninth pass
+2026-12-27  gridder_top       route       -42.4                  -6.0        0         0                  Ninth pass
+2026-12-27  gridder_top       finish      +15.2      0           -34.9       0         0                  Ninth pass
+2026-12-27  gridder_top       finish      +16.6      0           -24.9       0         0                  Ninth pass
+2026-12-27  gridder_top       finish      -6.3       -110.0      -28.6       0         0                  Ninth pass
+2026-12-27  gridder_top       finish      -9.0       -197.3      -23.4       0         0                  Ninth pass
+2026-12-27  gridder_top       finish      -6.3       -110.0      -28.6       0         0      1713        Ninth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -137,3 +148,11 @@ the worst of both modes, TNS sign-off's sum of the setup misses). Then
 come the rebuilt top's route stage (estimate after repair), its first
 complete ECO with the slew step and no setup check on the splits (the
 flow's own final report), and the record run of commit 609bb24.
+
+In the ninth pass the front end's row is its record run. The next three
+top rows are sign-off's timing checks on the eighth pass's routed top after
+the ECO trials (run record "Ninth pass"; hold is the worst of both modes,
+TNS sign-off's sum of the setup misses). Then come the rebuilt top's route
+stage (estimate after repair on global routes, and the extracted routed
+top at the ECO's start), sign-off's timing checks after each of the four
+ECO runs on that route, and the record run of the kept ECO.
