@@ -194,7 +194,11 @@ No clean-checkout ``make signoff`` ran in this pass; every figure comes
 from the kept build folder. The four ECO runs on the rebuilt top were
 judged by sign-off's timing checks alone, and only the kept one went
 through the full sign-off. The tile was not rebuilt. The register-skew
-target was not worked on; the core clock's skew rose from 75.5 to
-115.0 ps with the rebuilt tree and was not traced. The cause of the AHB
+target was not worked on. The core clock's skew rose from 75.5 to
+115.0 ps with the rebuilt tree; a probe after the record run found its
+latest sinks to be lock-up latches (``scan_lockup_5774`` at 600.0 ps at
+slow, the fabric clock's ``scan_lockup_6268`` at 624.2 ps) and its earliest
+the drain lane registers behind their clock gate (484.9 ps). Without the
+22 latches the skew reads 48.5 ps (core) and 50.1 ps (fabric). The cause of the AHB
 inputs' shift hold was read from one path, as described above, and the
 change it points to was not tried.

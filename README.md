@@ -71,7 +71,8 @@ which sign-off counts in shift from a register behind a clock gate that
 is clocked 77 ps before the slave's registers at FF with the derates;
 slew at 18 pins at SS on nets that run round the tiles over ground where
 no buffer can stand; flat timing on the same three paths; the top's own
-register-skew target. Each of the ninth pass's four ECO runs on one route
+register-skew target, missed at its lock-up latches (48.5 and 50.1 ps
+without them). Each of the ninth pass's four ECO runs on one route
 routes the whole top again, and their results spread by about 25 ps of
 setup and 11 ps of shift hold. Sign-off's slew check does not judge the
 partitions' input pins: a probe on the ninth pass's top found 1 of them
