@@ -414,15 +414,21 @@ costs the input ports a tenth of one in hold. The input ports lose about
 each register or macro endpoint of a fabric or scan input with less than
 60 ps of functional hold slack at FF gets buffers (35 ps up to the eighth
 pass, which left the AHB address-phase registers up to 23 ps short in
-shift on the ninth). Every other endpoint with less than
-15 ps at FF on the extracted wires gets them too, since the ECO's hold
-repair works on placement estimates (ninth pass: the drain lane registers
-into the FIFO macros' write data read -12.5 ps after routing). The
-buffers go ahead of the pin nearest the endpoint along its hold path whose
-own setup slack at SS pays for them, since the AHB address-phase registers
-are also ends of long decode paths and take none at their D pins. Partition
-pins are left out, since the port buffers fill the rows along the front
-end's edge.
+shift on the ninth). Every other macro pin with less than 30 ps, and every
+other endpoint with less than 15 ps, at FF on the extracted wires gets
+them too, since the ECO's hold repair works on placement estimates (ninth
+pass: a drain lane register into a FIFO macro's write data read 18 ps less
+in sign-off than here). The buffers go ahead of the pin nearest the
+endpoint along its hold path whose own setup slack at SS pays for them
+(25 ps a ``BUFx2`` and 20 ps to spare), since the AHB address-phase
+registers are also ends of long decode paths and take none at their D
+pins. Where no pin pays for them all, the pin that pays for the most takes
+what it can. Each of three rounds times the endpoints again and pads the
+path that is now the worst, because an endpoint reached by several short
+paths kept the others short after one round (ninth pass: ``index_q[6]``
+padded on one input of its decode gate, 6.9 ps of functional hold through
+the other). Partition pins are left out, since the port buffers fill the
+rows along the front end's edge.
 
 Hold buffers from earlier repair can sit where a setup path shares the
 wire. At the start of the ECO, every hold buffer on a path within 50 ps of
@@ -432,7 +438,7 @@ into the slave's read data register). The ECO's hold repair must then
 delay the short paths on their own branches, so it may not touch the nets
 of paths within 15 ps of a miss, nor the input ports' nets and their port
 buffers' nets on paths within 50 ps, since a buffer there delays every
-branch of the port. A buffer on a failing setup path that drives 24 loads
+branch of the port. A buffer on a setup path within 15 ps of a miss that drives 24 loads
 or more gets a twin beside the half of its loads on one side, with the
 same input (eighth pass: ``drain_tready``'s enable buffer drove 72 data
 gates of the output register, 53 fF, at 115 ps).
@@ -441,8 +447,10 @@ The ECO's hold repair works on placement estimates, the clock nets
 included, and can put buffers on a path that has hold to spare once it is
 extracted. The routed ECO is therefore extracted once more, and threshold
 flavours are swapped on the extracted wires, which needs no new routing.
-A cell on a path with less than 15 ps of setup slack at SS takes a faster
-flavour if its own hold slack stays at 35 ps or more. Then a port
+The driver of a net with a load still over 304 ps (95% of the limit) takes
+a faster flavour, which drives harder in the same layout, if its own hold
+slack stays at 35 ps or more. A cell on a path with less than 15 ps of
+setup slack at SS takes a faster flavour on the same condition. Then a port
 endpoint under 35 ps takes slower flavours along
 its hold path while each cell keeps 8 ps of setup slack and its output
 slew stays under 288 ps. The 15 ps guard covers the picoseconds by which
@@ -475,7 +483,14 @@ At the top each clock domain has its own chains (core 0 to 4, fabric 5 to
 (a clock gate's tree and the register tree) a ``DLLx1`` lock-up latch,
 open while the launching clock is low, holds the bit for half a cycle. The
 latch stands beside the flop that launches into it, so that it shares that
-flop's leaf of the tree. In functional mode each scan data port is timed
+flop's leaf of the tree. It opens on the falling edge, which reaches the
+leaves about 70 ps after the rising one at SS, so beside its flop it opened
+up to 115 ps after the earliest registers' rising edge (ninth pass). After
+routing, the ECO therefore hangs each latch on the net up the tree, driven
+by a clock buffer, whose falling edge comes nearest its launching flop's
+rising edge. An earlier latch still closes before the flop's next bit
+arrives, and its half-cycle path into the next chain gains the time. In
+functional mode each scan data port is timed
 against the clock of its chain's flops (port budgets document).
 
 Memories
@@ -608,16 +623,23 @@ first place past each step where a cell can stand, on the wire or up to
 edge, the buffer goes at the last place before it. Nets between the west
 control block and the east strip ran 200 um along the strip above the
 north tiles, where the one place for a buffer is the gap between the two
-tiles, 1 um below the wire. A buffer that drives loads spread further
-apart takes the next size up, and a ``BUFx16f`` with 24 loads or more gets
-a twin as above. Any other driver of spread loads (a partition pin or a
+tiles, 1 um below the wire. Before any of that, every buffer with 24 loads or more and a load over
+240 ps (three quarters of the limit) gets a twin as above, which adds no
+stage (tenth pass: the scan enable's tree had fourteen such buffers, of 40
+to 104 loads). A buffer that drives loads spread further apart takes the
+next size up, and a ``BUFx16f`` or ``BUFx24`` with 24 loads or more gets
+a twin. Any other driver of spread loads (a partition pin or a
 gate) gets a chain along the route to each load that is over, which takes
 that load alone. A partition pin whose net is over also gets a ``BUFx8``
 beside it that takes every load left on the net, since it drives weakly
 (the front end's broadcast pins: 530 ps into 82 fF at SS, ninth pass). All of these cost their paths time, so a load is split
-off only where it has 15 ps and 60 ps a buffer of setup slack at SS, and a
-buffer is enlarged or cloned only where its loads and its input have 15
-and 20 ps. The router then wires the pieces again (eighth pass: 278
+off only where it has 15 ps and 30 ps a buffer of setup slack at SS (60 ps
+up to the ninth pass, which left nets of 100 to 150 ps of slack whole with
+up to 555 ps of slew), and a buffer is enlarged only where its loads and
+its input have 15 and 20 ps. A load over 480 ps (1.5 times the limit) is
+split off whatever its slack, since the wire that a split shortens costs
+it more than the buffers add (ninth pass: a front-end broadcast pin
+reached its one load at 754 ps with 19.8 ps of setup to spare). The router then wires the pieces again (eighth pass: 278
 buffers on 157 nets, 21 larger buffers, 16 nets left whole for setup).
 
 Power

@@ -25,6 +25,29 @@ proc view_insertion {master pin} {
   return $value
 }
 
+# The flop that launches into a lock-up latch, back through the buffers
+# that repair put on the scan path, or "" if none is found.
+proc launching_flop {latch} {
+  set input [$latch findITerm D]
+  set driver ""
+  for {set step 0} {$step < 12 && $input ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      break
+    }
+    set input [$driver findITerm A]
+  }
+  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+    return ""
+  }
+  return $driver
+}
+
 proc new_buffer {master name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]

@@ -318,22 +318,8 @@ foreach inst [$block getInsts] {
   if {![string match scan_lockup_* [$inst getName]]} {
     continue
   }
-  # back through the buffers that repair put on the scan path
-  set input [$inst findITerm D]
-  set driver ""
-  for {set step 0} {$step < 8 && $input ne "NULL"} {incr step} {
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [[$driver getMaster] isSequential]} {
-      break
-    }
-    set input [$driver findITerm A]
-  }
-  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+  set driver [launching_flop $inst]
+  if {$driver eq ""} {
     error "clock_trunks: no flop launches into [$inst getName]"
   }
   $inst setLocation {*}[$driver getLocation]

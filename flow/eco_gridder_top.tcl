@@ -138,6 +138,109 @@ balance_clock_branches eco {} eco_legalize
 balance_clock_taps eco {} eco_legalize
 set eco_lines [concat $eco_lines $report_lines]
 
+# lock-up latches
+# A lock-up latch opens on the falling edge, which reaches every leaf of
+# the tree about 70 ps after the rising one at SS (scan_lockup_5774: rise
+# 567 ps, fall 640 ps after its edge, ninth pass), so beside its launching
+# flop it opened 60 to 115 ps after the earliest registers' rising edge.
+# Each latch moves up the tree to the net whose falling edge comes nearest
+# its launching flop's rising edge. An earlier latch keeps its function:
+# it still closes before the flop's next bit arrives, and its half-cycle
+# path into the next chain gains the time.
+proc edge_latency {pin edge} {
+  upvar #0 slow_corner slow_corner
+  set latest ""
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] $edge max] {
+    lassign $key clock corner
+    if {$corner eq $slow_corner && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return [expr {$latest eq "" ? "" : $latest * 1e12}]
+}
+set latch_tolerance 10.0
+set latch_levels 4
+set latches_moved 0
+set latch_lines {}
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set driver [launching_flop $inst]
+  if {$driver eq ""} {
+    continue
+  }
+  sta::worst_slack_cmd max
+  set target [edge_latency [get_pins "[$driver getName]/CLK"] rise]
+  set latch_clock [$inst findITerm CLK]
+  set current [edge_latency [get_pins "[$inst getName]/CLK"] fall]
+  if {$target eq "" || $current eq "" || $current - $target <= $latch_tolerance} {
+    continue
+  }
+  # up through clock buffers and gates, each level's input net a candidate
+  set net [$latch_clock getNet]
+  set best ""
+  set best_gap [expr {$current - $target}]
+  for {set level 0} {$level < $latch_levels} {incr level} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      break
+    }
+    set source_inst [$source getInst]
+    set master [[$source_inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set source_input [$source_inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set source_input [$source_inst findITerm CLK]
+    } else {
+      break
+    }
+    set net [$source_input getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set latency [edge_latency [get_pins "[$source_inst getName]/[[$source_input getMTerm] getName]"] fall]
+    if {$latency eq ""} {
+      break
+    }
+    # Only a buffer's net takes the latch: behind a clock gate's output
+    # (an ICGx1) the bridge's latch read 95.5 ps of clock slew on a trial.
+    set upstream ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {![string match BUF* $upstream]} {
+      continue
+    }
+    set gap [expr {$latency - $target}]
+    if {abs($gap) < abs($best_gap)} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  dict set merged_nets [[$latch_clock getNet] getName] 1
+  $latch_clock disconnect
+  $latch_clock connect $best
+  dict set merged_nets [$best getName] 1
+  incr latches_moved
+  lappend latch_lines [format "top_eco latch %s flop_rise %.1f latch_fall %.1f moved_to %s gap %.1f" \
+    [$inst getName] $target $current [$best getName] $best_gap]
+}
+foreach line $latch_lines {
+  puts $line
+}
+lappend eco_lines "top_eco lockup_latches_moved $latches_moved"
+
 # Slew is not repaired here by the resizer. Buffers that it put on the
 # nets that cross a partition were moved off it and rerouted, and the new
 # wires came out so resistive (607 ps across one of them, 1.83 ns of slew
@@ -421,77 +524,125 @@ set port_hold_target 35.0
 # better on the same routed top (run record "Ninth pass").
 set port_pad_target 60.0
 set hold_target 15.0
+# The macros' data pins read 18 ps less hold in sign-off than here on the
+# ninth pass (a drain lane register into a FIFO macro's write data, -3.2
+# ps), so they aim higher as well.
+set macro_hold_target 30.0
 set port_hold_cell BUFx2_ASAP7_75t_R
 # its delay with a light load at the fast and at the slow corner
 set port_hold_step 13.0
 set port_hold_slow 25.0
-set port_pads {}
 set port_hold_short 0
+set port_hold_cells 0
 set scan_inputs [get_ports scan_in*]
-set hold_endpoints {}
-foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only -flat] {
-  dict set hold_endpoints [get_full_name $pin] [list $pin $port_pad_target]
-}
-foreach path [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $hold_target] {
-  set pin [get_property $path endpoint]
-  if {![get_property $pin is_port] && ![dict exists $hold_endpoints [get_full_name $pin]]} {
-    dict set hold_endpoints [get_full_name $pin] [list $pin $hold_target]
-  }
-}
+set port_endpoints [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only -flat]
 proc on_partition {pin} {
   upvar #0 frontend_pattern frontend_pattern tile_pattern tile_pattern
   return [expr {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName] in [list $frontend_pattern $tile_pattern]}]
 }
-dict for {name entry} $hold_endpoints {
-  lassign $entry pin target
-  # A buffer at a partition pin lands beside the partition's edge, where
-  # the port buffers fill the rows: on the sixth pass such buffers were
-  # legalized tens of microns away and took vis_tdata to -375.6 ps. The
-  # drain FIFO macros' pins in the east strip take them.
-  if {[on_partition $pin]} {
-    continue
+proc on_macro {pin} {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  return [expr {[$master isBlock] && ![on_partition $pin]}]
+}
+
+# One pad per endpoint and round, on its worst path. An endpoint reached by
+# several short paths kept its other ones short after one round: on the
+# ninth pass index_q[6] got a pad on one input of its decode gate and
+# missed hold in shift by 28.6 ps through the other, which read 6.9 ps of
+# functional hold. So each round times the endpoints again and pads the
+# path that is now the worst.
+foreach round {1 2 3} {
+  set hold_endpoints {}
+  foreach pin $port_endpoints {
+    dict set hold_endpoints [get_full_name $pin] [list $pin $port_pad_target]
   }
-  set hold [get_property $pin slack_min]
-  if {![string is double -strict $hold] || $hold >= $target} {
-    continue
-  }
-  set cells [expr {int(ceil(($target - $hold) / $port_hold_step))}]
-  set path [lindex [find_timing_paths -path_delay min -corner $fast_corner -to $pin -group_path_count 1] 0]
-  set chosen ""
-  foreach point [lreverse [get_property $path points]] {
-    set point_pin [get_property $point pin]
-    if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"
-        || [on_partition $point_pin] || [sta::is_clock $point_pin]} {
+  foreach path [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $macro_hold_target] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [dict exists $hold_endpoints [get_full_name $pin]]} {
       continue
     }
-    # Not ahead of a driver of many loads: on a trial 118 pins went over
-    # the slew limit, most of them on the scan enable's tree (whose setup
-    # slack is the 3 ns bound) and on a bridge select of 104 loads.
-    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $point_pin] -filter "direction == output"]] -filter "direction == input"]] > 8} {
+    if {[on_macro $pin]} {
+      dict set hold_endpoints [get_full_name $pin] [list $pin $macro_hold_target]
+    } elseif {[get_property $path slack] < $hold_target} {
+      dict set hold_endpoints [get_full_name $pin] [list $pin $hold_target]
+    }
+  }
+  set port_pads {}
+  set round_short 0
+  dict for {name entry} $hold_endpoints {
+    lassign $entry pin target
+    # A buffer at a partition pin lands beside the partition's edge, where
+    # the port buffers fill the rows: on the sixth pass such buffers were
+    # legalized tens of microns away and took vis_tdata to -375.6 ps. The
+    # drain FIFO macros' pins in the east strip take them.
+    if {[on_partition $pin]} {
       continue
     }
-    set setup [get_property $point_pin slack_max]
-    if {[string is double -strict $setup] && $setup >= $cells * $port_hold_slow + 20.0} {
-      set chosen $point_pin
-      break
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= $target} {
+      continue
+    }
+    set cells [expr {int(ceil(($target - $hold) / $port_hold_step))}]
+    set path [lindex [find_timing_paths -path_delay min -corner $fast_corner -to $pin -group_path_count 1] 0]
+    set chosen ""
+    set partial ""
+    set partial_cells 0
+    foreach point [lreverse [get_property $path points]] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"
+          || [on_partition $point_pin] || [sta::is_clock $point_pin]} {
+        continue
+      }
+      # Not ahead of a driver of many loads: on a trial 118 pins went over
+      # the slew limit, most of them on the scan enable's tree (whose setup
+      # slack is the 3 ns bound) and on a bridge select of 104 loads.
+      if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $point_pin] -filter "direction == output"]] -filter "direction == input"]] > 8} {
+        continue
+      }
+      set setup [get_property $point_pin slack_max]
+      if {![string is double -strict $setup]} {
+        continue
+      }
+      if {$setup >= $cells * $port_hold_slow + 20.0} {
+        set chosen $point_pin
+        break
+      }
+      set affordable [expr {int(floor(($setup - 20.0) / $port_hold_slow))}]
+      if {$affordable > $partial_cells} {
+        set partial $point_pin
+        set partial_cells $affordable
+      }
+    }
+    # Where no pin pays for every cell, the pin that pays for the most
+    # takes what it can: the drain FIFOs' read enables on drain_tready had
+    # 91 ps of setup at SS, too little for the four cells of the port
+    # target, and missed hold in shift by 21 ps on the ninth pass.
+    if {$chosen eq ""} {
+      incr round_short
+      if {$partial eq ""} {
+        continue
+      }
+      set chosen $partial
+      set cells $partial_cells
+    }
+    set chosen_name [get_full_name $chosen]
+    if {![dict exists $port_pads $chosen_name] || [lindex [dict get $port_pads $chosen_name] 1] < $cells} {
+      dict set port_pads $chosen_name [list $chosen $cells]
     }
   }
-  if {$chosen eq ""} {
-    incr port_hold_short
-    continue
+  set round_cells 0
+  dict for {name entry} $port_pads {
+    lassign $entry pin cells
+    incr round_cells [pad_pin $pin $cells $port_hold_cell port_hold_ [expr {$port_hold_cells + $round_cells}]]
   }
-  set chosen_name [get_full_name $chosen]
-  if {![dict exists $port_pads $chosen_name] || [lindex [dict get $port_pads $chosen_name] 1] < $cells} {
-    dict set port_pads $chosen_name [list $chosen $cells]
+  incr port_hold_cells $round_cells
+  set port_hold_short $round_short
+  lappend port_lines "hold_pads round $round endpoints_checked [dict size $hold_endpoints] pins [dict size $port_pads] buffers $round_cells left_for_setup $round_short"
+  if {$round_cells == 0} {
+    break
   }
 }
-set port_hold_cells 0
-dict for {name entry} $port_pads {
-  lassign $entry pin cells
-  incr port_hold_cells [pad_pin $pin $cells $port_hold_cell port_hold_ $port_hold_cells]
-}
-lappend port_lines "hold_pads endpoints_checked [dict size $hold_endpoints] pins [dict size $port_pads] buffers $port_hold_cells left_for_setup $port_hold_short"
 if {$port_hold_cells > 0} {
   eco_legalize
 }
@@ -505,8 +656,11 @@ if {$port_hold_cells > 0} {
 # stage added.
 set clone_fanout 24
 set clone_nets {}
+# Paths within the guard count too: on the ninth pass the BUFx24 that
+# drives drain_tready's 141 enable gates read 30 ps of slack here and
+# missed by 6.3 ps in sign-off after the whole top was routed again.
 foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 0] {
+    -endpoint_path_count 1 -slack_max $setup_guard] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
@@ -833,9 +987,26 @@ set stronger {
 # Every new buffer and every larger one costs its path time: on the
 # eighth pass's top they took a lock-up latch's half-cycle path and
 # drain_tready's way to the output register below zero. A net is split
-# only where its loads have the guard and 60 ps a buffer of setup slack
+# only where its loads have the guard and 30 ps a buffer of setup slack
 # at SS, and a buffer is enlarged only where its loads and its own input
-# have the guard and 20 ps.
+# have the guard and 20 ps. (With 60 ps a buffer the ninth pass left nets
+# of 100 to 150 ps of slack whole, with up to 555 ps of slew, where the
+# wire that a split shortens costs more than the buffers add.)
+set slew_cut_cost 30.0
+# A load over 1.5 times the limit sits on a wire whose delay a split cuts by
+# more than its buffers add, so such a net is split whatever its slack:
+# the front end's broadcast origin pin reached its one load at 754 ps with
+# 19.8 ps of setup to spare on the ninth pass, and was left whole.
+proc cut_cost {iterms} {
+  upvar #0 slew_limit slew_limit slew_cut_cost slew_cut_cost
+  foreach iterm $iterms {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 1 && [get_property $pin slew_max] > 1.5 * $slew_limit} {
+      return 0.0
+    }
+  }
+  return $slew_cut_cost
+}
 proc worst_slack {iterms} {
   set worst 1e9
   foreach iterm $iterms {
@@ -856,6 +1027,19 @@ set slew_for_setup 0
 set slew_skipped 0
 set slew_cloned 0
 set slew_drivers {}
+# Buffers with many loads are cloned from three quarters of the limit,
+# before any is enlarged: on a trial the scan enable's tree had fourteen
+# buffers of 40 to 104 loads over that, and the one of 98 loads, enlarged
+# to a BUFx16f, reached the broadcast stages' pins at 380 to 400 ps in
+# sign-off.
+foreach entry [slow_nets [expr {0.75 * $slew_limit}]] {
+  lassign $entry net driver loads
+  set inst [$driver getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && [llength $loads] >= $clone_fanout} {
+    clone_driver $inst $net
+    incr slew_cloned
+  }
+}
 foreach entry [slow_nets $slew_threshold] {
   lassign $entry net driver loads
   set slack [worst_slack $loads]
@@ -886,7 +1070,7 @@ foreach entry [slow_nets $slew_threshold] {
     puts [format "top_eco slew net %s loads %d cuts %d slack %.1f" [$net getName] [llength $loads] [llength $cuts] $slack]
     if {[llength $cuts] == 0} {
       incr slew_unsplit
-    } elseif {$slack < $setup_guard + 60.0 * [llength $cuts]} {
+    } elseif {$slack < $setup_guard + [cut_cost $loads] * [llength $cuts]} {
       incr slew_for_setup
     } else {
       lappend slew_nets [list $net $loads $cuts]
@@ -897,15 +1081,13 @@ foreach entry [slow_nets $slew_threshold] {
   set inputs [lmap iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {set iterm} else {continue}
   }]
-  # The largest buffer is cloned instead: on a trial of this step a
-  # BUFx16f driving 128 drain-side gates left them at 325 ps.
-  if {[regexp {^BUFx16f_} [[$inst getMaster] getName]] && [llength $loads] >= $clone_fanout} {
-    if {min($slack, [worst_slack $inputs]) < $setup_guard + 20.0} {
-      incr slew_for_setup
-    } else {
-      clone_driver $inst $net
-      incr slew_cloned
-    }
+  # The largest buffers are cloned instead: on a trial of this step a
+  # BUFx16f driving 128 drain-side gates left them at 325 ps. A clone adds
+  # no stage and halves the load, so it needs no setup guard (the ninth
+  # pass kept drain_tready's BUFx24 of 141 loads whole for its 30 ps).
+  if {[regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]] && [llength $loads] >= $clone_fanout} {
+    clone_driver $inst $net
+    incr slew_cloned
     continue
   }
   if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]
@@ -941,7 +1123,7 @@ foreach entry [slow_nets $slew_threshold] {
       [llength $cuts] [worst_slack [list $iterm]]]
     if {[llength $cuts] == 0} {
       incr slew_unsplit
-    } elseif {[worst_slack [list $iterm]] < $setup_guard + 60.0 * [llength $cuts]} {
+    } elseif {[worst_slack [list $iterm]] < $setup_guard + [cut_cost [list $iterm]] * [llength $cuts]} {
       incr slew_for_setup
     } else {
       lappend slew_nets [list $net [list $iterm] $cuts]
@@ -1138,6 +1320,28 @@ proc swap_within {inst output order side floor} {
   return 0
 }
 
+# Drivers of the nets still over the limit take faster flavours, which
+# drive harder with the same layout, where their hold allows.
+set final_slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set swapped 0
+  foreach entry [slow_nets [expr {0.95 * $slew_limit}]] {
+    set driver [lindex $entry 1]
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set output [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+    if {[llength $output] == 1} {
+      incr swapped [swap_within $inst $output $faster hold $swap_hold_floor]
+    }
+  }
+  incr final_slew_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+
 set final_setup_swaps 0
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set candidates {}
@@ -1185,5 +1389,9 @@ foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only
     }
   }
 }
-lappend swap_lines "top_eco routed_swaps setup $final_setup_swaps hold $final_hold_swaps"
+set slew_pins 0
+foreach entry [slow_nets $slew_limit] {
+  incr slew_pins [lindex $entry 3]
+}
+lappend swap_lines "top_eco routed_swaps slew $final_slew_swaps setup $final_setup_swaps hold $final_hold_swaps slew_pins_after $slew_pins"
 set eco_lines [concat $eco_lines $swap_lines]
