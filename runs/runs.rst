@@ -93,6 +93,9 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-27  gridder_top       finish      -6.3       -110.0      -28.6       0         0                  Ninth pass
 2026-12-27  gridder_top       finish      -9.0       -197.3      -23.4       0         0                  Ninth pass
 2026-12-27  gridder_top       finish      -6.3       -110.0      -28.6       0         0      1713        Ninth pass
+2026-12-27  gridder_top       finish      +7.4       0           -4.8        0         0                  Tenth pass
+2026-12-27  gridder_top       finish      +18.0      0           -7.1        0         0                  Tenth pass
+2026-12-27  gridder_top       finish      +18.7      0           -11.4       0         0      1794        Tenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -156,3 +159,8 @@ TNS sign-off's sum of the setup misses). Then come the rebuilt top's route
 stage (estimate after repair on global routes, and the extracted routed
 top at the ECO's start), sign-off's timing checks after each of the four
 ECO runs on that route, and the record run of the kept ECO.
+
+In the tenth pass the three top rows are sign-off's timing checks after
+the three ECO trials on the ninth pass's routed top (run record "Tenth
+pass"; hold is the worst of both modes, shift hold at FF in each). The
+third trial's database then had its record run, with the same figures.
