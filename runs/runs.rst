@@ -96,6 +96,7 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-27  gridder_top       finish      +7.4       0           -4.8        0         0                  Tenth pass
 2026-12-27  gridder_top       finish      +18.0      0           -7.1        0         0                  Tenth pass
 2026-12-27  gridder_top       finish      +18.7      0           -11.4       0         0      1794        Tenth pass
+2026-12-27  gridder_top       finish      +18.7      0           -11.4       0         0      1794        Tenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -163,4 +164,6 @@ ECO runs on that route, and the record run of the kept ECO.
 In the tenth pass the three top rows are sign-off's timing checks after
 the three ECO trials on the ninth pass's routed top (run record "Tenth
 pass"; hold is the worst of both modes, shift hold at FF in each). The
-third trial's database then had its record run, with the same figures.
+third trial's database then had its record run, with the same figures,
+and the last row is the clean-checkout run of commit 9baf9e2, which
+repeated it.

@@ -105,6 +105,41 @@ Clock slew at typical, met on the ninth pass (54.2 ps), read 64.4 ps at
 the third trial. Both are trunk nets that the ECO does not change, but it
 routes every wire again, and their routes came out slower.
 
+The clean-checkout run
+----------------------
+
+``make -j3 signoff`` then ran from a clean checkout of commit 9baf9e2,
+with ``build/`` an empty link, in 189 minutes. The tile's and the
+front end's LEF and Liberty views came out byte for byte as on the kept
+build, the top's placement, routed database and final netlist as in the
+record run, and sign-off's ``record`` check found the top's figures equal
+to ``runs/signoff.csv`` (18 of 18). The checkout had no copy of the locked
+limits beside it, so sign-off's ``lock`` check did not apply there; on the
+main checkout it passed in the record run.
+
+=====================  ==================================================================
+Step                   Result
+=====================  ==================================================================
+gridder_tile           SIGNOFF PASS (28 passed), scan shift 8 of 8, targets 14 of 14
+gridder_frontend       SIGNOFF PASS (28 passed), scan shift 8 of 8, targets 17 of 17
+gridder_top            SIGNOFF OPEN (28 passed, open: slack, electrical): setup +18.7 ps at
+                       SS, functional hold +4.4 ps at FF, shift hold -11.4 ps at FF on the
+                       AHB address inputs (22 endpoints); 6 pins over the slew limit at SS
+top scan shift         48 of 48 chains
+top targets            23 of 28: core register skew 64.0 ps, clock slew at typical and fast
+                       at two trunk nets (64.4 and 63.0 ps)
+top floorplan check    pass, 21 of 21
+flat timing            fail, as on the kept build: func setup -2.9 ps (slow), func hold
+                       +2.3 ps (fast), shift hold +9.1 ps (slow) and -29.3 ps (fast); the
+                       PLL's cfg pins met (+539.5 ps setup, +32.8 ps hold)
+IR split               pass: VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116%
+hand-off views, check  built; check 108 of 108
+=====================  ==================================================================
+
+The summary ended "10 passed, 1 open, 2 failed" (the top's sign-off open,
+its targets and flat timing failed), each miss as listed in
+``signoff/pending``.
+
 What is left
 ------------
 

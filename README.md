@@ -19,7 +19,10 @@ FF). It is SIGNOFF OPEN on two items: hold in shift mode at FF on the AHB
 address inputs (-11.4 ps, 22 endpoints), and slew at 6 pins at SS (4 at
 FF). Flat timing misses a core reset path into the front end by 2.9 ps at
 slow and, in shift at fast, the scan enable into the drain output
-registers and the AHB inputs. Release 1.0 (below) is the seventh pass.
+registers and the AHB inputs. One `make -j3 signoff` from a clean
+checkout of commit 9baf9e2 gave the same figures in 189 minutes, the
+top's netlist byte for byte that of the record run. Release 1.0 (below)
+is the seventh pass.
 The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
@@ -29,7 +32,8 @@ Each figure names the run that gave it; the run records are in `runs/`.
 partitions as in the ninth pass, the top's ECO run on the ninth pass's
 routed top (the trial kept in the run record), and sign-off on the top
 (`--record`), scan shift, own checks, flat timing, IR split and hand-off
-views on that build. Figures that rest on the kit's typical-only memory
+views on that build; the clean-checkout run of commit 9baf9e2 repeated
+every one of them. Figures that rest on the kit's typical-only memory
 views (every path into or out of a table, bank or FIFO macro, and the
 macros' power) are estimates.
 
