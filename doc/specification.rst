@@ -327,6 +327,13 @@ nearest register leaf, so that a table or bank is clocked at the depth of
 the flops around it. Each partition's view gives the latency from its clock
 pin to its flops (``max_clock_tree_path``), about 190 ps in the tile and
 210 ps (core) and 140 ps (fabric) in the front end at the slow corner.
+The views carry no on-chip variation on the partition's own paths, since
+``write_timing_model`` leaves the derates out, so the top reads a setup
+check at a partition input more loosely than flat timing does: 35 to
+48 ps at the front end's ``core_rst_n`` pin, behind which 300 ps of the
+front end's logic run to a clock gate. The top's ECO therefore gives
+paths from its registers into partition inputs faster threshold flavours
+up to 60 ps of setup slack at SS, on cells with 20 ps of hold to spare.
 
 At the top a tree built on straight-line estimates does not survive
 routing: only vertical M7 crosses a partition, so every horizontal stretch
@@ -396,7 +403,14 @@ slew at typical at a buffer a whole step away (eighth pass). Since every tap of 
 its latest, the flow delays the early mux's scan input until the flops of
 both clocks see the scan clock together, and keeps that path from later
 repair. The match leaves at most one delay step (about 20 ps) between the
-two clocks' flops in shift mode.
+two clocks' flops in shift mode at the slow corner. At the fast corner the
+fabric side, mostly trunk wire, gains less than the core side's buffers,
+and on the tenth pass the core flops came out 35 ps ahead of the fabric
+flops at FF. The input ports' budgets count from the mean over both, so
+the AHB inputs into the slave missed hold in shift by 11.4 ps. The ECO
+therefore matches the two means again at FF on the extracted parasitics,
+with delay buffers on the core mux's scan input, which only shift mode
+uses.
 
 The routed tree is not quite the estimated one: on the sixth pass the
 fabric taps lay 43 ps apart after routing, the drain output registers'
@@ -407,18 +421,23 @@ the slow corner, so the 5% derates alone take about 80 ps from the hold
 slack of every crossing between them, more than a synchronizer's short
 data path has. Each crossing that misses gets ``HB4xp67`` delay cells on
 its first input after the launching register, which carries only paths
-from that register, and the scan clock's delay stays as the tree stage
-set it, since every picosecond added to the fabric tree's clock path
-costs the input ports a tenth of one in hold. The input ports lose about
+from that register, and the fabric mux's scan input gets no delay, since
+every picosecond added to the fabric tree's clock path costs the input
+ports a tenth of one in hold. Sign-off holds ``scan_en`` at 1 in shift,
+so only flat timing times its hold, from the mean over the flops of both
+levels, and the drain output registers, late on the fabric tree, missed
+it by 29.3 ps at FF on the tenth pass. An ``HB4xp67`` therefore stands
+between the ``scan_en`` port and its tree, where the shift budget's 4 ns
+leaves setup to spare. The input ports lose about
 30 ps of hold slack in shift against function for the same reason, so
 each register or macro endpoint of a fabric or scan input with less than
 60 ps of functional hold slack at FF gets buffers (35 ps up to the eighth
 pass, which left the AHB address-phase registers up to 23 ps short in
-shift on the ninth). Every other macro pin with less than 30 ps, and every
+shift on the ninth). Every other macro pin with less than 50 ps, and every
 other endpoint with less than 15 ps, at FF on the extracted wires gets
 them too, since the ECO's hold repair works on placement estimates (ninth
 pass: a drain lane register into a FIFO macro's write data read 18 ps less
-in sign-off than here). The buffers go ahead of the pin nearest the
+in sign-off than here, and 35 ps less on an eleventh-pass trial). The buffers go ahead of the pin nearest the
 endpoint along its hold path whose own setup slack at SS pays for them
 (25 ps a ``BUFx2`` and 20 ps to spare), since the AHB address-phase
 registers are also ends of long decode paths and take none at their D
@@ -453,7 +472,10 @@ slack stays at 35 ps or more. A cell on a path with less than 15 ps of
 setup slack at SS takes a faster flavour on the same condition. Then a port
 endpoint under 35 ps takes slower flavours along
 its hold path while each cell keeps 8 ps of setup slack and its output
-slew stays under 288 ps. The 15 ps guard covers the picoseconds by which
+slew stays under 288 ps, and so does every other endpoint under 10 ps,
+macro pins included (eleventh pass: a drain lane register into a FIFO
+macro's write data read 30 ps of hold on the ECO's estimates and -6.7 ps
+once routed). The 15 ps guard covers the picoseconds by which
 sign-off reads port paths below the flow: the port budgets count from the
 register nearest the mean clock arrival, which sign-off picks at each
 corner alone and the flow with both corners loaded, and on an eighth-pass
@@ -462,7 +484,12 @@ trial the two readings of one AHB address path differed by more than
 its cells are placed, the ECO takes every signal wire off and the detailed
 router wires the whole top again on the global routes, since routing only
 the changed nets stopped on pins that no change had touched (eighth
-pass). The script
+pass). The incremental global route before it chooses layers by
+resistance, as the route stage's last one does, and every net whose pins
+are where they were gets its old global route back. On the tenth pass the
+incremental route had also moved untouched nets down to M2 to M4: two
+clock trunk nets left M6 and M7 and broke the 60 ps clock slew target at
+typical, and a 154 um net of two loads reached 374 ps of slew. The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep
@@ -636,7 +663,16 @@ beside it that takes every load left on the net, since it drives weakly
 off only where it has 15 ps and 30 ps a buffer of setup slack at SS (60 ps
 up to the ninth pass, which left nets of 100 to 150 ps of slack whole with
 up to 555 ps of slew), and a buffer is enlarged only where its loads and
-its input have 15 and 20 ps. A load over 480 ps (1.5 times the limit) is
+its input have 15 and 20 ps. A net whose slack pays for fewer buffers than
+its route needs takes as many as it pays for, spread along the route
+(tenth pass: a 107 um net on M2 and M3 with 72.7 ps was kept whole for
+its two buffers and ended at 337 ps), and a buffer whose slack pays for
+none takes the next size, which speeds its wire as well. A net whose
+loads have 100 ps of setup slack or more is mended from 240 ps (three
+quarters of the limit), since the route after the ECO moves a net's slew
+by up to a tenth: a ``BUFx3`` net of four broadcast stage registers read
+355 ps after one route of an eleventh-pass trial and passed after
+another. A load over 480 ps (1.5 times the limit) is
 split off whatever its slack, since the wire that a split shortens costs
 it more than the buffers add (ninth pass: a front-end broadcast pin
 reached its one load at 754 ps with 19.8 ps of setup to spare). The router then wires the pieces again (eighth pass: 278

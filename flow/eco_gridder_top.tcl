@@ -10,6 +10,81 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_laye
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 set_wire_rc -clock -layer $cts_wire_layer
 
+# partition inputs
+# write_timing_model leaves the derates out of a partition's view, so the
+# top reads the partition's own share of a path into its inputs without
+# on-chip variation: the front end's core_rst_n pin read +32.5 ps at the
+# top and -2.9 ps in flat timing on the tenth pass, and +52.5 and +4.6 ps
+# on a later trial. The derates on the 300 ps behind the pin and on the
+# front end's clock latency make about half of that gap. Cells on such
+# paths take faster flavours up to a margin where their hold allows.
+# Paths from ports are left alone, since their hold in shift is thin.
+set partition_setup_margin 60.0
+set partition_hold_floor 20.0
+set partition_inputs [get_pins -of_objects [concat [get_cells -quiet -filter "ref_name == $frontend_pattern" *] \
+  [get_cells -quiet -filter "ref_name == $tile_pattern" *]] -filter "direction == input"]
+set partition_swaps 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner $slow_corner -to $partition_inputs -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $partition_setup_margin] {
+    if {![get_property [get_property $path startpoint] is_port]} {
+      lappend candidates {*}[path_cells $path]
+    }
+  }
+  set cells {}
+  foreach cell $candidates {
+    lassign $cell inst output
+    if {![dict exists $cells $inst] && [get_property $output slack_min] > $partition_hold_floor} {
+      dict set cells $inst 1
+    }
+  }
+  set swapped 0
+  foreach inst [dict keys $cells] {
+    incr swapped [swap_to $inst $faster]
+  }
+  incr partition_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+lappend eco_lines "top_eco partition_input_swaps $partition_swaps"
+
+# global routes as routed
+# The incremental global route below also routed again nets that no step
+# touched, and put some of them on M2 to M4: on the tenth pass a 154 um
+# net of two loads (net2794) went from M6 and M7 to M2 and M3 and broke
+# the slew limit, and two clock trunk nets left M6 and M7 for M4 and M5.
+# Each net's pins and guides are kept here, and a net whose pins are where
+# they were gets its guides back before the detailed route.
+proc pin_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+set routed_guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set routed_guides [$net getName] [list [pin_signature $net] [guide_list $net]]
+}
+
 # cells as routed
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -404,9 +479,60 @@ create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 set core_registers [branch_registers $core_mux_pattern]
 set fabric_registers [branch_registers $fabric_mux_pattern]
-set shift_lines [list [format "scan_clock mean arrival core %.1f fabric %.1f ps, shift hold core_to_fabric %.1f fabric_to_core %.1f ps" \
+
+# scan clock at the fast corner
+# The tree stage matches the two trees' scan arrivals at the slow corner on
+# estimates. The fabric side's scan path is mostly the trunk across the
+# die, which gains less from the fast corner than the core side's buffers
+# do, so at FF the core flops came out 35 ps ahead of the fabric flops on
+# the tenth pass (487 and 523 ps). The ports' mean arrival, most of the
+# flops being core flops, then sat 13 ps ahead of the AHB slave's
+# registers, and the AHB inputs missed hold in shift by 11.4 ps. The core
+# mux's scan input takes delay buffers until the two means at FF lie
+# within half a buffer. Only shift timing moves: in function the mux
+# passes the PLL's clock. The crossings below are padded for the new skew.
+proc fast_mean_arrival {registers} {
+  upvar #0 fast_corner fast_corner
+  sta::worst_slack_cmd max
+  set times {}
+  dict for {inst unused} $registers {
+    if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+    set sides {}
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+        lassign $key clock corner
+        if {$corner eq $fast_corner} {
+          lappend sides $time
+        }
+      }
+    }
+    if {[llength $sides] > 0} {
+      lappend times [expr {([tcl::mathfunc::min {*}$sides] + [tcl::mathfunc::max {*}$sides]) / 2 * 1e12}]
+    }
+  }
+  return [expr {double([::tcl::mathop::+ {*}$times]) / [llength $times]}]
+}
+# a delay buffer's delay at FF with a light load
+set scan_fast_step 12.7
+set core_fast [fast_mean_arrival $core_registers]
+set fabric_fast [fast_mean_arrival $fabric_registers]
+set scan_fast_buffers [expr {max(0, int(round(($fabric_fast - $core_fast) / $scan_fast_step)))}]
+if {$scan_fast_buffers > 0} {
+  set core_scan_pin [lindex [scan_source_pin $core_mux_pattern] 0]
+  set scan_nets [delay_chain [$block findITerm [get_full_name $core_scan_pin]] $scan_fast_buffers scan_clock_fast_delay_ 0]
+  foreach net $scan_nets {
+    $net setDoNotTouch 1
+  }
+  eco_legalize
+}
+set shift_lines [list [format "scan_clock fast mean arrival core %.1f fabric %.1f ps, %d delay buffers, then core %.1f ps" \
+  $core_fast $fabric_fast $scan_fast_buffers [fast_mean_arrival $core_registers]]]
+lappend shift_lines [format "scan_clock mean arrival core %.1f fabric %.1f ps, shift hold core_to_fabric %.1f fabric_to_core %.1f ps" \
   [mean_clock_pin_arrival $core_registers] [mean_clock_pin_arrival $fabric_registers] \
-  [worst_crossing_hold $core_registers $fabric_registers] [worst_crossing_hold $fabric_registers $core_registers]]]
+  [worst_crossing_hold $core_registers $fabric_registers] [worst_crossing_hold $fabric_registers $core_registers]]
 
 # A chain of hold cells ahead of an input pin, at the pin. Returns the
 # number of cells.
@@ -487,6 +613,37 @@ dict for {name entry} $pads {
   incr crossing_cells [pad_pin $pin $cells $crossing_cell crossing_hold_ $crossing_cells]
 }
 lappend shift_lines "scan_clock crossing_pins [dict size $pads] delay_cells $crossing_cells"
+
+# scan enable
+# Sign-off holds scan_en at 1 in shift, so only flat timing times its
+# hold, from the mean arrival over every flop of both levels, most of them
+# the tiles'. On a trial of the eleventh pass the drain output registers,
+# late on the fabric tree, read -0.4 ps there at FF (-29.3 ps on the tenth
+# pass, before the fast-corner match above). Its setup has the shift
+# budget's 4 ns, so a delay cell goes in right behind the port, ahead of
+# the whole tree.
+set scan_enable_cells 0
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_enable_loads [lmap iterm [$scan_enable_net getITerms] {
+  if {[$iterm isInputSignal]} {set iterm} else {continue}
+}]
+if {[llength $scan_enable_loads] > 0} {
+  lassign [[lindex $scan_enable_loads 0] getAvgXY] found x y
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $crossing_cell] scan_enable_delay_0]
+  set pad_net [odb::dbNet_create $block scan_enable_delay_0_net]
+  [$pad findITerm A] connect $scan_enable_net
+  [$pad findITerm Y] connect $pad_net
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  foreach iterm $scan_enable_loads {
+    $iterm disconnect
+    $iterm connect $pad_net
+  }
+  dict set merged_nets [$scan_enable_net getName] 1
+  incr scan_enable_cells
+  incr crossing_cells
+}
+lappend shift_lines "scan_clock scan_enable_delay_cells $scan_enable_cells"
 if {$crossing_cells > 0} {
   eco_legalize
 }
@@ -526,8 +683,10 @@ set port_pad_target 60.0
 set hold_target 15.0
 # The macros' data pins read 18 ps less hold in sign-off than here on the
 # ninth pass (a drain lane register into a FIFO macro's write data, -3.2
-# ps), so they aim higher as well.
-set macro_hold_target 30.0
+# ps), and 35 ps less on trials of the eleventh (-6.7 ps after 30 ps
+# here), so they aim higher as well. Their write data have 278 ps of
+# setup at SS or more.
+set macro_hold_target 50.0
 set port_hold_cell BUFx2_ASAP7_75t_R
 # its delay with a light load at the fast and at the slow corner
 set port_hold_step 13.0
@@ -1007,13 +1166,42 @@ proc cut_cost {iterms} {
   }
   return $slew_cut_cost
 }
+
+# The cuts that a net's setup slack pays for, spread along its route.
+# Where it pays for fewer than all, a partial split still shortens every
+# piece of the wire (tenth pass: a 107 um net on M2 and M3 with 72.7 ps
+# of slack was kept whole for its two cuts and ended at 337 ps of slew).
+proc affordable_cuts {cuts slack cost} {
+  upvar #0 setup_guard setup_guard
+  set count [llength $cuts]
+  if {$cost > 0} {
+    set count [expr {min($count, int(floor(($slack - $setup_guard) / $cost)))}]
+  }
+  if {$count <= 0} {
+    return {}
+  }
+  set chosen {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend chosen [lindex $cuts [expr {int(($index + 1) * [llength $cuts] / ($count + 1))}]]
+  }
+  return $chosen
+}
+
+# A partition's input counts its slack less the partition margin, since
+# its view reads the partition's share without derates (eleventh pass: two
+# slew buffers into the front end's ctl_core_hold left +14.9 ps at the top
+# and -7.2 ps in flat timing).
 proc worst_slack {iterms} {
+  upvar #0 partition_setup_margin partition_setup_margin frontend_pattern frontend_pattern tile_pattern tile_pattern
   set worst 1e9
   foreach iterm $iterms {
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[llength $pin] == 1} {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack]} {
+        if {[[[$iterm getInst] getMaster] getName] in [list $frontend_pattern $tile_pattern]} {
+          set slack [expr {$slack - $partition_setup_margin}]
+        }
         set worst [expr {min($worst, $slack)}]
       }
     }
@@ -1040,9 +1228,27 @@ foreach entry [slow_nets [expr {0.75 * $slew_limit}]] {
     incr slew_cloned
   }
 }
-foreach entry [slow_nets $slew_threshold] {
+# A net whose loads have ample setup slack is mended from a lower slew,
+# since the route after this step moves a net's slew by a tenth either
+# way: on trials of the eleventh pass a BUFx3 net of four broadcast stage
+# registers, 418 ps of setup slack, read 355 ps after one route and
+# passed after another.
+set slew_ample_threshold [expr {0.75 * $slew_limit}]
+set slew_ample_slack 100.0
+foreach entry [slow_nets $slew_ample_threshold] {
   lassign $entry net driver loads
   set slack [worst_slack $loads]
+  set net_threshold [expr {$slack >= $slew_ample_slack ? $slew_ample_threshold : $slew_threshold}]
+  set slowest 0.0
+  foreach iterm $loads {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew]} {
+      set slowest [expr {max($slowest, $slew)}]
+    }
+  }
+  if {$slowest <= $net_threshold} {
+    continue
+  }
   # A partition pin drives weakly (the front end's broadcast pins: 530 ps
   # into 82 fF at SS on the ninth pass), so it also gets a BUFx8 beside it
   # that takes every load left on its net.
@@ -1068,12 +1274,22 @@ foreach entry [slow_nets $slew_threshold] {
     }
     set cuts [path_cuts $path]
     puts [format "top_eco slew net %s loads %d cuts %d slack %.1f" [$net getName] [llength $loads] [llength $cuts] $slack]
+    set paid [affordable_cuts $cuts $slack [cut_cost $loads]]
+    set driver_master [[[$driver getInst] getMaster] getName]
     if {[llength $cuts] == 0} {
       incr slew_unsplit
-    } elseif {$slack < $setup_guard + [cut_cost $loads] * [llength $cuts]} {
-      incr slew_for_setup
+    } elseif {[llength $paid] > 0} {
+      lappend slew_nets [list $net $loads $paid]
+    } elseif {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} $driver_master -> size flavour]
+        && [dict exists $stronger $size]
+        && [set master [[ord::get_db] findMaster "[dict get $stronger $size]_$flavour"]] ne "NULL"} {
+      # With no slack for a buffer, the driver takes the next size, which
+      # also speeds the wire (eleventh pass: a BUFx4f into 107 um of M5 on
+      # a path with no slack read 322.5 ps).
+      [$driver getInst] swapMaster $master
+      incr slew_upsized
     } else {
-      lappend slew_nets [list $net $loads $cuts]
+      incr slew_for_setup
     }
     continue
   }
@@ -1115,18 +1331,19 @@ foreach entry [slow_nets $slew_threshold] {
   set start [nearest_node $graph {*}[pin_center $driver]]
   foreach iterm $loads {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] <= $slew_threshold} {
+    if {[get_property $pin slew_max] <= $net_threshold} {
       continue
     }
     set cuts [path_cuts [route_path $graph $start [nearest_node $graph {*}[pin_center $iterm]]]]
     puts [format "top_eco slew net %s load %s cuts %d slack %.1f" [$net getName] [[$iterm getInst] getName] \
       [llength $cuts] [worst_slack [list $iterm]]]
+    set paid [affordable_cuts $cuts [worst_slack [list $iterm]] [cut_cost [list $iterm]]]
     if {[llength $cuts] == 0} {
       incr slew_unsplit
-    } elseif {[worst_slack [list $iterm]] < $setup_guard + [cut_cost [list $iterm]] * [llength $cuts]} {
+    } elseif {[llength $paid] == 0} {
       incr slew_for_setup
     } else {
-      lappend slew_nets [list $net [list $iterm] $cuts]
+      lappend slew_nets [list $net [list $iterm] $paid]
     }
   }
 }
@@ -1238,6 +1455,27 @@ global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestio
 set eco_route_log [utl::teeStringEnd]
 check_placement -verbose
 
+# old global routes of unchanged nets
+set guides_restored 0
+dict for {name entry} $routed_guides {
+  lassign $entry signature guides
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [pin_signature $net] ne $signature} {
+    continue
+  }
+  if {[guide_list $net] eq $guides} {
+    continue
+  }
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
+  incr guides_restored
+}
+
 # detailed route of the whole top
 # Routing the changed nets alone stopped on pins that no change touched
 # (DRT-1231, no access point at g_staging[1].staging_q[1]_reg/SI and at
@@ -1268,6 +1506,7 @@ if {[file exists $eco_drc_file]} {
 set eco_lines [concat $eco_lines $shift_lines $port_lines [list \
   "top_eco new_cells $new_cells changed_cells $changed_cells rewired_nets [dict size $rewired] routed_again $unrouted_nets" \
   "top_eco port_clock_delay_buffers $port_buffers" \
+  "top_eco guides_restored $guides_restored" \
   "top_eco routing_violations $eco_violations"]]
 if {$eco_violations > 0} {
   puts "eco: $eco_violations routing violations after the top's ECO (see $eco_drc_file)"
@@ -1389,6 +1628,36 @@ foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only
     }
   }
 }
+# Every other endpoint under the hold target on the extracted wires, the
+# macros' pins among them, takes slower flavours along its path the same
+# way: on a trial of the eleventh pass a drain lane register into a FIFO
+# macro's write data read 30 ps of hold on the ECO's estimates and -6.7 ps
+# once routed.
+set routed_hold_target 10.0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 200 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $routed_hold_target]
+  set candidates {}
+  foreach path $paths {
+    lappend candidates [list [get_property $path endpoint] [path_cells $path]]
+  }
+  set swapped 0
+  foreach entry $candidates {
+    lassign $entry pin cells
+    foreach cell $cells {
+      if {[get_property $pin slack_min] >= $routed_hold_target} {
+        break
+      }
+      lassign $cell inst output
+      incr swapped [swap_within $inst $output $slower setup $swap_setup_floor]
+    }
+  }
+  incr final_hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+
 set slew_pins 0
 foreach entry [slow_nets $slew_limit] {
   incr slew_pins [lindex $entry 3]
