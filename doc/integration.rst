@@ -7,8 +7,8 @@ its four tiles, and meets the chip only at its signal pins on the outline
 and at its supply bumps. Nothing inside a copy changes with its place on
 the chip.
 
-The figures are those of the tenth pass, the sign-off runs and our own
-checks on the build of commit a74f96c (run record "Tenth pass"). The
+The figures are those of the eleventh pass, the sign-off runs and our own
+checks on the build of commit 9da2f08 (run record "Eleventh pass"). The
 subsystem is not signed off, and the last two sections say which figures
 are checked and which are estimates. The outline, pin and
 bump tables are generated from the routed top's database, and will move
@@ -112,7 +112,7 @@ supply at every bump and budget the package, the bumps and its own grid
 separately.
 
 ============================  =====  ==================================
-Share                         Limit  Tenth pass
+Share                         Limit  Eleventh pass
 ============================  =====  ==================================
 top, bumps to partition pins  1.5%   VDD 1.486%, VSS 1.427%, VDDA 0.116%
 partition                     0.5%   tile 0.497%, front end 0.439%
@@ -230,12 +230,10 @@ what entered. The longest chain has 410 flops, so a load or an unload takes
 410 cycles of ``scan_clk``, 4.1 us. On the routed top all 48 chains shift
 (``make scan-shift`` on the final netlist). Where a top chain passes from
 one clock branch to another, a ``DLLx1`` lock-up latch holds the bit for
-half a cycle. In the tenth pass, shift-mode hold at the top missed by
-11.4 ps at FF on the AHB address inputs into the slave's address-phase
-registers, and flat timing by 29.3 ps on the scan enable into the drain
-output registers, which flat timing frees in shift (run record "Tenth
-pass"). Shift at 100 MHz has ample setup, but these hold misses are not
-yet closed.
+half a cycle. In the eleventh pass, shift-mode hold at the top is met with
+6.3 ps to spare at FF, and flat timing, which frees the scan enable in
+shift, with 2.3 ps (run record "Eleventh pass"). Shift at 100 MHz has
+ample setup.
 
 Timing views
 ------------
@@ -246,8 +244,7 @@ view per corner (slow at SS, 0.63 V and 100 C, typical and fast) of every
 level, each corner in a session of its own, with the netlist, SPEF and SDC
 of each mode and a manifest. Its own check compares the top's abstract with
 the routed database and its Liberty with flat timing at the ports. In the
-tenth pass it agreed on all 108 items. The top still misses its own
-timing (below), so its views describe a block that is not closed.
+eleventh pass it agreed on all 108 items.
 
 The top's views are valid:
 
@@ -261,27 +258,24 @@ The top's views are valid:
 What was checked
 ----------------
 
-The top routes clean and passes its functional, equivalence, crossing,
-constraint, DRC, LVS, routing, power grid and IR drop checks, and meets
-setup and functional hold. It misses hold in shift mode on the AHB address
-inputs and the slew limit at 6 pins (run record "Tenth pass").
+The top gives SIGNOFF PASS: it routes clean and passes its functional,
+equivalence, crossing, constraint, DRC, LVS, routing, power grid, IR drop,
+timing and electrical checks (run record "Eleventh pass").
 
 ================================  =====================================================================
-Check on the routed top           Result (tenth pass)
+Check on the routed top           Result (eleventh pass)
 ================================  =====================================================================
 bench, gate-level simulation      pass, gate-level from every start
 equivalence, clock crossings      pass
 DRC, LVS                          clean; LVS traces the partitions to their pins
 routing                           no violations
 keep-out and VDDA                 21 of 21 floorplan items, the ring empty and VDDA only at the PLL
-timing                            functional setup +18.7 ps (SS), +96.1 ps (TT), +135.7 ps (FF);
-                                  functional hold +4.4 ps at FF; shift hold -11.4 ps at FF on the
-                                  AHB address inputs
-flat timing, both levels          functional setup -2.9 ps (slow, the core reset into a front-end
-                                  clock gate), hold +2.3 ps (fast); shift hold +9.1 ps (slow),
-                                  -29.3 ps (fast) on the scan enable and the AHB address inputs
-PLL configuration pins            met, +539.5 ps setup at SS and +32.8 ps hold at FF
-slew and capacitance              6 pins over the slew limit at SS (4 at FF), none over capacitance
+timing                            functional setup +15.6 ps (SS), +98.3 ps (TT), +137.4 ps (FF);
+                                  functional hold +15.5 ps at FF; shift hold +6.3 ps at FF
+flat timing, both levels          functional setup +4.6 ps (slow), hold +2.3 ps (fast); shift hold
+                                  +38.4 ps (slow), +2.3 ps (fast)
+PLL configuration pins            met, +499.0 ps setup at SS and +43.0 ps hold at FF
+slew and capacitance              no pin over either limit
 port-register skew                met (fabric clock within 50 ps of the mean at every corner)
 IR drop                           met (IR drop above)
 scan shift                        48 of 48 chains

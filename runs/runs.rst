@@ -97,6 +97,13 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-27  gridder_top       finish      +18.0      0           -7.1        0         0                  Tenth pass
 2026-12-27  gridder_top       finish      +18.7      0           -11.4       0         0      1794        Tenth pass
 2026-12-27  gridder_top       finish      +18.7      0           -11.4       0         0      1794        Tenth pass
+2026-12-27  gridder_top       finish      +15.2      0           +6.2        0         0                  Eleventh pass
+2026-12-27  gridder_top       finish      +15.6      0           +1.2        0         0                  Eleventh pass
+2026-12-27  gridder_top       finish      -2.0       -2.0        -12.1       0         0                  Eleventh pass
+2026-12-27  gridder_top       finish      +14.9      0           -6.7        0         0                  Eleventh pass
+2026-12-27  gridder_top       finish      +14.9      0           -4.5        0         0                  Eleventh pass
+2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0                  Eleventh pass
+2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0      1836        Eleventh pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -167,3 +174,9 @@ pass"; hold is the worst of both modes, shift hold at FF in each). The
 third trial's database then had its record run, with the same figures,
 and the last row is the clean-checkout run of commit 9baf9e2, which
 repeated it.
+
+In the eleventh pass the first six top rows are sign-off's timing checks
+after the ECO trials A, C, D, E, F and H on the tenth pass's routed top
+(run record "Eleventh pass"; trial B gave trial A's database; hold is the
+worst of both modes). The last row is the record run of trial H's ECO,
+SIGNOFF PASS.

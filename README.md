@@ -8,82 +8,74 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, tenth pass](runs/gridder_top_final.png)
+![Routed top level, eleventh pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. In the tenth pass (run record "Tenth
-pass"), on the build of commit a74f96c, `gridder_tile` and
-`gridder_frontend` give **SIGNOFF PASS**. The top routes clean and passes
-DRC, LVS, IR drop, equivalence, crossings, its clock checks and its scan
-shift, and meets setup (+18.7 ps at SS) and functional hold (+4.4 ps at
-FF). It is SIGNOFF OPEN on two items: hold in shift mode at FF on the AHB
-address inputs (-11.4 ps, 22 endpoints), and slew at 6 pins at SS (4 at
-FF). Flat timing misses a core reset path into the front end by 2.9 ps at
-slow and, in shift at fast, the scan enable into the drain output
-registers and the AHB inputs. One `make -j3 signoff` from a clean
-checkout of commit 9baf9e2 gave the same figures in 189 minutes, the
-top's netlist byte for byte that of the record run. Release 1.0 (below)
-is the seventh pass.
+The design is **not signed off**. In the eleventh pass (run record
+"Eleventh pass"), on the build of commit 9da2f08, `gridder_tile` and
+`gridder_frontend` give **SIGNOFF PASS**, and so does the top's own
+sign-off run, 30 checks passed. Setup at SS (+15.6 ps), hold at FF in function
+(+15.5 ps) and in shift (+6.3 ps), and slew are met, and flat timing across
+both levels is clean in both modes at slow and fast. One own target is
+still missed: the top's core register skew, 60.2 ps against 60 ps. This
+pass's commit has not yet been built from a clean checkout; the last
+clean-checkout run was of commit 9baf9e2 (tenth pass), which repeated its
+record run byte for byte. Release 1.0 (below) is the seventh pass.
 The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Tenth pass" is the build of commit a74f96c on a kept build folder: the
-partitions as in the ninth pass, the top's ECO run on the ninth pass's
-routed top (the trial kept in the run record), and sign-off on the top
-(`--record`), scan shift, own checks, flat timing, IR split and hand-off
-views on that build; the clean-checkout run of commit 9baf9e2 repeated
-every one of them. Figures that rest on the kit's typical-only memory
-views (every path into or out of a table, bank or FIFO macro, and the
-macros' power) are estimates.
+"Eleventh pass" is the build of commit 9da2f08 on a kept build folder (the
+clean-checkout build of commit 9baf9e2): the partitions and the top's
+route as in the tenth pass, the top's ECO and finish run again by `make`,
+and sign-off on the top (`--record`), scan shift, own checks, flat
+timing, IR split and hand-off views on that build. Figures that rest on
+the kit's typical-only memory views (every path into or out of a table,
+bank or FIFO macro, and the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Tenth pass, a74f96c) |
-| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Tenth pass) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Tenth pass; front end: Ninth pass; tile: Seventh pass) |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Eleventh pass, 9da2f08) |
+| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Eleventh pass) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
 | Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Seventh pass, 279463c; unchanged since) |
 | Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed with `--record`): setup +0.9 ps, hold +1.2 ps, IR 0.439% (estimate) | sign-off (Ninth pass, 0304b25) |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (28 passed, open: slack, electrical): setup +18.7 ps at SS and functional hold +4.4 ps at FF (estimates: typical-only macro views) met; shift hold -11.4 ps at FF on AHB address inputs (22 endpoints); 6 pins over the slew limit at SS, 4 at FF | sign-off with `--record` (Tenth pass, a74f96c) |
+| Top sign-off | SIGNOFF PASS | **PASS** (30 passed): setup +15.6 ps at SS, hold +15.5 ps in function and +6.3 ps in shift at FF (estimates: typical-only macro views); no pin over the slew or capacitance limit | sign-off with `--record` (Eleventh pass, 9da2f08) |
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Ninth pass; tile: Seventh pass) |
-| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Tenth pass; front end: Ninth pass; tile: Seventh pass) |
-| SLVT share | at most 35% per level | tile 24.0%, front end 19.8%, top 9.4% | `make targets` (Tenth pass; front end: Ninth pass; tile: Seventh pass) |
-| Clock slew, own target | 60 ps at typical at every tree pin | met on the partitions; the top 64.4 ps at typical and 63.0 ps at fast at `clktrunk_fabric_clk_3/A` (miss; met on the ninth pass, 54.2 ps), since the ECO routed its trunk nets again on M4 and M5 | `make targets` (Tenth pass; front end: Ninth pass; tile: Seventh pass) |
-| Top clock tree, own target | register skew 60 ps | core 64.0 ps (miss), fabric 44.9 ps at slow; the lock-up latches now hang up the tree level with their flops (ninth pass: 115.0 and 90.0 ps) | `make targets` (Tenth pass) |
-| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Tenth pass) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Tenth pass) |
-| Flat timing | clean in both modes across both levels | func setup -2.9 ps (slow, the core reset into a front-end clock gate), func hold +2.3 ps (fast); shift hold +9.1 ps (slow) and -29.3 ps (fast, the scan enable into the drain output registers, and the AHB inputs) | `make flat-timing` (Tenth pass, a74f96c) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +539.5 ps setup at SS, +32.8 ps hold at FF | `make flat-timing` (Tenth pass, a74f96c) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Tenth pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 108 of 108 | `make handoff`, `make handoff-check` (Tenth pass, a74f96c) |
-| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Tenth pass; front end: Ninth pass; tile: Seventh pass) |
+| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
+| SLVT share | at most 35% per level | tile 24.0%, front end 19.8%, top 8.9% | `make targets` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
+| Clock slew, own target | 60 ps at typical at every tree pin | met on every level; the top 53.1 ps at typical at `clktrunk_core_clk_3/A` | `make targets` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
+| Top clock tree, own target | register skew 60 ps | core 60.2 ps (miss), fabric 45.4 ps at slow | `make targets` (Eleventh pass) |
+| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Eleventh pass) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Eleventh pass) |
+| Flat timing | clean in both modes across both levels | clean: func setup +4.6 ps (slow), func hold +2.3 ps (fast); shift hold +38.4 ps (slow) and +2.3 ps (fast) | `make flat-timing` (Eleventh pass, 9da2f08) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +499.0 ps setup at SS, +43.0 ps hold at FF | `make flat-timing` (Eleventh pass, 9da2f08) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Eleventh pass) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 108 of 108 | `make handoff`, `make handoff-check` (Eleventh pass, 9da2f08) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
 
 ## Closed and open
 
-Closed: both partitions (sign-off), the front end's own targets, the
-top's power grid (IR drop), its scan (48 of 48 chains with lock-up
-latches), its crossings and constraints, its clock checks (port-register
-skew), its setup and functional hold (since the tenth pass), its fabric
-register skew (since the tenth pass), the PLL configuration register's
-timing, flat timing inside the front end's input FIFO in both directions
-(since the ninth pass), and the hand-off check.
+Closed: every level's sign-off (the top since the eleventh pass), flat
+timing in both modes (since the eleventh pass), the front end's own
+targets, the top's power grid (IR drop), its scan (48 of 48 chains with
+lock-up latches), its crossings and constraints, its clock checks, its
+clock slew and fabric register skew, the PLL configuration register's
+timing, and the hand-off check.
 
-Open, each with its figure and cause in `signoff/pending`: the top's hold
-in shift on the AHB address inputs, which have about 35 ps less hold at
-FF in shift than in function (sign-off counts them from a register behind
-a clock gate and credits no common clock path to an input delay), while
-the same decode cone is the top's setup limit at SS; slew at 6 pins at SS
-on nets that the ECO read under its threshold and that its full re-route
-made slower; flat timing (a core reset path into the front end, and in
-shift the scan enable and the AHB inputs); the top's own targets, core
-register skew (64.0 ps, set by flops since the lock-up latches moved) and
-clock slew at typical on two trunk nets. Every ECO run routes the whole
-top again, and the tenth pass's three trials on one route spread by about
-11 ps of setup and 7 ps of shift hold. Sign-off's slew check does not
-judge the partitions' input pins: a probe on the ninth pass's top found 1
-of them over 320 ps at SS, 347 ps at `u_frontend/ctl_core_hold` (eighth
-pass: 4, the worst 551 ps at `u_tile1/bcast_last`); it was not run again
-on the tenth.
+Open, with its figure and cause in `signoff/pending`: the top's own core
+register skew target, 60.2 ps against 60 ps, set by the drain lane
+registers and the drain controller's write pointers, each behind its own
+clock gate. The eleventh pass has not been built from a clean checkout,
+so the issue's closing run (`make signoff` from a clean checkout) is
+still to come. Weaknesses found and not closed: every ECO run routes the
+whole top again, so small margins move between runs (the trials of the
+eleventh pass spread by about 18 ps of setup and 22 ps of hold); the
+port and flat-timing margins in shift at FF are 2 to 6 ps. Sign-off's
+slew check does not judge the partitions' input pins: a probe on the
+eleventh pass's trial H found 1 of 1,094 over 320 ps at SS, 346.6 ps at
+`u_frontend/ctl_core_hold`, whose net has no setup slack left for a
+buffer.
 
 ## Release 1.0
 
@@ -111,10 +103,10 @@ end's clock slew (65.1 ps against 60 ps at six pins).
 | `gridder_frontend` | SIGNOFF PASS (29 passed) |
 | `gridder_top` | SIGNOFF FAIL (30 passed; failed: electrical, the 186 slew pins, which the release bars count as failed) |
 
-The eighth to tenth passes came after the release and are not releases:
-they close the front end's clock slew and the front end's FIFO crossings
-in flat timing, and cut the top's slew misses from 186 to 6 pins at SS,
-but their tops miss hold in shift by more than the release's top did.
+The eighth to eleventh passes came after the release and are not
+releases: they close the front end's clock slew, flat timing and the
+top's sign-off (eleventh pass), but no clean-checkout run of them has
+yet given SIGNOFF PASS on the top.
 
 ## Layout of the repository
 
