@@ -333,7 +333,9 @@ check at a partition input more loosely than flat timing does: 35 to
 48 ps at the front end's ``core_rst_n`` pin, behind which 300 ps of the
 front end's logic run to a clock gate. The top's ECO therefore gives
 paths from its registers into partition inputs faster threshold flavours
-up to 60 ps of setup slack at SS, on cells with 20 ps of hold to spare.
+up to 60 ps of setup slack at SS, on cells with 20 ps of hold to spare,
+and its slew step counts a partition input's setup slack less those
+60 ps.
 
 At the top a tree built on straight-line estimates does not survive
 routing: only vertical M7 crosses a partition, so every horizontal stretch
@@ -484,12 +486,15 @@ trial the two readings of one AHB address path differed by more than
 its cells are placed, the ECO takes every signal wire off and the detailed
 router wires the whole top again on the global routes, since routing only
 the changed nets stopped on pins that no change had touched (eighth
-pass). The incremental global route before it chooses layers by
-resistance, as the route stage's last one does, and every net whose pins
-are where they were gets its old global route back. On the tenth pass the
-incremental route had also moved untouched nets down to M2 to M4: two
-clock trunk nets left M6 and M7 and broke the 60 ps clock slew target at
-typical, and a 154 um net of two loads reached 374 ps of slew. The script
+pass). After the incremental global route, every net whose pins are
+where they were gets its old global route back, since on the tenth pass
+that route had also moved untouched nets down to M2 to M4: two clock
+trunk nets left M6 and M7 and broke the 60 ps clock slew target at
+typical, and a 154 um net of two loads reached 374 ps of slew. The nets
+that the ECO changed are routed with the stock layer assignment. With
+layers by resistance for them as well (an eleventh-pass trial) every
+slew pin passed, but the rerouted crossings got faster and one missed
+hold in shift by 12.1 ps. The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep
