@@ -10,12 +10,13 @@ an accumulator tile.
 
 ![Routed top level, eleventh pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. In the eleventh pass (run record
-"Eleventh pass"), on the build of commit 9da2f08, `gridder_tile` and
-`gridder_frontend` give **SIGNOFF PASS**, and so does the top's own
-sign-off run, 30 checks passed. Setup at SS (+15.6 ps), hold at FF in function
-(+15.5 ps) and in shift (+6.3 ps), and slew are met, and flat timing across
-both levels is clean in both modes at slow and fast. One own target is
+The design is **not signed off**. `gridder_tile` and `gridder_frontend`
+give **SIGNOFF PASS** (tenth pass's clean-checkout run; unchanged since).
+In the eleventh pass (run record "Eleventh pass"), on the build of commit
+9da2f08, `gridder_top` gives **SIGNOFF PASS** as well (30 checks passed):
+setup at SS (+15.6 ps), hold at FF in function (+15.5 ps) and in shift
+(+6.3 ps), and slew are met, and flat timing across both levels is clean
+in both modes at slow and fast. One own target is
 still missed: the top's core register skew, 60.2 ps against 60 ps. This
 pass's commit has not yet been built from a clean checkout; the last
 clean-checkout run was of commit 9baf9e2 (tenth pass), which repeated its
