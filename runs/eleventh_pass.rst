@@ -133,6 +133,28 @@ hand-off views, check  built; check 108 of 108
 The partitions were not built again: their sign-off (both SIGNOFF PASS)
 and own checks stand as in the tenth pass's clean-checkout run.
 
+The clean-checkout run
+----------------------
+
+``make -j3 signoff`` then ran from a clean checkout of commit a131695,
+with ``build/`` an empty link. The partitions' LEF and Liberty views and
+final netlists came out byte for byte as in the tenth pass's
+clean-checkout run, and the top's routed database, ECO database and final
+netlist as in this pass's record run. Sign-off gave:
+
+================  ==================================================================
+Level             Verdict
+================  ==================================================================
+gridder_tile      SIGNOFF PASS (28 passed), scan shift and targets passed
+gridder_frontend  SIGNOFF PASS (28 passed), scan shift and targets passed
+gridder_top       SIGNOFF PASS (30 passed; lock, frozen, antenna and faults not
+                  applicable, since no locked copy lies beside that checkout)
+================  ==================================================================
+
+The top's own checks on that build (scan shift, targets, flat timing, IR
+split, hand-off views) were still running when this record was written,
+and their results are not part of it.
+
 What is left
 -------------
 
@@ -151,5 +173,6 @@ check does not judge, found 1 of 1,094 over 320 ps at SS: 346.6 ps at
 path has 24.7 ps of setup less the partition margin, too little for a
 buffer.
 
-Not run in this pass: any change to the partitions, a clean-checkout run
-of this pass's commit, and an ECO that routes only the changed nets.
+Not run in this pass: any change to the partitions, the top's own checks
+on the clean-checkout build to their end, and an ECO that routes only the
+changed nets.

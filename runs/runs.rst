@@ -104,6 +104,7 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-27  gridder_top       finish      +14.9      0           -4.5        0         0                  Eleventh pass
 2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0                  Eleventh pass
 2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0      1836        Eleventh pass
+2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0      1836        Eleventh pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -178,5 +179,6 @@ repeated it.
 In the eleventh pass the first six top rows are sign-off's timing checks
 after the ECO trials A, C, D, E, F and H on the tenth pass's routed top
 (run record "Eleventh pass"; trial B gave trial A's database; hold is the
-worst of both modes). The last row is the record run of trial H's ECO,
-SIGNOFF PASS.
+worst of both modes). The next row is the record run of trial H's ECO,
+SIGNOFF PASS, and the last the clean-checkout run of commit a131695,
+which repeated it.
