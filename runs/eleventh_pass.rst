@@ -151,9 +151,12 @@ gridder_top       SIGNOFF PASS (30 passed; lock, frozen, antenna and faults not
                   applicable, since no locked copy lies beside that checkout)
 ================  ==================================================================
 
-The top's own checks on that build (scan shift, targets, flat timing, IR
-split, hand-off views) were still running when this record was written,
-and their results are not part of it.
+On that build the top's scan shift, floorplan check, flat timing, IR
+split and hand-off views with their check passed, and its own targets
+missed only the core register skew (60.2 ps, as on the kept build). The
+run took 118 minutes, and its summary ended "12 passed, 0 open, 1
+failed", the one failure the top's targets, as listed in
+``signoff/pending``.
 
 What is left
 -------------
@@ -173,6 +176,6 @@ check does not judge, found 1 of 1,094 over 320 ps at SS: 346.6 ps at
 path has 24.7 ps of setup less the partition margin, too little for a
 buffer.
 
-Not run in this pass: any change to the partitions, the top's own checks
-on the clean-checkout build to their end, and an ECO that routes only the
-changed nets.
+Not run in this pass: any change to the partitions, a delay on the lane
+gate's branch for the skew, and an ECO that routes only the changed
+nets.

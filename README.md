@@ -20,8 +20,8 @@ in both modes at slow and fast. One own target is
 still missed: the top's core register skew, 60.2 ps against 60 ps.
 `make -j3 signoff` from a clean checkout of commit a131695 gave SIGNOFF
 PASS on all three levels, with the top's final netlist byte for byte that
-of the record run; its own checks on the top had not finished when the
-run record was written (run record "Eleventh pass"). Release 1.0 (below) is the seventh pass.
+of the record run, and every own check passed but that skew target (run
+record "Eleventh pass"). Release 1.0 (below) is the seventh pass.
 The RTL is frozen (specification, RTL freeze).
 
 ## Targets and results
@@ -69,7 +69,7 @@ Open, with its figure and cause in `signoff/pending`: the top's own core
 register skew target, 60.2 ps against 60 ps, set by the drain lane
 registers and the drain controller's write pointers, each behind its own
 clock gate. The clean-checkout run of the eleventh pass gave SIGNOFF PASS
-on every level, but its own checks on the top were not seen to their end. Weaknesses found and not closed: every ECO run routes the
+on every level, with that target its one failed own check. Weaknesses found and not closed: every ECO run routes the
 whole top again, so small margins move between runs (the trials of the
 eleventh pass spread by about 18 ps of setup and 22 ps of hold); the
 port and flat-timing margins in shift at FF are 2 to 6 ps. Sign-off's
