@@ -494,7 +494,26 @@ typical, and a 154 um net of two loads reached 374 ps of slew. The nets
 that the ECO changed are routed with the stock layer assignment. With
 layers by resistance for them as well (an eleventh-pass trial) every
 slew pin passed, but the rerouted crossings got faster and one missed
-hold in shift by 12.1 ps. The script
+hold in shift by 12.1 ps.
+
+Between the setup and the hold swaps, the routed core tree is trimmed to
+50 ps of register skew at SS, 10 ps inside its 60 ps target, so that the
+hold swaps see the new clock arrivals. On the eleventh pass the core
+registers spread by 60.2 ps. The earliest were the drain lane registers
+(485 ps), on the leaves of one half of their gate's tree, up to 15 ps
+ahead of the other half. The latest were the drain controller's write
+pointers and a lock-up latch beside them (545 ps), behind the write
+pointers' gate and the long wire that they share with the FIFO macros'
+clocks, which no swap can make shorter. Each buffer between the earliest
+register and its clock gate is a candidate, the highest first, so that a
+whole subtree moves together, and it takes the next slower flavour. The
+swap is kept if the skew does not grow, the subtree's earliest register
+arrives later, the subtree's registers keep 20 ps of setup from their
+outputs and 10 ps of hold into their inputs (or lose none where they had
+less), and the clock slew at its loads stays under 60 ps at SS. Otherwise
+the next candidate down is tried, and the step ends when none is kept.
+
+The script
 ``flow/checks/clock_taps.tcl`` reports every tap's latency, the skew and
 insertion delay at the registers and the worst clock slew, on placement
 estimates, global routes or extracted parasitics, and the run records keep

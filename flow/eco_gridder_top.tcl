@@ -1603,6 +1603,203 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 }
 
+# core register skew
+# The routed top's core registers spread by 60.2 ps at SS on the eleventh
+# pass against the 60 ps target. The earliest were the drain lane
+# registers below their clock gate (485 ps, on the leaves of one half of
+# its tree, which came out up to 15 ps ahead of the other half), the
+# latest the drain controller's write pointers and a lock-up latch (545
+# ps), behind the write pointers' gate and the long wire that it shares
+# with the FIFO macros' clocks. The buffers above the earliest register,
+# up to its clock gate, take slower flavours one step at a time, the
+# highest first, so that a whole subtree moves together. A swap is kept
+# where the skew does not grow, the subtree's earliest register rises,
+# the registers' own paths stay above the floors (setup from their
+# outputs, hold into their inputs) and the clock slew stays under 60 ps.
+set skew_goal 50.0
+set routed_hold_target 10.0
+set skew_setup_floor 20.0
+set skew_clock_slew 60.0
+set skew_rounds 24
+
+proc core_clock_arrivals {} {
+  upvar #0 slow_corner slow_corner
+  set times {}
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies {}] core_clk] {
+    if {![dict exists $by_corner $slow_corner]} {
+      continue
+    }
+    set arrival [expr {[dict get $by_corner $slow_corner] * 1e12}]
+    set master [[[$pin instance] cell] name]
+    if {[[[ord::get_db] findMaster $master] isBlock]} {
+      set arrival [expr {$arrival + [view_insertion $master [file tail [get_full_name $pin]]]}]
+    }
+    lappend times [list $arrival [get_full_name $pin]]
+  }
+  return [lsort -real -index 0 $times]
+}
+
+# the cell that drives a clock input, or ""
+proc clock_source {input} {
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Registers below a clock buffer, through buffers and gates, or "blocked"
+# where a partition, a macro or another cell hangs below it.
+proc clock_subtree {inst} {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set child [$load getInst]
+      set master [$child getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} {
+        return blocked
+      }
+      if {[regexp {^(BUF|ICG)} [$master getName]]} {
+        set below [clock_subtree $child]
+        if {$below eq "blocked"} {
+          return blocked
+        }
+        lappend registers {*}$below
+      } elseif {[$master isSequential]} {
+        lappend registers $child
+      } else {
+        return blocked
+      }
+    }
+  }
+  return $registers
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc exact_pin {inst iterm} {
+  return [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc register_slacks {registers} {
+  set setup {}
+  set hold {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set pin [exact_pin $inst $iterm]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          lappend setup $slack
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+          lappend hold $slack
+        }
+      }
+    }
+  }
+  return [list [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : 1e9}] \
+    [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : 1e9}]]
+}
+
+proc clock_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [exact_pin $inst $iterm]]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# earliest arrival among the registers of a subtree
+proc subtree_earliest {arrivals registers} {
+  set names {}
+  foreach inst $registers {
+    dict set names [string map {\\ {}} [$inst getName]] 1
+  }
+  foreach entry $arrivals {
+    if {[dict exists $names [file dirname [lindex $entry 1]]]} {
+      return [lindex $entry 0]
+    }
+  }
+  return 0.0
+}
+
+set skew_swaps 0
+set arrivals [core_clock_arrivals]
+set skew_before [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+set skew_now $skew_before
+for {set round 0} {$round < $skew_rounds && $skew_now > $skew_goal} {incr round} {
+  set earliest [lindex $arrivals 0 1]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $earliest]]]
+  set candidates {}
+  for {set source [clock_source [$inst findITerm [file tail $earliest]]]} {$source ne ""} \
+      {set source [clock_source [clock_input $source]]} {
+    if {![string match BUF* [[$source getMaster] getName]]} {
+      break
+    }
+    set registers [clock_subtree $source]
+    if {$registers eq "blocked"} {
+      break
+    }
+    set candidates [linsert $candidates 0 [list $source $registers]]
+  }
+  set kept ""
+  foreach candidate $candidates {
+    lassign $candidate source registers
+    lassign [register_slacks $registers] setup_before hold_before
+    set master [$source getMaster]
+    if {![swap_to $source $slower]} {
+      continue
+    }
+    set trial [core_clock_arrivals]
+    set skew_trial [expr {[lindex $trial end 0] - [lindex $trial 0 0]}]
+    lassign [register_slacks $registers] setup_after hold_after
+    set risen [expr {[subtree_earliest $trial $registers] - [subtree_earliest $arrivals $registers]}]
+    if {$skew_trial <= $skew_now + 0.05 && $risen >= 0.5
+        && ($setup_after >= $skew_setup_floor || $setup_after >= $setup_before)
+        && ($hold_after >= $routed_hold_target || $hold_after >= $hold_before)
+        && [clock_load_slew $source] <= $skew_clock_slew} {
+      set kept $source
+      lappend swap_lines [format "top_eco skew_swap %s %s skew %.1f setup %.1f hold %.1f" \
+        [$source getName] [[$source getMaster] getName] $skew_trial $setup_after $hold_after]
+      set arrivals $trial
+      set skew_now $skew_trial
+      incr skew_swaps
+      break
+    }
+    $source swapMaster $master
+  }
+  if {$kept eq ""} {
+    break
+  }
+}
+lappend swap_lines [format "top_eco skew_swaps %d core_clk skew %.1f then %.1f ps" $skew_swaps $skew_before $skew_now]
+
 set final_hold_swaps 0
 foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only -flat] {
   if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
@@ -1633,7 +1830,6 @@ foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only
 # way: on a trial of the eleventh pass a drain lane register into a FIFO
 # macro's write data read 30 ps of hold on the ECO's estimates and -6.7 ps
 # once routed.
-set routed_hold_target 10.0
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 200 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $routed_hold_target]
