@@ -7,10 +7,10 @@ its four tiles, and meets the chip only at its signal pins on the outline
 and at its supply bumps. Nothing inside a copy changes with its place on
 the chip.
 
-The figures are those of the eleventh pass, the sign-off runs and our own
-checks on the build of commit 9da2f08 (run record "Eleventh pass"). The
-subsystem is not signed off, and the last two sections say which figures
-are checked and which are estimates. The outline, pin and
+The figures are those of the twelfth pass, ``make -j3 signoff`` from a
+clean checkout of commit 827a6ca (run record "Twelfth pass"), which gave
+SIGNOFF PASS on every level with every own check passing. The last two
+sections say which figures are checked and which are estimates. The outline, pin and
 bump tables are generated from the routed top's database, and will move
 when the top is built again::
 
@@ -112,7 +112,7 @@ supply at every bump and budget the package, the bumps and its own grid
 separately.
 
 ============================  =====  ==================================
-Share                         Limit  Eleventh pass
+Share                         Limit  Twelfth pass
 ============================  =====  ==================================
 top, bumps to partition pins  1.5%   VDD 1.486%, VSS 1.427%, VDDA 0.116%
 partition                     0.5%   tile 0.497%, front end 0.439%
@@ -230,9 +230,9 @@ what entered. The longest chain has 410 flops, so a load or an unload takes
 410 cycles of ``scan_clk``, 4.1 us. On the routed top all 48 chains shift
 (``make scan-shift`` on the final netlist). Where a top chain passes from
 one clock branch to another, a ``DLLx1`` lock-up latch holds the bit for
-half a cycle. In the eleventh pass, shift-mode hold at the top is met with
+half a cycle. In the twelfth pass, shift-mode hold at the top is met with
 6.3 ps to spare at FF, and flat timing, which frees the scan enable in
-shift, with 2.3 ps (run record "Eleventh pass"). Shift at 100 MHz has
+shift, with 2.3 ps (run record "Twelfth pass"). Shift at 100 MHz has
 ample setup.
 
 Timing views
@@ -244,7 +244,7 @@ view per corner (slow at SS, 0.63 V and 100 C, typical and fast) of every
 level, each corner in a session of its own, with the netlist, SPEF and SDC
 of each mode and a manifest. Its own check compares the top's abstract with
 the routed database and its Liberty with flat timing at the ports. In the
-eleventh pass it agreed on all 108 items.
+twelfth pass it agreed on all 108 items.
 
 The top's views are valid:
 
@@ -260,17 +260,17 @@ What was checked
 
 The top gives SIGNOFF PASS: it routes clean and passes its functional,
 equivalence, crossing, constraint, DRC, LVS, routing, power grid, IR drop,
-timing and electrical checks (run record "Eleventh pass").
+timing and electrical checks (run record "Twelfth pass").
 
 ================================  =====================================================================
-Check on the routed top           Result (eleventh pass)
+Check on the routed top           Result (twelfth pass)
 ================================  =====================================================================
 bench, gate-level simulation      pass, gate-level from every start
 equivalence, clock crossings      pass
 DRC, LVS                          clean; LVS traces the partitions to their pins
 routing                           no violations
 keep-out and VDDA                 21 of 21 floorplan items, the ring empty and VDDA only at the PLL
-timing                            functional setup +15.6 ps (SS), +98.3 ps (TT), +137.4 ps (FF);
+timing                            functional setup +15.6 ps (SS), +89.7 ps (TT), +132.7 ps (FF);
                                   functional hold +15.5 ps at FF; shift hold +6.3 ps at FF
 flat timing, both levels          functional setup +4.6 ps (slow), hold +2.3 ps (fast); shift hold
                                   +38.4 ps (slow), +2.3 ps (fast)

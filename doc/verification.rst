@@ -93,6 +93,36 @@ core-side ``core_rst_n`` test stuck off in ``core_down``    The fabric side sees
                                                             up to three times for one glitch.
 ==========================================================  ===================================================
 
+The front end's own mutant check passes with 29 of 30 mutants caught over
+all modules and 18 of 20 in control logic (twelfth pass). Its three
+survivors were made by hand in copies of the RTL and run through all ten
+runs from a start of zeros and of all ones, with every output port of the
+top compared cycle by cycle against the design's, the same way as above.
+
+==========================================================  ===================================================
+Mutant                                                      Why it survives
+==========================================================  ===================================================
+reset value of ``bcast_first`` stuck at 1                   No run differed at the ports. ``bcast_first`` and
+                                                            ``bcast_valid`` share one register block and its
+                                                            reset, the broadcast stages carry them as a pair,
+                                                            and a tile takes ``bcast_first`` only together
+                                                            with ``bcast_valid``, which is 0 in reset.
+``done_q`` stuck at 0 in the table access                   No run differed at the ports. ``done_q`` keeps one
+                                                            request from being taken twice, but the bridge
+                                                            drops ``tbl_req`` in the cycle after ``tbl_ack``,
+                                                            so the request is never high while ``done_q``
+                                                            would be.
+a pending table request dropped after one cycle             Three runs (workload, tables, reset_sweep)
+                                                            differed: some AHB table transfers ended one
+                                                            fabric cycle later. The bridge holds its request,
+                                                            so the dropped request is taken again in the next
+                                                            cycle and served with the right data, within the
+                                                            2-cycle wait for a free slot and the transfer's
+                                                            bound. The exact number of wait states is not
+                                                            specified, so no check at the ports can tell them
+                                                            apart.
+==========================================================  ===================================================
+
 Known weaknesses
 ----------------
 
@@ -106,6 +136,10 @@ Known weaknesses
 - A visibility beat taken in the very cycle in which a loss of core service
   reaches the fabric side is dropped. If it was a one-beat subgrid (TLAST
   with no subgrid open), ``vis_lost`` is not set for it.
+- The front end's table access is not checked for taking a pending
+  request in the first free cycle. Only an assertion inside the front end
+  could see it, and the frozen RTL has none, so the third survivor above
+  stands.
 - Sizes of 2 and 4 Taylor terms were run only on the workload, subgrids,
   edges and core_reset runs, with a scratch copy of the package.
 - The 32-bit counters are not run to their wrap, ``drain_tvalid`` between

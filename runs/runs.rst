@@ -105,6 +105,10 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0                  Eleventh pass
 2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0      1836        Eleventh pass
 2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0      1836        Eleventh pass
+2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0                  Twelfth pass
+2026-12-27  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Twelfth pass
+2026-12-27  gridder_frontend  finish      +0.9       0           +1.2        0         0      4078        Twelfth pass
+2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0      1836        Twelfth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -182,3 +186,9 @@ after the ECO trials A, C, D, E, F and H on the tenth pass's routed top
 worst of both modes). The next row is the record run of trial H's ECO,
 SIGNOFF PASS, and the last the clean-checkout run of commit a131695,
 which repeated it.
+
+In the twelfth pass the first top row is sign-off's timing checks after
+``make finish`` ran the ECO with the skew step on the kept build (run
+record "Twelfth pass"; hold is the worst of both modes). The last three
+rows are the clean-checkout run of commit 827a6ca, SIGNOFF PASS on every
+level.

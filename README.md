@@ -8,75 +8,87 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, eleventh pass](runs/gridder_top_final.png)
+![Routed top level, twelfth pass](runs/gridder_top_final.png)
 
-The design is **not signed off**. `gridder_tile` and `gridder_frontend`
-give **SIGNOFF PASS** (tenth pass's clean-checkout run; unchanged since).
-In the eleventh pass (run record "Eleventh pass"), on the build of commit
-9da2f08, `gridder_top` gives **SIGNOFF PASS** as well (30 checks passed):
-setup at SS (+15.6 ps), hold at FF in function (+15.5 ps) and in shift
-(+6.3 ps), and slew are met, and flat timing across both levels is clean
-in both modes at slow and fast. One own target is
-still missed: the top's core register skew, 60.2 ps against 60 ps.
-`make -j3 signoff` from a clean checkout of commit a131695 gave SIGNOFF
-PASS on all three levels, with the top's final netlist byte for byte that
-of the record run, and every own check passed but that skew target (run
-record "Eleventh pass"). Release 1.0 (below) is the seventh pass.
-The RTL is frozen (specification, RTL freeze).
+The design is **signed off**. `make -j3 signoff` from a clean checkout of
+commit 827a6ca gave **SIGNOFF PASS** on `gridder_tile`, `gridder_frontend`
+and `gridder_top`, and every own check passed: scan shift on every level,
+the own targets, flat timing across both levels in both modes at slow and
+fast, the IR split and the hand-off views with their check (run record
+"Twelfth pass"). The twelfth pass changed only the top's ECO, which now
+trims the routed core tree to 50 ps of register skew (49.7 ps, against the
+60 ps target that the eleventh pass missed by 0.2 ps). The RTL is frozen
+(specification, RTL freeze).
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Eleventh pass" is the build of commit 9da2f08 on a kept build folder (the
-clean-checkout build of commit 9baf9e2): the partitions and the top's
-route as in the tenth pass, the top's ECO and finish run again by `make`,
-and sign-off on the top (`--record`), scan shift, own checks, flat
-timing, IR split and hand-off views on that build. Figures that rest on
-the kit's typical-only memory views (every path into or out of a table,
-bank or FIFO macro, and the macros' power) are estimates.
+"Twelfth pass" is `make -j3 signoff` from a clean checkout of commit
+827a6ca, with `build/` an empty link: every level built from committed
+files, sign-off on every level, scan shift, own targets, flat timing, IR
+split and hand-off views. Figures that rest on the kit's typical-only
+memory views (every path into or out of a table, bank or FIFO macro, and
+the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Eleventh pass, 9da2f08) |
-| Bench, gate-level runs | every run passes | 15 of 15 bench items, 20 of 20 gate-level items on the top | sign-off `bench`, `gatesim` (Eleventh pass) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Seventh pass, 279463c; unchanged since) |
-| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed with `--record`): setup +0.9 ps, hold +1.2 ps, IR 0.439% (estimate) | sign-off (Ninth pass, 0304b25) |
-| Top sign-off | SIGNOFF PASS | **PASS** (30 passed): setup +15.6 ps at SS, hold +15.5 ps in function and +6.3 ps in shift at FF (estimates: typical-only macro views); no pin over the slew or capacitance limit | sign-off with `--record` (Eleventh pass, 9da2f08) |
-| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Ninth pass; tile: Seventh pass) |
-| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
-| SLVT share | at most 35% per level | tile 24.0%, front end 19.8%, top 8.9% | `make targets` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
-| Clock slew, own target | 60 ps at typical at every tree pin | met on every level; the top 53.1 ps at typical at `clktrunk_core_clk_3/A` | `make targets` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
-| Top clock tree, own target | register skew 60 ps | core 60.2 ps (miss), fabric 45.4 ps at slow | `make targets` (Eleventh pass) |
-| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Eleventh pass) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Eleventh pass) |
-| Flat timing | clean in both modes across both levels | clean: func setup +4.6 ps (slow), func hold +2.3 ps (fast); shift hold +38.4 ps (slow) and +2.3 ps (fast) | `make flat-timing` (Eleventh pass, 9da2f08) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +499.0 ps setup at SS, +43.0 ps hold at FF | `make flat-timing` (Eleventh pass, 9da2f08) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Eleventh pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 108 of 108 | `make handoff`, `make handoff-check` (Eleventh pass, 9da2f08) |
-| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Eleventh pass; front end: Ninth pass; tile: Seventh pass) |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Twelfth pass, 827a6ca) |
+| Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Twelfth pass) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Twelfth pass) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Twelfth pass, 827a6ca) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +0.9 ps, hold +1.2 ps, IR 0.439% (estimate) | `make -j3 signoff` (Twelfth pass, 827a6ca) |
+| Top sign-off | SIGNOFF PASS | **PASS** (30 passed): setup +15.6 ps at SS, hold +15.5 ps in function and +6.3 ps in shift at FF (estimates: typical-only macro views); no pin over the slew or capacitance limit | `make -j3 signoff` (Twelfth pass, 827a6ca) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Twelfth pass) |
+| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Twelfth pass) |
+| SLVT share | at most 35% per level | tile 23.6%, front end 19.8%, top 8.9% | `make targets` (Twelfth pass) |
+| Clock slew, own target | 60 ps at typical at every tree pin | met on every level; the top 53.1 ps at typical at `clktrunk_core_clk_3/A` | `make targets` (Twelfth pass) |
+| Top clock tree, own target | register skew 60 ps | core 49.7 ps, fabric 45.4 ps at slow | `make targets` (Twelfth pass) |
+| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Twelfth pass) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Twelfth pass) |
+| Flat timing | clean in both modes across both levels | clean: func setup +4.6 ps (slow), func hold +2.3 ps (fast); shift hold +38.4 ps (slow) and +2.3 ps (fast) | `make flat-timing` (Twelfth pass, 827a6ca) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +499.0 ps setup at SS, +43.0 ps hold at FF | `make flat-timing` (Twelfth pass, 827a6ca) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Twelfth pass) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 108 of 108 | `make handoff`, `make handoff-check` (Twelfth pass, 827a6ca) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Twelfth pass) |
 
 ## Closed and open
 
-Closed: every level's sign-off (the top since the eleventh pass), flat
-timing in both modes (since the eleventh pass), the front end's own
-targets, the top's power grid (IR drop), its scan (48 of 48 chains with
-lock-up latches), its crossings and constraints, its clock checks, its
-clock slew and fabric register skew, the PLL configuration register's
-timing, and the hand-off check.
+Closed: every item of `signoff/pending`, which is now empty: every
+level's sign-off, flat timing in both modes, every own target (the top's
+core register skew since the twelfth pass), the top's power grid, scan,
+crossings, constraints and clock checks, the PLL configuration register's
+timing and the hand-off check.
 
-Open, with its figure and cause in `signoff/pending`: the top's own core
-register skew target, 60.2 ps against 60 ps, set by the drain lane
-registers and the drain controller's write pointers, each behind its own
-clock gate. The clean-checkout run of the eleventh pass gave SIGNOFF PASS
-on every level, with that target its one failed own check. Weaknesses found and not closed: every ECO run routes the
-whole top again, so small margins move between runs (the trials of the
-eleventh pass spread by about 18 ps of setup and 22 ps of hold); the
-port and flat-timing margins in shift at FF are 2 to 6 ps. Sign-off's
-slew check does not judge the partitions' input pins: a probe on the
-eleventh pass's trial H found 1 of 1,094 over 320 ps at SS, 346.6 ps at
-`u_frontend/ctl_core_hold`, whose net has no setup slack left for a
-buffer.
+Weaknesses found and not closed: every ECO run routes the whole top
+again, so small margins move between runs (the trials of the eleventh
+pass spread by about 18 ps of setup and 22 ps of hold); the port and
+flat-timing margins in shift at FF are 2 to 6 ps, and the front end's
+own hold at FF is 1.2 ps. Sign-off's slew check does not judge the
+partitions' input pins: a probe on the eleventh pass's trial H found 1
+of 1,094 over 320 ps at SS, 346.6 ps at `u_frontend/ctl_core_hold`, whose
+net has no setup slack left for a buffer (flat timing, which reads that
+slew, passes). The partitions' timing views carry no on-chip variation
+on the partitions' own share of a path (`write_timing_model` leaves the
+derates out), which the top's ECO covers with a 60 ps margin on paths
+into partition inputs and flat timing checks.
+
+## Release 2.0
+
+Release 2.0 is the design and flow of commit 827a6ca, documented in the
+commit that adds this section. Its figures are those of the twelfth
+pass's `make -j3 signoff` from a clean checkout of 827a6ca (run record
+"Twelfth pass"), which also built the hand-off views (`make handoff`) and
+passed their check. Every level is signed off. The release rebuilds from
+its own checkout with `make -j3 signoff` and `make handoff`.
+
+`signoff run signoff/NAME.toml --release` on the same build, each level
+in a run of its own, gave:
+
+| Level | Verdict |
+|---|---|
+| `gridder_tile` | SIGNOFF PASS (29 passed) |
+| `gridder_frontend` | SIGNOFF PASS (29 passed) |
+| `gridder_top` | SIGNOFF PASS (31 passed) |
 
 ## Release 1.0
 
@@ -104,10 +116,9 @@ end's clock slew (65.1 ps against 60 ps at six pins).
 | `gridder_frontend` | SIGNOFF PASS (29 passed) |
 | `gridder_top` | SIGNOFF FAIL (30 passed; failed: electrical, the 186 slew pins, which the release bars count as failed) |
 
-The eighth to eleventh passes came after the release and are not
-releases: they close the front end's clock slew, flat timing and the
-top's sign-off (eleventh pass), but no clean-checkout run of them has
-yet given SIGNOFF PASS on the top.
+The eighth to eleventh passes came after it and are not releases: they
+close the front end's clock slew, flat timing and the top's sign-off,
+which Release 2.0 takes over.
 
 ## Layout of the repository
 
