@@ -197,7 +197,8 @@ to 6 ps, one partition input pin reads 346.6 ps of slew at SS, which
 sign-off does not judge and flat timing passes, and the partitions'
 timing views carry no on-chip variation on the partitions' own paths.
 
-Not run in this pass: any change to the partitions, any new trial of the
-ECO on another route, and ``make ci`` on a local machine (the landing's
-CI runs it).
+``make ci`` ran on a clean clone of commit 787f719 with an empty ``HOME``
+and ``build/`` an empty link: 4 passed, 0 failed, in 8 minutes.
 
+Not run in this pass: any change to the partitions and any new trial of
+the ECO on another route.
