@@ -34,7 +34,7 @@ the macros' power) are estimates.
 |---|---|---|---|
 | Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Twelfth pass, 827a6ca) |
 | Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Twelfth pass) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports and none can be told apart there within the specification (verification document, Mutants) | sign-off `mutants`, `coverage` (Twelfth pass) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Twelfth pass) |
 | Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Twelfth pass, 827a6ca) |
 | Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +0.9 ps, hold +1.2 ps, IR 0.439% (estimate) | `make -j3 signoff` (Twelfth pass, 827a6ca) |
 | Top sign-off | SIGNOFF PASS | **PASS** (30 passed): setup +15.6 ps at SS, hold +15.5 ps in function and +6.3 ps in shift at FF (estimates: typical-only macro views); no pin over the slew or capacitance limit | `make -j3 signoff` (Twelfth pass, 827a6ca) |
@@ -53,11 +53,11 @@ the macros' power) are estimates.
 
 ## Closed and open
 
-Closed: every item of `signoff/pending`, which is now empty: every
-level's sign-off, flat timing in both modes, every own target (the top's
-core register skew since the twelfth pass), the top's power grid, scan,
-crossings, constraints and clock checks, the PLL configuration register's
-timing and the hand-off check.
+Every item of `signoff/pending` is closed, and the file is empty. That
+covers every level's sign-off, flat timing in both modes, every own target
+(the top's core register skew since the twelfth pass), the top's power
+grid, scan, crossings, constraints and clock checks, the PLL configuration
+register's timing and the hand-off check.
 
 Weaknesses found and not closed: every ECO run routes the whole top
 again, so small margins move between runs (the trials of the eleventh
@@ -70,7 +70,10 @@ net has no setup slack left for a buffer (flat timing, which reads that
 slew, passes). The partitions' timing views carry no on-chip variation
 on the partitions' own share of a path (`write_timing_model` leaves the
 derates out), which the top's ECO covers with a 60 ps margin on paths
-into partition inputs and flat timing checks.
+into partition inputs and flat timing checks. Nothing checks that the
+front end's table access serves a pending request in the first free
+cycle, since only an assertion inside the frozen RTL could see it (one
+mutant survives there).
 
 ## Release 2.0
 
