@@ -42,11 +42,12 @@ all-place:
 # hand-off views (make handoff, make handoff-check)
 include flow/handoff.mk
 
-# tool versions, part of every stage's inputs
+# Tool versions, part of every stage's inputs. The stamp is written under the
+# level's lock and through a file of its own, since two makes can reach it at once.
 tools:
 	@mkdir -p $(BUILD)
-	@{ yosys -V; openroad -version; } > $(TOOLS).new
-	@if cmp -s $(TOOLS).new $(TOOLS); then rm $(TOOLS).new; else mv $(TOOLS).new $(TOOLS); fi
+	@flock $(BUILD)/.lock sh -c 'new=$$(mktemp $(TOOLS).XXXXXX) && chmod 644 $$new && { yosys -V; openroad -version; } > $$new && \
+	  if cmp -s $$new $(TOOLS); then rm $$new; else mv $$new $(TOOLS); fi'
 
 synth: tools
 	@mkdir -p $(BUILD)
@@ -136,7 +137,7 @@ clean:
 # checks on every level. Each step's verdict is counted, and every step runs
 # even after one fails.
 CI_OUT := build/ci
-.PHONY: ci ci-bench ci-place ci-early ci-floorplan
+.PHONY: ci ci-bench ci-place ci-early ci-floorplan ci-four-state
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -145,6 +146,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-place || echo "fail place" >> $(CI_OUT)/results
 	@$(MAKE) --no-print-directory ci-floorplan || echo "fail floorplan" >> $(CI_OUT)/results
 	@$(MAKE) --no-print-directory ci-early || echo "fail early" >> $(CI_OUT)/results
+	@$(MAKE) --no-print-directory ci-four-state || echo "fail four-state" >> $(CI_OUT)/results
 	@passed=$$(grep -c '^pass' $(CI_OUT)/results || true); failed=$$(grep -c '^fail' $(CI_OUT)/results || true); \
 	  cat $(CI_OUT)/results; echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
 
@@ -169,6 +171,10 @@ ci-early:
 	signoff run signoff/gridder_top.toml --early build/gridder_top/1_synth.v --out $(CI_OUT)/top_early
 	@echo "pass early" >> $(CI_OUT)/results
 
+ci-four-state:
+	$(MAKE) --no-print-directory four-state
+	@echo "pass four-state" >> $(CI_OUT)/results
+
 # Scan shift through every chain of a level's netlist (make scan-shift
 # LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb), and the RTL's four-state
 # reset check.
@@ -183,8 +189,8 @@ four-state:
 
 # Sign-off of every level from committed files: each level to GDS (the
 # partitions with their views), the whole sign-off run in every mode, the
-# scan shift on the final netlist, our own target checks, and flat timing
-# across both levels. Every step runs even after one fails. A level's
+# scan shift on the final netlist, our own target checks, the four-state
+# reset check, and flat timing across both levels. Every step runs even after one fails. A level's
 # verdict is pass only at SIGNOFF PASS; SIGNOFF OPEN is counted as open,
 # and make signoff fails unless every level passes and every own check
 # passes.
@@ -225,6 +231,8 @@ signoff:
 	@$(MAKE) --no-print-directory $(foreach p,$(PARTITIONS),signoff-$(p)) top-build
 	@$(MAKE) --no-print-directory signoff-gridder_top
 	@cat $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l).results) >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory four-state > $(SIGNOFF_OUT)/four_state.log 2>&1 \
+	  && echo "pass four-state reset check" >> $(SIGNOFF_OUT)/results || echo "fail four-state reset check" >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory flat-timing > $(SIGNOFF_OUT)/flat_timing.log 2>&1 \
 	  && echo "pass flat timing" >> $(SIGNOFF_OUT)/results || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory ir-split > $(SIGNOFF_OUT)/ir_split.log 2>&1 \

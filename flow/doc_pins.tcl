@@ -520,8 +520,7 @@ lappend lines [paragraph "The nearest pads come to [um [dict get $edge_nearest w
 lappend lines ""
 lappend lines ".. part: end"
 
-set temporary $output.new
-set channel [open $temporary w]
+set channel [file tempfile temporary $output.]
 puts $channel [join $lines "\n"]
 close $channel
 file rename -force $temporary $output

@@ -5,6 +5,7 @@ set -euo pipefail
 out=$HANDOFF_OUT
 work=$HANDOFF_WORK
 manifest=$out/manifest.tsv
+draft=$(mktemp "$work/manifest.XXXXXX")
 
 # Status runs without optional locks, so that it never rewrites the index.
 commit=$(git rev-parse HEAD)
@@ -20,7 +21,7 @@ changes=$(git --no-optional-locks status --porcelain)
     sed 's/^/#   /' <<< "$changes"
   fi
   printf 'file\tbytes\tsha256\tcommand\n'
-  (cd "$out" && find . -type f ! -name manifest.tsv ! -name manifest.tsv.new | sed 's|^\./||' | LC_ALL=C sort) |
+  (cd "$out" && find . -type f ! -name manifest.tsv | sed 's|^\./||' | LC_ALL=C sort) |
   while read -r name; do
     record=$work/commands/$name
     if [ ! -f "$record" ]; then
@@ -30,6 +31,6 @@ changes=$(git --no-optional-locks status --porcelain)
     printf '%s\t%s\t%s\t%s\n' "$name" "$(stat -c %s "$out/$name")" \
       "$(sha256sum < "$out/$name" | cut -c1-64)" "$(cat "$record")"
   done
-} > "$manifest.new"
-mv "$manifest.new" "$manifest"
+} > "$draft"
+mv "$draft" "$manifest"
 echo "handoff: $(grep -c $'\t' "$manifest" | awk '{print $1 - 1}') files in $manifest"

@@ -7,6 +7,11 @@ outputs=$2
 inputs=$3
 shift 3
 
+# One stage of a level at a time, whichever make runs it: under make -j the
+# top's build and a partition's sign-off both walk the partition's stages.
+exec 9>"$(dirname "$stamp")/.lock"
+flock 9
+
 # File dates are not used, because a fresh checkout dates every file anew.
 digest=$(
   for file in $inputs; do

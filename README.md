@@ -139,8 +139,9 @@ which Release 2.0 takes over.
 ## Tools
 
 The flow uses the installed Yosys (with `read_slang`), OpenROAD and
-OpenSTA, Verilator, Icarus Verilog and KLayout, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, used where it lies. Sign-off is the
+OpenSTA, Verilator, Icarus Verilog and KLayout, `flock` from util-linux,
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, used where
+it lies. Sign-off is the
 installed `signoff` command, which the project needs and does not wrap.
 
 ## Use
@@ -161,7 +162,9 @@ when the content of its inputs changes. Under `make -j3 signoff` the two
 partitions build side by side (7 threads each) and their sign-off runs go
 on beside the top's build (8 threads); the top's sign-off starts once
 theirs have ended, since it reads their verdicts. Results repeat exactly
-only at those thread counts.
+only at those thread counts. Each stage runs under its level's lock
+(`build/LEVEL/.lock`), so two makes that reach one level wait for each
+other, and the second finds the stage up to date.
 
 ## Test
 
@@ -169,5 +172,5 @@ only at those thread counts.
 
 This is what `.ci/run` calls: sign-off's lock, design, bench, mutant and
 coverage checks on the top, the tile through placement with the floorplan check
-(and a test that the check fails on bad input), and sign-off's early
-constraint checks on every level.
+(and a test that the check fails on bad input), sign-off's early
+constraint checks on every level, and the four-state reset check.
