@@ -166,7 +166,7 @@ because the kit ships Verilog models for RVT only.
 both resets until the PLL locks and checks the top's control outputs for
 4,000 fabric cycles (run record "Four-state start-up of the RTL"). The
 data outputs are checked only while their qualifiers are high, and in this
-idle run they never are.
+idle run they never are. ``make signoff`` and ``make ci`` both run it.
 
 ``make targets LEVEL=...`` measures on the final layout what sign-off does
 not: partition utilization (judged on the placed database, which the core
@@ -195,4 +195,4 @@ missing SPEF, tightened clocks, an unknown cell, a dropped net and missing
 output delays.
 
 The scripts that read final layouts are not part of CI, which stops at
-placement; ``make signoff`` runs them.
+placement; ``make signoff`` runs them, and the four-state check as well.
