@@ -152,14 +152,18 @@ PLL configuration
 
 ``PLL_CONFIG`` (interface document, Register map) drives the PLL's
 ``cfg[15:0]`` pins, and a write reaches them one fabric cycle after its
-data phase. It returns to ``0x00B4`` only when both resets are asserted
-together, and a reset of one domain alone leaves it. That value sets the
-PLL to 180/16 times the reference, so 1.125 GHz from 100 MHz (the PLL model
-takes ``cfg[11:0]`` as the multiplier in sixteenths). In the model a new
-setting drops lock until the PLL has settled again, which the subsystem
-handles as a loss of lock: the core is reset, the open subgrid is lost and
-``ERROR.lock_lost`` is set (interface document, Resets). Software should
-change the setting only with the input idle and the last packet drained.
+data phase. It returns to ``0x00B4`` only when both reset pins are low
+together for at least one fabric cycle, and a reset of one domain alone
+leaves it. That value sets the PLL to 180/16 times the reference, so 1.125
+GHz from 100 MHz (the PLL model takes ``cfg[11:0]`` as the multiplier in
+sixteenths). Only ``cfg[11:0]`` from ``0x06B`` to ``0x0B4`` is supported
+(669 MHz to 1.125 GHz), since at slower settings the reset handshake can
+leave the core out of service (interface document, Register map). In the
+model a new setting drops lock until the PLL has settled again, which the
+subsystem handles as a loss of lock: the core is reset, the open subgrid is
+lost and ``ERROR.lock_lost`` is set (interface document, Resets). Software
+should change the setting only with the input idle and the last packet
+drained.
 
 Start-up
 ~~~~~~~~
@@ -198,7 +202,8 @@ Reset             Minimum assertion                   Acts on
 ================  ==================================  =================================================
 
 These lengths hold with both clocks running (interface document, Resets).
-Both resets together also return ``PLL_CONFIG`` to its start value.
+Both resets together, with the pins low together for at least one fabric
+cycle, also return ``PLL_CONFIG`` to its start value.
 
 Scan
 ----

@@ -135,8 +135,9 @@ Bits        Contents
 
 ``drain_tlast`` is 1 on beat 767 only. ``drain_tvalid`` is 0 outside a
 packet. Once ``drain_tvalid`` is 1 it stays 1, and ``drain_tdata`` and
-``drain_tlast`` stay stable, until the beat is taken. The output can send
-one beat in every fabric cycle in which ``drain_tready`` is 1.
+``drain_tlast`` stay stable, until the beat is taken. At the rated clocks a
+packet, once its first beat is shown, has a beat in every cycle in which
+``drain_tready`` is 1.
 
 Visibility input
 ----------------
@@ -144,7 +145,9 @@ Visibility input
 A beat is taken in each fabric cycle with ``vis_tvalid`` and ``vis_tready``
 both 1. ``vis_tready`` is 0 while either domain is in reset, while the
 crossing is being reset, and until the core has cleared its grid after a
-core reset. At most 8 visibilities wait in the input FIFO.
+core reset, except for the discard of the rest of an open subgrid after a
+loss of core service, which starts at once. At most 8 visibilities wait in
+the input FIFO.
 
 The front end issues one visibility every 16 core cycles while the FIFO
 holds one, the grid is ready and no drain or clear is due. After a
@@ -175,7 +178,8 @@ event at the pins. A write that ends with ERROR may or may not have reached
 its table, and is never carried out after the ERROR.
 
 A core-side transfer completes within 24 fabric cycles while the core is in
-service.
+service, from the edge that takes the address phase to the edge that ends
+the data phase.
 
 Register map
 ------------
@@ -193,7 +197,8 @@ Address      Name              Access  Side         Contents
 0x2000       WEIGHT            RW      core         256 words, channel ``c`` at ``0x2000 + 4*c``
 ===========  ================  ======  ===========  =================================================
 
-Other addresses get ERROR. Unused bits read as 0.
+Other addresses get ERROR. Unused bits read as 0. A write to a read-only
+register gets OKAY and changes nothing.
 
 STATUS:
 
@@ -202,7 +207,9 @@ Bit  Name             Meaning
 ===  ===============  ==============================================================
 0    lock             PLL lock, synchronized to the fabric clock
 1    in_service       the core is out of reset and the crossings are running
-2    ready            the grid is cleared and visibilities are accepted
+2    ready            the core is in service and has cleared its grid after the last
+                      reset or loss of service, so the input takes visibilities. It
+                      stays 1 while subgrids are gridded and drained.
 3    subgrid_open     a beat without ``vis_tlast`` has been taken and its subgrid is still open
 ===  ===============  ==============================================================
 
@@ -213,8 +220,10 @@ Bit  Name             Set when
 ===  ===============  ==============================================================
 0    drain_closed     an output packet was closed early with zero beats after a loss of core service
 1    vis_lost         accepted visibilities were lost by a loss of core service
-2    lock_lost        ``lock`` fell while the core was in service
+2    lock_lost        ``STATUS.lock`` fell to 0 while ``STATUS.in_service`` was 1
 ===  ===============  ==============================================================
+
+Closing a packet early also sets ``vis_lost``.
 
 Kernel table writes are collected in a 128-bit staging register on the
 fabric side. Writes of words 0, 1 and 2 only fill the staging register and
@@ -224,10 +233,24 @@ in one access. Software writes an entry as words 0, 1, 2 and 3 in that
 order. A kernel read returns the addressed word of the entry as stored.
 
 ``PLL_CONFIG`` resets to ``0x00B4`` only when both resets are asserted
-together. A reset of one domain alone leaves it, and the PLL, as they were.
-A write reaches the ``cfg`` pins one fabric cycle after its data phase; a
-read of ``PLL_CONFIG`` at any time after the data phase returns the written
-value.
+together, that is, with both pins low together for at least one fabric
+cycle. A shorter overlap may do either. A reset of one domain alone leaves
+it, and the PLL, as they were. A write reaches the ``cfg`` pins one fabric
+cycle after its data phase; a read of ``PLL_CONFIG`` at any time after the
+data phase returns the written value.
+
+``PLL_CONFIG[11:0]`` sets the core clock to that many sixteenths of the
+reference. Settings from ``0x06B`` to ``0x0B4`` are supported, which with
+the 100 MHz reference and the 1 GHz fabric clock is a core clock of 669 MHz
+to 1.125 GHz, and a core period of at most 1.5 fabric periods. The upper
+end is the clock that timing is signed off at. The lower end comes from the
+reset handshake. After ``core_rst_n`` or ``lock`` returns, the controller
+can drop the crossing hold as little as two fabric periods later, and the
+core leaves reset only if one of its clock edges in that time finds both
+the pin and the hold high. The core period must therefore be under two
+fabric periods, and half a fabric period is kept for the synchronizers.
+Other settings are not supported. At slower ones the subsystem can stay
+out of service after a reset or a relock until the next reset.
 
 Requests that meet on one resource
 ----------------------------------
@@ -254,7 +277,9 @@ Resets
 Each reset pin is synchronized into every domain that it acts on. A crossing
 between the clocks is reset by a handshake, so that both of its halves clear
 together, and its halves are released only when both report that they are
-held. While a crossing is held its ports accept nothing.
+held. While a crossing is held its ports accept nothing, except for the
+discard of the rest of an open subgrid after a loss of core service, which
+starts at once.
 
 ==========================  ====================================================================================
 Event                       Outcome
@@ -269,11 +294,14 @@ Event                       Outcome
                             ``VISIBILITIES`` restart at 0. An open output packet keeps the beat it presents until
                             it is taken and is then closed to 768 beats with zero data and ``drain_tlast``, and
                             ``drain_closed`` is set. If accepted visibilities are lost, ``vis_lost`` is set and
-                            the rest of an open input subgrid is discarded. A waiting core-side AHB access ends
-                            with ERROR.
+                            the rest of an open input subgrid is discarded. A subgrid whose packet has not shown
+                            its first beat when the core loses service is either not sent, with ``vis_lost``
+                            set, or sent as a packet closed early. A waiting core-side AHB access ends with
+                            ERROR.
 ``lock`` falls              As ``core_rst_n`` alone, and ``lock_lost`` is set. The core stays in reset until
                             ``lock`` has returned and every crossing has been reset.
-both resets together        Everything above, and ``PLL_CONFIG`` returns to ``0x00B4``.
+both resets together        Everything above, and ``PLL_CONFIG`` returns to ``0x00B4``. ``ERROR`` reads 0
+                            afterwards.
 ==========================  ====================================================================================
 
 Minimum lengths, with both clocks running:
@@ -285,12 +313,15 @@ Reset              Minimum assertion
 ``core_rst_n``     4 fabric cycles and 4 core cycles
 =================  =============================================
 
-These lengths only need to let each synchronizer see the pin. The rest of
-the sequence then runs by itself: the core stays in reset, and both halves
-of every crossing stay held, until the handshake has gone round both
-domains, which takes at most 16 fabric cycles after the pins are released.
-The grid clear then takes 128 core cycles. ``STATUS.ready`` shows when the
-input takes visibilities again.
+These lengths hold at every supported ``PLL_CONFIG``, and only need to let
+each synchronizer see the pin. The rest of the sequence then runs by
+itself: the core stays in reset, and both halves of every crossing stay
+held, until the handshake has gone round both domains, which takes at most
+16 fabric cycles after the pins are released at the rated clocks. The grid
+clear then takes 128 core cycles. After ``fabric_rst_n`` alone the core
+first waits 48 core cycles while the visibilities already issued leave the
+tiles, so ``STATUS.ready`` returns within 180 fabric cycles of the release.
+``STATUS.ready`` shows when the input takes visibilities again.
 
 Both pins are synchronized by two flops, so the fabric domain leaves reset
 at the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises.

@@ -54,7 +54,8 @@ most 1.0, so
 - ``V_t`` has a magnitude of at most 2^15 and fits 17 bits,
 - ``P_t[j]`` is scaled by 2^1 (shift 14) and fits 18 bits, and
 - each tap ``A_t`` is at most 2^19 in magnitude, so a grid point can take
-  4096 full-scale taps before it wraps at 32 bits.
+  4095 positive or 4096 negative full-scale taps before it wraps at 32
+  bits.
 
 Every shift rounds toward minus infinity. The reference model
 (``model/gridder_model.sv``) computes the same values.

@@ -126,13 +126,6 @@ a pending table request dropped after one cycle             Three runs (workload
 Known weaknesses
 ----------------
 
-- With ``PLL_CONFIG`` multipliers of 46, 30 and 20 (a core clock of about
-  3.5 ns or slower, outside the specified 888.9 ps), the design stayed out
-  of service after a core reset or a relock (STATUS read 0x1). At such
-  speeds the core can see the crossing hold fall no later than its own
-  line fault clears. This came from probe runs on a copy of the bench
-  while the mutants above were studied; the bench does not run those
-  multipliers.
 - A visibility beat taken in the very cycle in which a loss of core service
   reaches the fabric side is dropped. If it was a one-beat subgrid (TLAST
   with no subgrid open), ``vis_lost`` is not set for it.
