@@ -97,7 +97,8 @@
       "+test=core_reset +seed=7",
       "+test=lock_loss +seed=8",
       "+test=both_resets +seed=9",
-      "+test=reset_sweep +seed=10"
+      "+test=reset_sweep +seed=10",
+      "+test=hold_entry +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,7 +25,7 @@ set_output_delay {*}$fabric_side -max 420 [get_ports vis_tready]
 set_output_delay {*}$fabric_side -min 0 [get_ports vis_tready]
 
 # fabric-side control: flops at both ends, 40% each
-set fabric_inputs [get_ports {fabric_rst_n ctl_fabric_hold ctl_accept ctl_core_lost}]
+set fabric_inputs [get_ports {fabric_rst_n ctl_fabric_hold ctl_fabric_reset_next ctl_accept ctl_core_lost}]
 set fabric_outputs [get_ports {ctl_subgrid_open ctl_tlast_taken}]
 set_input_delay {*}$fabric_side -max 400 $fabric_inputs
 set_input_delay {*}$fabric_side -min 0 $fabric_inputs

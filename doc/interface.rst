@@ -160,6 +160,13 @@ subgrid is open on the input, the input goes on taking beats with
 ``vis_tready`` 1 and discards them, up to and including the next beat with
 ``vis_tlast``. The first beat after that starts a new subgrid.
 
+Both pins reach the fabric side through two-flop synchronizers. A beat
+taken at one of the first four rising edges of ``fabric_clk`` after
+``core_rst_n`` or ``lock`` falls can therefore still be lost, and
+``vis_lost`` is then set. From the fifth edge on, the input takes no beat
+until ``STATUS.ready`` is 1 again, apart from the discard. A beat shown
+meanwhile waits, and its subgrid is gridded after the recovery.
+
 AHB-Lite slave
 --------------
 
@@ -323,8 +330,11 @@ first waits 48 core cycles while the visibilities already issued leave the
 tiles, so ``STATUS.ready`` returns within 180 fabric cycles of the release.
 ``STATUS.ready`` shows when the input takes visibilities again.
 
-Both pins are synchronized by two flops, so the fabric domain leaves reset
-at the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` rises.
+Both pins are synchronized by two flops, so the fabric domain enters reset
+at the second rising edge of ``fabric_clk`` after ``fabric_rst_n`` falls
+(the third if the pin changes right at an edge), and ``vis_tready`` is 0
+from that edge on. It leaves reset at the second rising edge after
+``fabric_rst_n`` rises.
 A master on the fabric clock that is released by the same reset must keep
 AHB-Lite and the visibility input idle until then: the first address phase
 or beat may be presented at the third edge. The same holds for the core
@@ -343,38 +353,39 @@ a flop except ``scan_out``.
 gridder_frontend
 ~~~~~~~~~~~~~~~~
 
-=================  =====  ======  ========  ==========================================================
-Port               Dir    Width   Clock     Use
-=================  =====  ======  ========  ==========================================================
-core_clk           in     1                 core clock
-fabric_clk         in     1                 fabric clock
-core_rst_n         in     1       core      core domain reset
-fabric_rst_n       in     1       fabric    fabric domain reset
-vis_tdata          in     72      fabric    record bits 71:0
-vis_tvalid         in     1       fabric
-vis_tlast          in     1       fabric
-vis_tready         out    1       fabric
-ctl_fabric_hold    in     1       fabric    hold the FIFO's write half and clear its pointer
-ctl_accept         in     1       fabric    the core is ready for visibilities
-ctl_core_lost      in     1       fabric    one-cycle pulse: core service was lost
-ctl_subgrid_open   out    1       fabric    a subgrid is open on the input
-ctl_tlast_taken    out    1       fabric    one-cycle pulse: a beat with TLAST was taken into the FIFO
-ctl_core_hold      in     1       core      hold the FIFO's read half and clear its pointer
-ctl_stop           in     1       core      issue nothing new
-ctl_tiles_ready    in     1       core      every tile has cleared its grid
-ctl_drain_done     in     1       core      one-cycle pulse: the drain and clear after TLAST are done
-tbl_req            in     1       core      table request, held until acknowledged
-tbl_write          in     1       core      1 for a write
-tbl_sel            in     2       core      0 kernel, 1 weight, 2 counters
-tbl_index          in     8       core      phase, channel, or counter (0 DROPPED, 1 VISIBILITIES)
-tbl_wdata          in     128     core      kernel entry, or weight in bits 31:0
-tbl_ack            out    1       core      one-cycle pulse: request done, ``tbl_rdata`` valid
-tbl_rdata          out    128     core      entry read, or weight or counter in bits 31:0
-bcast_*            out            core      broadcast bus, below
-scan_en            in     1       scan
-scan_in            in     8       scan
-scan_out           out    8       scan
-=================  =====  ======  ========  ==========================================================
+=====================  =====  ======  ========  ==========================================================
+Port                   Dir    Width   Clock     Use
+=====================  =====  ======  ========  ==========================================================
+core_clk               in     1                 core clock
+fabric_clk             in     1                 fabric clock
+core_rst_n             in     1       core      core domain reset
+fabric_rst_n           in     1       fabric    fabric domain reset
+vis_tdata              in     72      fabric    record bits 71:0
+vis_tvalid             in     1       fabric
+vis_tlast              in     1       fabric
+vis_tready             out    1       fabric
+ctl_fabric_hold        in     1       fabric    hold the FIFO's write half and clear its pointer
+ctl_fabric_reset_next  in     1       fabric    the fabric domain is in reset in the next cycle
+ctl_accept             in     1       fabric    the input may take visibilities in the next cycle
+ctl_core_lost          in     1       fabric    one-cycle pulse: core service was lost
+ctl_subgrid_open       out    1       fabric    a subgrid is open on the input
+ctl_tlast_taken        out    1       fabric    one-cycle pulse: a beat with TLAST was taken into the FIFO
+ctl_core_hold          in     1       core      hold the FIFO's read half and clear its pointer
+ctl_stop               in     1       core      issue nothing new
+ctl_tiles_ready        in     1       core      every tile has cleared its grid
+ctl_drain_done         in     1       core      one-cycle pulse: the drain and clear after TLAST are done
+tbl_req                in     1       core      table request, held until acknowledged
+tbl_write              in     1       core      1 for a write
+tbl_sel                in     2       core      0 kernel, 1 weight, 2 counters
+tbl_index              in     8       core      phase, channel, or counter (0 DROPPED, 1 VISIBILITIES)
+tbl_wdata              in     128     core      kernel entry, or weight in bits 31:0
+tbl_ack                out    1       core      one-cycle pulse: request done, ``tbl_rdata`` valid
+tbl_rdata              out    128     core      entry read, or weight or counter in bits 31:0
+bcast_*                out            core      broadcast bus, below
+scan_en                in     1       scan
+scan_in                in     8       scan
+scan_out               out    8       scan
+=====================  =====  ======  ========  ==========================================================
 
 ``tbl_req`` falls in the cycle after ``tbl_ack`` and rises again no sooner
 than the cycle after that. ``tbl_ack`` comes 2 to 5 core cycles after

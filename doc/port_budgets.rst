@@ -64,8 +64,9 @@ table access          ``tbl_req``, ``tbl_write``, ``tbl_sel``,  core_clk    533.
 control, core side    ``ctl_core_hold``, ``ctl_stop``,          core_clk    533.8        355          own, top, flat
                       ``ctl_tiles_ready``, ``ctl_drain_done``
                       in
-control, fabric side  ``ctl_fabric_hold``, ``ctl_accept``,      fabric_clk  600          400          own, top, flat
-                      ``ctl_core_lost`` in,
+control, fabric side  ``ctl_fabric_hold``,                      fabric_clk  600          400          own, top, flat
+                      ``ctl_fabric_reset_next``,
+                      ``ctl_accept``, ``ctl_core_lost`` in,
                       ``ctl_subgrid_open``,
                       ``ctl_tlast_taken`` out
 scan                  ``scan_en``, ``scan_in`` in,              core_clk    533.8        355          own, top, flat

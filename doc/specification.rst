@@ -70,9 +70,12 @@ The FIFO holds 8 records of 73 bits (the 72 record bits and TLAST) in flops
 written on the fabric clock. Its write and read pointers are 4-bit Gray
 counts, each synchronized into the other domain by two flops. The storage
 flops are the input registers behind the visibility pins. ``vis_tready``
-is a flop whose next value is 1 when the FIFO will have a free entry in
-the next cycle, the crossing is not held, ``ctl_accept`` is 1 and the input
-is not discarding.
+is a flop. Its next value is 1 when the FIFO will have a free entry in the
+next cycle and ``ctl_accept`` is 1, or when the input is discarding, and
+never while ``ctl_fabric_reset_next`` is 1. The top drives both inputs from
+the next cycle's state of the reset controller and the fabric reset
+synchronizer, so ``vis_tready`` falls at the same edge at which the
+crossing is held or the fabric domain enters reset.
 
 Issue
 ~~~~~
@@ -811,4 +814,7 @@ runs from a random start state fired them while the core domain still ran
 from its power-up state. A later change to ``rtl/`` needs a reason from a
 sign-off report, a design review or a failing test, and its run record
 names that reason. Changes to the flow, the constraints and the sign-off
-configurations go on as before.
+configurations go on as before. One such change has been made, for a
+failing test: the input's ready flop now loads from the next cycle's hold
+and fabric reset, so no beat is taken in the first cycle of either (run
+record "Thirteenth pass").

@@ -15,8 +15,8 @@ the synchronized reset acts.
 Runs
 ----
 
-The runs are the ``plusargs`` entries of ``design.json``. All ten take about
-5 s of Verilator time together.
+The runs are the ``plusargs`` entries of ``design.json``. All eleven take
+about 5 s of Verilator time together.
 
 ==================  ===========================================================================
 Run                 What it covers
@@ -29,7 +29,10 @@ edges               footprints over every edge and corner, ``DROPPED`` and ``VIS
 tables              kernel staging, table write and read-back at full rate, register map,
                     ERROR responses, AHB-Lite sequences
 backpressure        ``drain_tready`` low for 1,000 cycles, toggling every cycle, random, high
-fabric_reset        ``fabric_rst_n`` alone at minimum length in every input and drain state
+fabric_reset        ``fabric_rst_n`` alone at minimum length in every input and drain state,
+                    and once with beats shown back to back across the fall: ``vis_tready``
+                    is 0 from the edge at which the fabric domain enters reset (checked in
+                    every run)
 core_reset          ``core_rst_n`` alone in mid-subgrid, mid-drain and during an AHB wait; the
                     input takes nothing while the grid clears
 lock_loss           loss of lock in the same places, and a two-cycle loss during a drain
@@ -37,6 +40,12 @@ both_resets         both resets from a random start and from traffic, with a tra
                     first cycle after the fabric domain leaves reset
 reset_sweep         each reset at every offset across a core-side AHB transfer and an input
                     FIFO transfer
+hold_entry          from an idle input, the first beat of a 6-beat and of a 1-beat subgrid
+                    shown at each fabric cycle from 2 before to 8 after ``core_rst_n`` or
+                    ``lock`` falls: every beat taken reaches a packet or sets ``vis_lost``, a
+                    subgrid whose beats all waited is gridded after the recovery, and
+                    ``vis_tready`` is 0 from the fifth edge until the core is back in
+                    service, apart from the discard
 ==================  ===========================================================================
 
 Mutants
@@ -126,13 +135,16 @@ a pending table request dropped after one cycle             Three runs (workload
 Known weaknesses
 ----------------
 
-- A visibility beat taken in the very cycle in which a loss of core service
-  reaches the fabric side is dropped. If it was a one-beat subgrid (TLAST
-  with no subgrid open), ``vis_lost`` is not set for it.
 - The front end's table access is not checked for taking a pending
   request in the first free cycle. Only an assertion inside the front end
-  could see it, and the frozen RTL has none, so the third survivor above
-  stands.
+  could see it, and the RTL has none, so the third survivor above stands.
+- Every reset pin changes 0.1 ns after a fabric edge, so the synchronizers'
+  extra cycle for a pin that changes right at an edge is never run.
+- The hold_entry run starts each loss 0.1 ns after a fabric edge, from an
+  idle input with the FIFO empty, and does not cover ``fabric_rst_n``.
+  Its ``vis_tready`` check starts at the fifth edge, which the interface
+  allows, so a beat taken at the fourth edge and lost is caught only by
+  the ``vis_lost`` check.
 - Sizes of 2 and 4 Taylor terms were run only on the workload, subgrids,
   edges and core_reset runs, with a scratch copy of the package.
 - The 32-bit counters are not run to their wrap, ``drain_tvalid`` between

@@ -31,7 +31,8 @@ module gridder_control
   output logic         fabric_hold,
   output logic         core_hold,
   output logic         core_lost,
-  output logic         accept,
+  output logic         accept_next,
+  output logic         fabric_reset_next,
 
   // status
   input  logic         core_ready,
@@ -56,6 +57,9 @@ module gridder_control
   logic         hold_request;
   logic         reset_request;
   logic         service;
+  logic         service_next;
+  logic         accept;
+  logic         fabric_rst_next_n;
   logic         lock_lost;
   logic         core_acknowledge;
   logic         core_ready_fabric;
@@ -86,10 +90,11 @@ module gridder_control
 
   // resets and crossing holds
   gridder_reset_sync u_fabric_reset_sync (
-    .clk       (fabric_clk),
-    .test_mode (test_mode),
-    .rst_in_n  (fabric_rst_pin_n),
-    .rst_out_n (fabric_rst_n)
+    .clk        (fabric_clk),
+    .test_mode  (test_mode),
+    .rst_in_n   (fabric_rst_pin_n),
+    .rst_out_n  (fabric_rst_n),
+    .rst_next_n (fabric_rst_next_n)
   );
 
   gridder_reset_ctrl u_reset_ctrl (
@@ -102,6 +107,7 @@ module gridder_control
     .hold_request     (hold_request),
     .reset_request    (reset_request),
     .service          (service),
+    .service_next     (service_next),
     .core_lost        (core_lost),
     .lock_lost        (lock_lost)
   );
@@ -119,6 +125,7 @@ module gridder_control
   );
 
   assign fabric_hold = !service;
+  assign fabric_reset_next = !fabric_rst_next_n;
 
   // PLL
   assign full_rst_n = fabric_rst_n || core_pin_high;
@@ -162,7 +169,10 @@ module gridder_control
     .sync_out (core_ready_fabric)
   );
 
+  // The input's ready flop loads from the next cycle's state, so that it
+  // falls at the very edge at which the crossing is held or reset.
   assign accept = core_ready_fabric && service;
+  assign accept_next = core_ready_fabric && service_next;
 
   gridder_control_errors u_errors (
     .fabric_clk    (fabric_clk),

@@ -20,6 +20,7 @@ module gridder_frontend
 
   // fabric-side control
   input  logic                            ctl_fabric_hold,
+  input  logic                            ctl_fabric_reset_next,
   input  logic                            ctl_accept,
   input  logic                            ctl_core_lost,
   output logic                            ctl_subgrid_open,
@@ -89,21 +90,22 @@ module gridder_frontend
 
   // input FIFO
   gridder_frontend_fifo_write u_fifo_write (
-    .fabric_clk       (fabric_clk),
-    .fabric_rst_n     (fabric_rst_n),
-    .scan_en          (scan_en),
-    .vis_tdata        (vis_tdata),
-    .vis_tvalid       (vis_tvalid),
-    .vis_tlast        (vis_tlast),
-    .vis_tready       (vis_tready),
-    .ctl_fabric_hold  (ctl_fabric_hold),
-    .ctl_accept       (ctl_accept),
-    .ctl_core_lost    (ctl_core_lost),
-    .ctl_subgrid_open (ctl_subgrid_open),
-    .ctl_tlast_taken  (ctl_tlast_taken),
-    .read_pointer     (read_pointer),
-    .write_pointer    (write_pointer),
-    .entries          (entries)
+    .fabric_clk            (fabric_clk),
+    .fabric_rst_n          (fabric_rst_n),
+    .scan_en               (scan_en),
+    .vis_tdata             (vis_tdata),
+    .vis_tvalid            (vis_tvalid),
+    .vis_tlast             (vis_tlast),
+    .vis_tready            (vis_tready),
+    .ctl_fabric_hold       (ctl_fabric_hold),
+    .ctl_fabric_reset_next (ctl_fabric_reset_next),
+    .ctl_accept            (ctl_accept),
+    .ctl_core_lost         (ctl_core_lost),
+    .ctl_subgrid_open      (ctl_subgrid_open),
+    .ctl_tlast_taken       (ctl_tlast_taken),
+    .read_pointer          (read_pointer),
+    .write_pointer         (write_pointer),
+    .entries               (entries)
   );
 
   gridder_frontend_fifo_read u_fifo_read (

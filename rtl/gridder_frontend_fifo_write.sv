@@ -19,6 +19,7 @@ module gridder_frontend_fifo_write
   output logic                          vis_tready,
 
   input  logic                          ctl_fabric_hold,
+  input  logic                          ctl_fabric_reset_next,
   input  logic                          ctl_accept,
   input  logic                          ctl_core_lost,
   output logic                          ctl_subgrid_open,
@@ -98,9 +99,11 @@ module gridder_frontend_fifo_write
   assign open_next = take ? !vis_tlast : ctl_subgrid_open;
   assign discard_next = (discard_q && !(take && vis_tlast)) || (ctl_core_lost && open_next);
 
-  // ready for the next cycle, counting this cycle's write
+  // Ready for the next cycle, counting this cycle's write. ctl_accept and
+  // ctl_fabric_reset_next already give the next cycle's hold and reset, so
+  // no beat is taken in the first cycle of either.
   assign used_after_write = {1'b0, write_binary_q - read_binary_sync} + {4'b0000, store};
-  assign ready_next = discard_next || (!ctl_fabric_hold && ctl_accept && used_after_write < 5'd8);
+  assign ready_next = !ctl_fabric_reset_next && (discard_next || (ctl_accept && used_after_write < 5'd8));
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin

@@ -15,6 +15,7 @@ module gridder_reset_ctrl (
   output logic hold_request,
   output logic reset_request,
   output logic service,
+  output logic service_next,
   output logic core_lost,
   output logic lock_lost
 );
@@ -107,6 +108,7 @@ module gridder_reset_ctrl (
   assign hold_request  = hold_q;
   assign reset_request = reset_request_q;
   assign service       = state_q == RUN;
+  assign service_next  = fabric_rst_n && state_d == RUN;
   assign core_lost     = core_lost_q;
   assign lock_lost     = lock_lost_q;
 

@@ -181,17 +181,54 @@ module gridder_tb;
   int seed;
   realtime watchdog_ns;
 
-  // edges seen with each reset pin low
+  // edges seen with each reset pin low, and with fabric_rst_n high
   int unsigned fabric_low_edges = 0;
+  int unsigned fabric_high_edges = 0;
   int unsigned core_low_edges = 0;
+
+  // Edge 1 is the first to see fabric_rst_n low. The domain enters reset at edge 2 and leaves
+  // it at the second edge that sees the pin high, so vis_tready is 0 in every cycle between.
+  localparam int FABRIC_SYNC_EDGES = 2;
+
+  // The input stays shut at least through the 128-cycle grid clear, 114 fabric cycles at
+  // 1.125 GHz, which follows the reset handshake and so starts after the pin is released.
+  localparam int FABRIC_REOPEN_CYCLES = 114;
+
+  // fabric reset state
+  bit fabric_shut = 0;
+  bit fabric_ready_at_fall = 0;
+  bit fabric_shown_across = 0;
 
   // vis_tready is 0 once either reset has had time to act
   always @(posedge fabric_clk) begin
     fabric_low_edges <= (fabric_rst_n === 1'b0) ? fabric_low_edges + 1 : 0;
+    fabric_high_edges <= (fabric_rst_n === 1'b1) ? fabric_high_edges + 1 : 0;
     core_low_edges <= (core_rst_n === 1'b0) ? core_low_edges + 1 : 0;
-    if (checks_on && fabric_low_edges >= 3 && vis_tready !== 1'b0) begin
-      fail("vis_tready is not 0 while fabric_rst_n is asserted");
+
+    // fabric reset
+    if (checks_on && fabric_rst_n === 1'b0 && fabric_low_edges == 0) begin
+      fabric_ready_at_fall = vis_tready === 1'b1;
+      fabric_shown_across = 0;
     end
+    if (checks_on && fabric_rst_n === 1'b0 && fabric_low_edges == FABRIC_SYNC_EDGES) begin
+      fabric_shown_across = fabric_ready_at_fall && vis_tvalid === 1'b1;
+    end
+    if (checks_on && fabric_rst_n === 1'b0 && fabric_low_edges >= FABRIC_SYNC_EDGES) fabric_shut = 1;
+    if (fabric_shut && vis_tready !== 1'b0) begin
+      if (fabric_rst_n !== 1'b1) begin
+        fail($sformatf("vis_tready is %b at edge %0d after fabric_rst_n fell, with the fabric domain in reset",
+                       vis_tready, fabric_low_edges + 1));
+      end else if (fabric_high_edges < FABRIC_SYNC_EDGES) begin
+        fail($sformatf("vis_tready is %b at edge %0d after fabric_rst_n rose, with the fabric domain in reset",
+                       vis_tready, fabric_high_edges + 1));
+      end else if (fabric_high_edges + 1 < FABRIC_REOPEN_CYCLES) begin
+        fail($sformatf("vis_tready is %b at edge %0d after fabric_rst_n rose, before the grid clear could end",
+                       vis_tready, fabric_high_edges + 1));
+      end
+      fabric_shut = 0;
+    end
+
+    // core reset
     if (checks_on && core_low_edges >= 6 && vis_tready !== 1'b0 && !gridder_tb_scoreboard::input_open
         && !gridder_tb_scoreboard::discarding && !gridder_tb_scoreboard::loss_window) begin
       fail("vis_tready is 1 while core_rst_n is asserted and no subgrid is being discarded");
@@ -1059,6 +1096,8 @@ module gridder_tb;
   endtask
 
   task automatic test_fabric_reset();
+    int discarded;
+
     start_run(32, 16);
     set_pll_config(PLL_CONFIG_OTHER);
     sink_mode = READY_ALWAYS;
@@ -1110,6 +1149,25 @@ module gridder_tb;
     fabric_reset(RESET_MIN_CYCLES);
     sink_mode = READY_ALWAYS;
     after_fabric_reset("fabric reset with the output stalled");
+
+    // Beats shown through the fall by a master that the reset leaves running, into a nearly
+    // empty FIFO: edges 1 and 2 may still take beats, edge 3 must not. The beats left over
+    // wait and form a subgrid of their own after the recovery.
+    wait_quiet();
+    discarded = gridder_tb_scoreboard::discarded_total;
+    vis_outside_reset = 1;
+    stimulus::push_subgrid(16, PLACE_RANDOM);
+    while (vis_queue.size() > 14) @(posedge fabric_clk);
+    fabric_reset(RESET_MIN_CYCLES);
+    vis_outside_reset = 0;
+    if (!fabric_shown_across) fail("no beat shown at edge 3 after fabric_rst_n fell with the input ready");
+    note($sformatf("%0d beats taken after fabric_rst_n fell, and flushed",
+                   gridder_tb_scoreboard::discarded_total - discarded));
+    wait_ready();
+    wait_packets();
+    check_subgrid_open(0, "beats shown through a fabric reset");
+    check_error_bits(0, 0, 0, "beats shown through a fabric reset");
+    check_counters("beats shown through a fabric reset");
 
     vis_hold_valid = 0;
     stimulus::push_subgrid(20, PLACE_RANDOM);
@@ -1446,6 +1504,171 @@ module gridder_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // run: hold entry
+
+  // Edges are numbered from the last fabric edge before the loss at the pins, which is edge 0.
+  // A beat taken at one of the first four edges after core_rst_n or lock falls may still be
+  // lost. From the fifth on, the input takes nothing until the core is back, bar the discard.
+  localparam int HOLD_START_EDGE = -3;
+  localparam int HOLD_FIRST_OFFSET = -2;
+  localparam int HOLD_LAST_OFFSET = 8;
+  localparam int HOLD_SHUT_CORE = 5;
+  localparam int HOLD_SHUT_LOCK = 6;
+  localparam int HOLD_SUBGRID_BEATS = 6;
+
+  bit hold_watch = 0;
+  bit hold_shut = 0;
+  int unsigned hold_base = 0;
+  int hold_shut_edge = 0;
+  bit hold_open = 0;
+  bit hold_ready_seen = 0;
+  int hold_ready_edge = 0;
+  int hold_taken[$];
+
+  // takes and vis_tready around one loss
+  always @(posedge fabric_clk) begin : hold_monitor
+    int edge_number;
+    if (hold_watch) begin
+      edge_number = int'(cycle - hold_base);
+      if (hold_shut && edge_number >= hold_shut_edge && vis_tready !== 1'b0 && !hold_open && !hold_ready_seen) begin
+        hold_ready_seen = 1;
+        hold_ready_edge = edge_number;
+        note($sformatf("vis_tready is %b at edge %0d with the crossing held and no subgrid open", vis_tready,
+                       edge_number));
+      end
+      if (vis_tvalid === 1'b1 && vis_tready === 1'b1) begin
+        hold_taken.push_back(edge_number);
+        hold_open = !vis_tlast;
+      end
+    end
+  end
+
+  function automatic string hold_taken_text();
+    string text;
+    text = "";
+    foreach (hold_taken[k]) begin
+      if (k > 0) text = {text, " "};
+      text = {text, $sformatf("%0d", hold_taken[k])};
+    end
+    return text;
+  endfunction
+
+  // one loss just after edge 0, the first beat shown just after edge offset
+  task automatic hold_entry_case(bit by_lock, int beats, int offset);
+    bit [31:0] status;
+    bit [31:0] bits;
+    bit down_seen;
+    bit delivered;
+    bit waited;
+    int gridded;
+    int discarded;
+    int packets;
+    int closed;
+    int unsigned started;
+    string loss;
+    string outcome;
+    string where;
+    string problems;
+
+    loss = "core_rst_n";
+    if (by_lock) loss = "loss of lock";
+    where = $sformatf("%s, %0d-beat subgrid shown after edge %0d", loss, beats, offset);
+    wait_packets();
+    gridded = gridder_tb_scoreboard::gridded_total;
+    discarded = gridder_tb_scoreboard::discarded_total;
+    packets = gridder_tb_scoreboard::packets_checked;
+    closed = gridder_tb_scoreboard::packets_closed;
+
+    // edge numbering starts here
+    after_edge();
+    hold_base = cycle - HOLD_START_EDGE - 1;
+    hold_shut_edge = by_lock ? HOLD_SHUT_LOCK : HOLD_SHUT_CORE;
+    hold_open = 0;
+    hold_ready_seen = 0;
+    hold_taken.delete();
+    hold_watch = 1;
+    hold_shut = 1;
+
+    fork
+      begin
+        repeat (-1 - HOLD_START_EDGE) after_edge();
+        lose_core(by_lock);
+      end
+      begin
+        repeat (offset - 1 - HOLD_START_EDGE) after_edge();
+        stimulus::push_subgrid(beats, PLACE_INSIDE);
+      end
+    join
+
+    // The shut window ends when STATUS shows the core back in service, not when it shows ready:
+    // a waiting beat is taken as soon as the input opens, before any read could show ready.
+    started = cycle;
+    down_seen = 0;
+    forever begin
+      read_status(status);
+      if (!status[STATUS_IN_SERVICE]) down_seen = 1;
+      if (down_seen && status[STATUS_IN_SERVICE]) break;
+      if (cycle - started > READY_TIMEOUT) fail($sformatf("%s: STATUS 0x%0h, in service not left and regained", where,
+                                                          status));
+    end
+    hold_shut = 0;
+
+    wait_ready();
+    wait_source_empty();
+
+    // a TLAST subgrid taken before the loss leaves a packet that never starts
+    gridder_tb_scoreboard::tracker::drop_lost();
+    wait_packets();
+    hold_watch = 0;
+
+    // every beat taken is in a packet, or vis_lost says it was lost
+    gridded = gridder_tb_scoreboard::gridded_total - gridded;
+    discarded = gridder_tb_scoreboard::discarded_total - discarded;
+    packets = gridder_tb_scoreboard::packets_checked - packets;
+    closed = gridder_tb_scoreboard::packets_closed - closed;
+    delivered = gridded == beats && discarded == 0 && packets == 1 && closed == 0;
+    waited = hold_taken.size() == 0 || hold_taken[0] >= hold_shut_edge;
+    read_error_bits(bits);
+    problems = "";
+    if (hold_ready_seen) begin
+      problems = {problems, $sformatf("; vis_tready 1 at edge %0d while held, with no subgrid open", hold_ready_edge)};
+    end
+    if (waited && !delivered) problems = {problems, "; the subgrid waited out the hold but was not gridded"};
+    if (bits[ERROR_VIS_LOST] == delivered) begin
+      problems = {problems, $sformatf("; vis_lost is %0d, expected %0d", bits[ERROR_VIS_LOST], !delivered)};
+    end
+    if (bits[ERROR_DRAIN_CLOSED]) problems = {problems, "; drain_closed set with no packet open"};
+    if (bits[ERROR_LOCK_LOST] != by_lock) problems = {problems, $sformatf("; lock_lost is %0d", bits[ERROR_LOCK_LOST])};
+    outcome = "lost";
+    if (delivered) outcome = "gridded";
+    note($sformatf("hold entry, %s: taken at edges %s, %s, ERROR 0x%0h", where, hold_taken_text(), outcome, bits));
+    if (problems != "") begin
+      fail($sformatf("hold entry, %s: taken at edges %s, %0d gridded, %0d discarded, %0d packets; ERROR reads 0x%0h%s",
+                     where, hold_taken_text(), gridded, discarded, packets, bits, problems));
+    end
+
+    check_error_bits(bits[ERROR_DRAIN_CLOSED], bits[ERROR_VIS_LOST], bits[ERROR_LOCK_LOST], where);
+    check_subgrid_open(0, where);
+  endtask
+
+  task automatic test_hold_entry();
+    start_run(16, 8);
+    sink_mode = READY_ALWAYS;
+    vis_hold_valid = 1;
+
+    for (int by_lock = 0; by_lock < 2; by_lock++) begin
+      for (int offset = HOLD_FIRST_OFFSET; offset <= HOLD_LAST_OFFSET; offset++) begin
+        hold_entry_case(by_lock, HOLD_SUBGRID_BEATS, offset);
+        hold_entry_case(by_lock, 1, offset);
+      end
+    end
+
+    vis_hold_valid = 0;
+    stimulus::push_subgrid(10, PLACE_RANDOM);
+    end_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
 
   bit started = 0;
 
@@ -1459,12 +1682,13 @@ module gridder_tb;
       "workload":     watchdog_ns = 80000;
       "tables":       watchdog_ns = 60000;
       "reset_sweep":  watchdog_ns = 80000;
+      "hold_entry":   watchdog_ns = 80000;
       default:        watchdog_ns = 40000;
     endcase
 
     case (test_name)
       "workload", "subgrids", "edges", "tables", "backpressure", "fabric_reset", "core_reset", "lock_loss",
-      "both_resets", "reset_sweep": started = 1;
+      "both_resets", "reset_sweep", "hold_entry": started = 1;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1519,6 +1743,11 @@ module gridder_tb;
   initial begin
     wait (started);
     if (test_name == "reset_sweep") test_reset_sweep();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "hold_entry") test_hold_entry();
   end
 
 endmodule

@@ -105,6 +105,9 @@ package gridder_tb_pkg;
   int vis_gap_percent = 30;
   int vis_gap_max = 3;
 
+  // the source as a master that fabric_rst_n does not reset, showing beats through it
+  bit vis_outside_reset = 0;
+
   // accept times, kept while a measurement is open
   bit measure_accepts = 0;
   int unsigned measure_stalls = 0;

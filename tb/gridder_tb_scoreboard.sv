@@ -165,11 +165,16 @@ package gridder_tb_scoreboard;
       expected.delete();
     endfunction
 
-    // first beat of a packet: the oldest that is still due
-    static function void start_packet(bit fabric_low);
+    // packets lost at a loss of core service and now past their grace
+    static function void drop_lost();
       while (expected.size() > 0 && expected[0].lost && cycle >= expected[0].lost_cycle) begin
         void'(expected.pop_front());
       end
+    endfunction
+
+    // first beat of a packet: the oldest that is still due
+    static function void start_packet(bit fabric_low);
+      drop_lost();
       if (expected.size() == 0) begin
         if (!(fabric_low || fabric_reset_active)) begin
           fail("drain_tvalid rose with no packet due");

@@ -43,7 +43,7 @@ module gridder_tb_vis_source
       end
 
       // next beat, or keep the one shown until it is taken
-      if (fabric_rst_n !== 1'b1) begin
+      if (fabric_rst_n !== 1'b1 && !vis_outside_reset) begin
         vis_presenting = 0;
         gap = -1;
       end else if (!vis_presenting && vis_queue.size() > 0) begin
@@ -71,7 +71,7 @@ module gridder_tb_vis_source
         tvalid = 1'($urandom);
         tlast = 1'($urandom);
         tdata = {$urandom, $urandom, $urandom, $urandom};
-      end else if (vis_presenting && fabric_rst_n === 1'b1) begin
+      end else if (vis_presenting && (fabric_rst_n === 1'b1 || vis_outside_reset)) begin
         tvalid = 1;
         tlast = shown_last;
         tdata = shown_data;
@@ -85,7 +85,7 @@ module gridder_tb_vis_source
 
   // TVALID falls as soon as the reset is asserted
   always @(negedge fabric_rst_n) begin
-    if (!scramble) tvalid = 0;
+    if (!scramble && !vis_outside_reset) tvalid = 0;
   end
 
 endmodule
