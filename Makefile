@@ -85,12 +85,13 @@ place: pdn
 	  env CHECKPOINT=$(BUILD)/3_pdn.odb $(OPENROAD) -log $(BUILD)/4_place.log flow/place.tcl
 
 # Only the top has steps of its own: the lane fences, clock trunks, its
-# repair on global routes and its ECO.
+# repair on global routes and its ECO. A level's own ECO steps are
+# flow/eco_LEVEL.tcl.
 TOP_ONLY = $(if $(filter gridder_top,$(LEVEL)),$(1))
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_insert.tcl $(call TOP_ONLY,flow/top_floorplan.tcl)
 CTS_SCRIPTS = flow/cts.tcl $(call TOP_ONLY,flow/clock_trunks.tcl flow/clock_tap_procs.tcl)
 ROUTE_SCRIPTS = flow/route.tcl $(call TOP_ONLY,flow/top_route_repair.tcl)
-ECO_SCRIPTS = flow/eco.tcl $(call TOP_ONLY,flow/eco_gridder_top.tcl flow/clock_tap_procs.tcl)
+ECO_SCRIPTS = flow/eco.tcl $(wildcard flow/eco_$(LEVEL).tcl) $(call TOP_ONLY,flow/clock_tap_procs.tcl)
 
 cts: place
 	@$(STAMP) $(BUILD)/5_cts.stamp \

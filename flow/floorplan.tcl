@@ -158,6 +158,11 @@ set die_height [snap_up [expr {$core_height + 2 * $core_margin}] $die_grid]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set die_width [snap_up [expr {$core_area / $core_height + 2 * $core_margin}] 0.432]
 
+# A frozen outline is a ceiling: the width steps down to stay within it.
+if {[info exists die_area_max] && $die_width * $die_height > $die_area_max} {
+  set die_width [snap_down [expr {$die_area_max / $die_height}] 0.432]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

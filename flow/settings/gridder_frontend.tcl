@@ -9,6 +9,10 @@ set utilization_tolerance 0.02
 set area_growth 1.09
 # The front end stands in the west column of the top, under the AHB slave.
 set aspect_ratio 2.0
+# The outline was fixed at RTL freeze (74.74 x 149.04 um). A later netlist
+# came out a little larger, and its derived width one 0.432 um step wider
+# (75.17 um, 11203 um2).
+set die_area_max 11139
 set core_margin 2.16
 set die_grid 2.16
 
