@@ -2,19 +2,19 @@ name,figure,value
 gridder_frontend,bench_core_cycles_per_visibility,16
 gridder_frontend,bench_drain_fabric_cycles,768
 gridder_frontend,bench_fill_core_cycles,55
-gridder_frontend,cell_area_um2,4078.23
+gridder_frontend,cell_area_um2,4169.25
 gridder_frontend,core_area_um2,10190.6
 gridder_frontend,die_area_um2,11138.7
 gridder_frontend,excepted_endpoints,172
 gridder_frontend,exceptions,6
-gridder_frontend,hold_slack_ns,0.001204
+gridder_frontend,hold_slack_ns,0.008122
 gridder_frontend,max_delays_ns,0.888
 gridder_frontend,period_ns,0.8888
-gridder_frontend,power_mw,18.0275
-gridder_frontend,setup_slack_ns,0.00094
-gridder_frontend,synth_cells,25133
+gridder_frontend,power_mw,18.1614
+gridder_frontend,setup_slack_ns,0.005028
+gridder_frontend,synth_cells,25462
 gridder_frontend,timed_endpoints,13312
-gridder_frontend,wire_length_um,162927
+gridder_frontend,wire_length_um,165848
 gridder_tile,bench_core_cycles_per_visibility,16
 gridder_tile,bench_drain_fabric_cycles,768
 gridder_tile,bench_fill_core_cycles,55

@@ -89,6 +89,6 @@ reason = "FIFO entries, read only once the synchronized write pointer shows them
 
 [[crossing]]
 scheme = "other"
-from = ["u_fifo_write.*", "ctl_subgrid_open_reg", "ctl_tlast_taken_reg", "vis_tready_reg"]
+from = ["u_fifo_write.*", "ctl_tlast_taken_reg"]
 to = ["scan_out"]
-reason = "the last flop of a scan chain drives scan_out, which carries data only while shifting on the one scan clock; chains are stitched by placement, so any fabric-side flop can end one"
+reason = "the last flop of a scan chain drives scan_out, which carries data only while shifting on the one scan clock; chains are stitched by placement, and these are the fabric-side flops that end one in this layout"
