@@ -1,9 +1,9 @@
 # Lakeshore-GRD implementation flow, one level at a time (make place LEVEL=gridder_tile)
 
 LEVEL ?= gridder_tile
-# Results repeat exactly only at one thread count: 7 for a partition and 8
-# for the top, so that a partition and the top build side by side.
-NUM_THREADS ?= $(if $(filter gridder_top,$(LEVEL)),8,7)
+# Results repeat exactly only at one thread count, 7 at every level, so that
+# two levels build side by side.
+NUM_THREADS ?= 7
 PARTITIONS := gridder_tile gridder_frontend
 LEVELS := $(PARTITIONS) gridder_top
 

@@ -159,10 +159,10 @@ installed `signoff` command, which the project needs and does not wrap.
 
 `build/` is a link to a folder outside the checkout. Each stage reruns only
 when the content of its inputs changes. Under `make -j3 signoff` the two
-partitions build side by side (7 threads each) and their sign-off runs go
-on beside the top's build (8 threads); the top's sign-off starts once
-theirs have ended, since it reads their verdicts. Results repeat exactly
-only at those thread counts. Each stage runs under its level's lock
+partitions build side by side and their sign-off runs go on beside the
+top's build, each at 7 threads; the top's sign-off starts once theirs have
+ended, since it reads their verdicts. Results repeat exactly only at that
+thread count. Each stage runs under its level's lock
 (`build/LEVEL/.lock`), so two makes that reach one level wait for each
 other, and the second finds the stage up to date.
 
