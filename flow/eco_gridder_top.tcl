@@ -7,7 +7,15 @@
 # and the incremental global route and the detailed router wire them again.
 source flow/clock_tap_procs.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
-set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+
+# The incremental global route below sees the middle channel as full, since
+# the route stage left it at its capacity less the adjustment. With that
+# adjustment the nets that the ECO wires again went round the tiles on the
+# thirteenth pass (a clock net of the broadcast stages from 47 to 406 um,
+# hold -322 ps, setup -938 ps). The ECO's nets may therefore use the
+# reserve: with no adjustment 15 of 3,523 of them ran more than 20 um
+# outside their pins' box, against 78 with it, and no clock net.
+set_global_routing_layer_adjustment [join $route_layers -] 0
 set_wire_rc -clock -layer $cts_wire_layer
 
 # partition inputs
