@@ -53,3 +53,39 @@ for {set round 0} {$round < $register_rounds} {incr round} {
   }
 }
 lappend eco_lines "frontend_eco register_path_swaps $register_swaps rounds $round setup_wns_ps [worst $slow_corner max]"
+
+# clock slew at typical and fast
+# The tree is repaired to 75 ps at slow, and every clock pin must also stay
+# under 60 ps at typical and fast. On the thirteenth pass the issue clock's
+# first net ran its wire past eight BUFx12f leaf buffers, and the farthest
+# read 60.04 ps at FF (61.96 ps at SS, which this session reads, since the
+# slow corner's slews are the highest). Leaf buffers behind another clock
+# buffer whose input reads over 60 ps here take the LVT flavour, whose input
+# has 4% less capacitance: the two farthest then read 59.3 ps at FF and
+# 58.1 ps at typical, with setup unchanged. Their registers' clock comes
+# about 2 ps later, which sign-off's hold judges.
+set clock_slew_target 60.0
+set clock_slew_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $clock_slew_target} {
+      incr clock_slew_swaps [swap_to $inst {SL L L L R R}]
+    }
+  }
+}
+lappend eco_lines "frontend_eco clock_slew_swaps $clock_slew_swaps setup_wns_ps [worst $slow_corner max] hold_wns_ps [worst $fast_corner min]"

@@ -98,7 +98,7 @@ if [ "$level" = gridder_top ]; then
 fi
 
 # every scan flop of the level sits in a chain
-flops=$(grep -c '^ *SDFHx1_ASAP7_75t_R ' $netlist)
+flops=$(grep -cE '^ *SDFHx1_ASAP7_75t_(R|L|SL) ' $netlist)
 chained=$(awk 'NR > 1 && NF >= 4 { sum += $3 } END { print sum + 0 }' build/$level/scan_chains.txt 2>/dev/null)
 if [ "$flops" -gt 0 ] && [ "$flops" = "$chained" ]; then
   result pass "scan flops: $flops in the netlist, $chained in build/$level/scan_chains.txt"
