@@ -611,14 +611,15 @@ three terms, two terms give about 78,000 placed cells and four about
 ``TERMS`` stays at 3, with 30 macros, a broadcast of 190 bits and a drain of
 768 beats.
 
-Routed in the second full pass (run record "Second full pass"), the
-subsystem places 127,367 cells, taps not counted: tile 21,198 four times,
-front end 31,282 and top 11,293. That is 13% over the first count and 8%
-over the 118,000 of the requirements. The first count was taken at
-placement, before the clock trees and hold repair. In the routed databases
-the hold buffers alone come to 2,565 cells in a tile, 2,972 in the front
-end and 2,495 at the top, and the clock-tree buffers to 255, 499 and 361,
-about 17,600 cells in all, which is more than the whole growth of 15,083.
+Routed in the thirteenth pass (run record "Thirteenth pass"), the
+subsystem places 130,255 cells, taps, fillers and macros not counted: tile
+21,198 four times, front end 33,148 and top 12,315. That is 16% over the
+first count and 10% over the 118,000 of the requirements. The first count
+was taken at placement, before the clock trees and hold repair. In the
+second full pass, whose routed databases held 127,367 cells, the hold
+buffers alone came to 2,565 cells in a tile, 2,972 in the front end and
+2,495 at the top, and the clock-tree buffers to 255, 499 and 361, about
+17,600 cells in all, more than the whole growth of 15,083 up to then.
 
 Floorplan
 ---------
@@ -784,8 +785,8 @@ Budgets
 ===========================  ==================================================
 Item                         Figure
 ===========================  ==================================================
-cells, placed                127,367: tile 21,198 four times, front end
-                             31,282, top 11,293
+cells, placed                130,255: tile 21,198 four times, front end
+                             33,148, top 12,315
 utilization                  tiles 52%, front end 54%
 SLVT share                   at most 35% of the cells of each level
 setup uncertainty            27 ps core, 30 ps fabric

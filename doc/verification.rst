@@ -103,7 +103,7 @@ core-side ``core_rst_n`` test stuck off in ``core_down``    The fabric side sees
 ==========================================================  ===================================================
 
 The front end's own mutant check passes with 29 of 30 mutants caught over
-all modules and 18 of 20 in control logic (twelfth pass). Its three
+all modules and 18 of 20 in control logic (twelfth and thirteenth passes). Its three
 survivors were made by hand in copies of the RTL and run through all ten
 runs from a start of zeros and of all ones, with every output port of the
 top compared cycle by cycle against the design's, the same way as above.

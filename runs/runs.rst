@@ -109,6 +109,15 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-27  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Twelfth pass
 2026-12-27  gridder_frontend  finish      +0.9       0           +1.2        0         0      4078        Twelfth pass
 2026-12-27  gridder_top       finish      +15.6      0           +6.3        0         0      1836        Twelfth pass
+2026-12-28  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Thirteenth pass
+2026-12-28  gridder_frontend  finish      -23.6      -162.5      +1.8        0         0      4164        Thirteenth pass
+2026-12-28  gridder_frontend  finish      +5.0       0           +8.1        0         0      4169        Thirteenth pass
+2026-12-28  gridder_top       finish      -711.2     -6118       -322.2      0         0      1770        Thirteenth pass
+2026-12-28  gridder_top       finish      -43.5      -667.6      -26.6       0         0                  Thirteenth pass
+2026-12-28  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Thirteenth pass
+2026-12-28  gridder_frontend  finish      +5.5       0           +6.7        0         0      4163        Thirteenth pass
+2026-12-28  gridder_top       route       -59.2                  -10.5       0         0                  Thirteenth pass
+2026-12-28  gridder_top       finish      -31.9      -399.9      -32.7       0         0      1749        Thirteenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -192,3 +201,13 @@ In the twelfth pass the first top row is sign-off's timing checks after
 record "Twelfth pass"; hold is the worst of both modes). The last three
 rows are the clean-checkout run of commit 827a6ca, SIGNOFF PASS on every
 level.
+
+In the thirteenth pass the first four rows are the clean-checkout runs of
+commits d029837 (tile and front end) and c38677b (front end and top; the
+front end's row is its record run on that build, the top's is sign-off's
+with hold in shift at FF). The fifth is sign-off's timing checks after the
+mended ECO on that run's routed top, as a trial. The last four are the
+clean-checkout run of commit 74eee4a: the tile and front end sign-off, the
+top's extracted route at the ECO's start (the flow's own figures), and
+the top's sign-off (hold in shift at FF, TNS sign-off's sum of the setup
+misses) (run record "Thirteenth pass").

@@ -8,72 +8,79 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, twelfth pass](runs/gridder_top_final.png)
+![Routed top level, thirteenth pass](runs/gridder_top_final.png)
 
-The design is **signed off**. `make -j3 signoff` from a clean checkout of
-commit 827a6ca gave **SIGNOFF PASS** on `gridder_tile`, `gridder_frontend`
-and `gridder_top`, and every own check passed: scan shift on every level,
-the own targets, flat timing across both levels in both modes at slow and
-fast, the IR split and the hand-off views with their check (run record
-"Twelfth pass"). The twelfth pass changed only the top's ECO, which now
-trims the routed core tree to 50 ps of register skew (49.7 ps, against the
-60 ps target that the eleventh pass missed by 0.2 ps). The RTL is frozen
-(specification, RTL freeze).
+The design is **not signed off** at the top. The thirteenth pass mended
+a fault at the visibility input (a beat taken in the first cycle of a
+crossing hold was dropped without `vis_lost`), and the RTL change moved
+every level but the tile. `make -j3 signoff` from a clean checkout of
+commit 74eee4a gave **SIGNOFF PASS** on `gridder_tile` and
+`gridder_frontend`, with their scan shift and own targets, and
+**SIGNOFF FAIL** on `gridder_top` (26 passed; failed: slack, clocks,
+electrical, record). The top's misses, its own clock-slew target and
+flat timing stand in `signoff/pending` with their figures (run record
+"Thirteenth pass"). The last signed-off design is Release 2.0, which
+has the input fault. The RTL is frozen (specification, RTL freeze), with
+the one change of the thirteenth pass.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Twelfth pass" is `make -j3 signoff` from a clean checkout of commit
-827a6ca, with `build/` an empty link: every level built from committed
-files, sign-off on every level, scan shift, own targets, flat timing, IR
-split and hand-off views. Figures that rest on the kit's typical-only
-memory views (every path into or out of a table, bank or FIFO macro, and
-the macros' power) are estimates.
+"Thirteenth pass" is `make -j3 signoff` from a clean checkout of commit
+74eee4a, with `build/` an empty link: every level built from committed
+files, sign-off on every level, scan shift, own targets, the four-state
+check, flat timing, IR split and hand-off views. It took 163 minutes.
+Figures that rest on the kit's typical-only memory views (every path into
+or out of a table, bank or FIFO macro, and the macros' power) are
+estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Twelfth pass, 827a6ca) |
-| Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Twelfth pass) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Twelfth pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Twelfth pass, 827a6ca) |
-| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +0.9 ps, hold +1.2 ps, IR 0.439% (estimate) | `make -j3 signoff` (Twelfth pass, 827a6ca) |
-| Top sign-off | SIGNOFF PASS | **PASS** (30 passed): setup +15.6 ps at SS, hold +15.5 ps in function and +6.3 ps in shift at FF (estimates: typical-only macro views); no pin over the slew or capacitance limit | `make -j3 signoff` (Twelfth pass, 827a6ca) |
-| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Twelfth pass) |
-| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Twelfth pass) |
-| SLVT share | at most 35% per level | tile 23.6%, front end 19.8%, top 8.9% | `make targets` (Twelfth pass) |
-| Clock slew, own target | 60 ps at typical at every tree pin | met on every level; the top 53.1 ps at typical at `clktrunk_core_clk_3/A` | `make targets` (Twelfth pass) |
-| Top clock tree, own target | register skew 60 ps | core 49.7 ps, fabric 45.4 ps at slow | `make targets` (Twelfth pass) |
-| Top IR drop | 1.5% | **VDD 1.486%** (estimate: macro powers from the requirements) | sign-off `ir` (Twelfth pass) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Twelfth pass) |
-| Flat timing | clean in both modes across both levels | clean: func setup +4.6 ps (slow), func hold +2.3 ps (fast); shift hold +38.4 ps (slow) and +2.3 ps (fast) | `make flat-timing` (Twelfth pass, 827a6ca) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +499.0 ps setup at SS, +43.0 ps hold at FF | `make flat-timing` (Twelfth pass, 827a6ca) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | 21 of 21 floorplan items on the routed top | `flow/checks/floorplan_check.tcl` (Twelfth pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 108 of 108 | `make handoff`, `make handoff-check` (Twelfth pass, 827a6ca) |
-| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Twelfth pass) |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Thirteenth pass, 74eee4a) |
+| Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Thirteenth pass) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Thirteenth pass) |
+| Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Thirteenth pass) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.492% (estimate, bank power from the requirements) | `make -j3 signoff` (Thirteenth pass, 74eee4a) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +5.5 ps, hold +6.7 ps, IR 0.440% (estimate) | `make -j3 signoff` (Thirteenth pass, 74eee4a) |
+| Top sign-off | SIGNOFF PASS | **FAIL** (26 passed): setup -31.9 ps at SS (AHB address inputs into the read data registers, 26 endpoints); hold +13.6 ps in function and -32.7 ps in shift at FF (`core_rst_n` into its pin synchronizer); 8 pins over the slew limit (worst 1.142 ns); clock slew 75.9 ps at typical at two lock-up latches; record | `make -j3 signoff` (Thirteenth pass, 74eee4a) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Thirteenth pass) |
+| Placed cells | about 118,000 | 130,255: tile 21,198 four times, front end 33,148, top 12,315 (taps, fillers and macros not counted) | final databases (Thirteenth pass) |
+| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Thirteenth pass) |
+| SLVT share | at most 35% per level | tile 23.6%, front end 23.6%, top 8.0% | `make targets` (Thirteenth pass) |
+| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; the top **85.3, 75.9 and 72.2 ps** at `scan_lockup_5661/CLK` | `make targets` (Thirteenth pass) |
+| Top clock tree, own target | register skew 60 ps | core 46.3 ps, fabric 46.4 ps at slow | `make targets` (Thirteenth pass) |
+| Top IR drop | 1.5% | VDD 1.486% (estimate: macro powers from the requirements) | sign-off `ir` (Thirteenth pass) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.978% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Thirteenth pass) |
+| Flat timing | clean in both modes across both levels | **fail**: func setup -31.1 ps (slow), func hold +7.7 ps (fast); shift hold -17.8 ps (slow) and -24.6 ps (fast) | `make flat-timing` (Thirteenth pass, 74eee4a) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +514.5 ps setup at SS, +45.1 ps hold at FF | `make flat-timing` (Thirteenth pass, 74eee4a) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Thirteenth pass) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 108 of 108 | `make handoff`, `make handoff-check` (Thirteenth pass, 74eee4a) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Thirteenth pass) |
 
 ## Closed and open
 
-Every item of `signoff/pending` is closed, and the file is empty. That
-covers every level's sign-off, flat timing in both modes, every own target
-(the top's core register skew since the twelfth pass), the top's power
-grid, scan, crossings, constraints and clock checks, the PLL configuration
-register's timing and the hand-off check.
+Open, each with its figure in `signoff/pending`: the top's sign-off
+(slack, electrical, clocks and the record of its figures), its own
+clock-slew target, and flat timing. The top's ECO steps that closed these
+on the twelfth pass's layout ran unchanged on the new one, apart from one
+mend to its global route (run record "Thirteenth pass"). Every other own
+check passed, four-state included.
 
 Weaknesses found and not closed: every ECO run routes the whole top
 again, so small margins move between runs (the trials of the eleventh
-pass spread by about 18 ps of setup and 22 ps of hold); the port and
-flat-timing margins in shift at FF are 2 to 6 ps, and the front end's
-own hold at FF is 1.2 ps. Sign-off's slew check does not judge the
-partitions' input pins: a probe on the eleventh pass's trial H found 1
-of 1,094 over 320 ps at SS, 346.6 ps at `u_frontend/ctl_core_hold`, whose
-net has no setup slack left for a buffer (flat timing, which reads that
-slew, passes). The partitions' timing views carry no on-chip variation
-on the partitions' own share of a path (`write_timing_model` leaves the
-derates out), which the top's ECO covers with a 60 ps margin on paths
-into partition inputs and flat timing checks. Nothing checks that the
-front end's table access serves a pending request in the first free
-cycle, since only an assertion inside the frozen RTL could see it (one
-mutant survives there).
+pass spread by about 18 ps of setup and 22 ps of hold), and the route
+stage leaves the middle and vertical channels full, so that nets which the
+ECO wires again still detour there. The front end's placement did not
+repeat exactly: two builds of the same inputs at the same thread count
+differed in `optimize_mirroring` (half-perimeter wire length 129,868.6 and
+129,868.7 um), and the layouts then went apart, so one commit can give two
+layouts. Sign-off's slew check does not judge the partitions' input pins.
+The partitions' timing views carry no on-chip variation on the partitions'
+own share of a path (`write_timing_model` leaves the derates out), which
+the top's ECO covers with a 60 ps margin on paths into partition inputs
+and flat timing checks. Nothing checks that the front end's table access
+serves a pending request in the first free cycle, since only an assertion
+inside the frozen RTL could see it (one mutant survives there).
 
 ## Release 2.0
 
@@ -92,6 +99,15 @@ in a run of its own, gave:
 | `gridder_tile` | SIGNOFF PASS (29 passed) |
 | `gridder_frontend` | SIGNOFF PASS (29 passed) |
 | `gridder_top` | SIGNOFF PASS (31 passed) |
+
+Release 2.0 has a fault at the visibility input: a beat shown in the
+first fabric cycle of a crossing hold (about three fabric edges after
+`core_rst_n` or `lock` falls, or as the fabric domain enters reset) is
+taken and dropped, and a whole subgrid can vanish without `vis_lost`.
+The thirteenth pass mends it in the RTL (run record "Thirteenth pass"),
+and its layout is not signed off at the top, so no release follows it
+yet. No ECO script of Release 2.0 has gone out of use: the current flow
+runs every one of them.
 
 ## Release 1.0
 
