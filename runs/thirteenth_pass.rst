@@ -235,7 +235,11 @@ The misses that remain:
   the port paths' reference, and the read data registers' clock arrives
   at 524 ps, so these paths lose 82 ps to the tree. The ECO's port
   register step read the fabric port registers within 16 ps of their
-  mean before the final route.
+  mean (591.5 ps) before the final route, and a session with the flow's
+  constraints and extracted parasitics on the final database reads
+  ``hrdata_q[1]_reg/CLK`` at 593.8 ps at SS. So the flow and sign-off
+  differ by about 70 ps on this clock path. The cause was not found
+  (sign-off extracts its own parasitics and reads the functional SDC).
 * Shift hold on ``core_rst_n`` into its pin synchronizer, -32.7 ps at FF,
   where the synchronizer's clock arrives 71 ps after the reference.
 * Slew on the nets from the front end's broadcast pins to the broadcast
