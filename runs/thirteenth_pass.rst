@@ -231,17 +231,19 @@ The misses that remain:
 
 * Setup on the AHB address inputs into the slave's read data registers
   (26 endpoints, -31.9 ps at ``ahb_haddr[7]`` into ``hrdata_q[1]``).
-  Sign-off took ``u_drain_output.stage_data[158]_reg`` (607 ps at SS) as
-  the port paths' reference, and the read data registers' clock arrives
-  at 524 ps, so these paths lose 82 ps to the tree. The ECO's port
-  register step read the fabric port registers within 16 ps of their
-  mean (591.5 ps) before the final route, and a session with the flow's
-  constraints and extracted parasitics on the final database reads
-  ``hrdata_q[1]_reg/CLK`` at 593.8 ps at SS. So the flow and sign-off
-  differ by about 70 ps on this clock path. The cause was not found
-  (sign-off extracts its own parasitics and reads the functional SDC).
+  Sign-off times these inputs from the late clock arrival at
+  ``u_drain_output.stage_data[158]_reg`` (606.8 ps at SS) and captures
+  them at the early arrival of the read data registers (524.4 ps). A
+  session with the flow's constraints on the final database reads the
+  same two figures, and 593.8 ps for the read data registers' late
+  arrival, so about 70 ps of the 82 ps is the 5% derate on each side of
+  some 560 ps of clock path. The data path itself is 331 ps behind the
+  550 ps input budget.
 * Shift hold on ``core_rst_n`` into its pin synchronizer, -32.7 ps at FF,
-  where the synchronizer's clock arrives 71 ps after the reference.
+  where the synchronizer's clock arrives 71 ps after the reference. In
+  function ``core_rst_n`` has only a maximum delay (1,776 ps, with
+  1,218 ps of slack at SS) and no hold check, so the ECO's hold pads,
+  which read functional hold, never see this path.
 * Slew on the nets from the front end's broadcast pins to the broadcast
   stages (1.142 ns at ``g_bcast[1].u_bcast_stage.out_products[80]_reg/D``),
   which the ECO wired again round the full channel.
