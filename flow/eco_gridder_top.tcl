@@ -99,8 +99,9 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Every cell that is new or has another master is legalized; the rest are
-# locked meanwhile, so that no routed cell moves under its wires.
+# Every cell that is new, has another master or was moved is legalized;
+# the rest are locked meanwhile, so that no routed cell moves under its
+# wires.
 proc eco_legalize {} {
   upvar #0 placed_before placed_before route_placement_reach reach
   set block [ord::get_db_block]
@@ -110,7 +111,7 @@ proc eco_legalize {} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
       continue
     }
-    if {[lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -242,6 +243,8 @@ proc edge_latency {pin edge} {
   return [expr {$latest eq "" ? "" : $latest * 1e12}]
 }
 set latch_tolerance 10.0
+set latch_reach 20.0
+set latches_placed 0
 set latch_levels 4
 set latches_moved 0
 set latch_lines {}
@@ -316,13 +319,41 @@ foreach inst [$block getInsts] {
   $latch_clock connect $best
   dict set merged_nets [$best getName] 1
   incr latches_moved
+
+  # A latch far from its new net goes beside that net's nearest pin. On the
+  # thirteenth pass two latches stayed 52.7 and 27.6 um from a leaf net of
+  # the drain lane gate's tree and read 75.9 and 70.1 ps of clock slew at
+  # typical; those within 22 um met the target. Only scan wires grow, which
+  # shift times at 100 MHz.
+  lassign [$inst getLocation] latch_x latch_y
+  set nearest ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $latch_x) + abs($pin_y - $latch_y)}]
+    if {$found && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+      set nearest [list $distance $pin_x $pin_y]
+    }
+  }
+  if {$nearest ne "" && [lindex $nearest 0] > $latch_reach * [$block getDbUnitsPerMicron]} {
+    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set merged_nets [[$iterm getNet] getName] 1
+      }
+    }
+    incr latches_placed
+  }
   lappend latch_lines [format "top_eco latch %s flop_rise %.1f latch_fall %.1f moved_to %s gap %.1f" \
     [$inst getName] $target $current [$best getName] $best_gap]
 }
 foreach line $latch_lines {
   puts $line
 }
-lappend eco_lines "top_eco lockup_latches_moved $latches_moved"
+lappend eco_lines "top_eco lockup_latches_moved $latches_moved placed_beside_net $latches_placed"
 
 # Slew is not repaired here by the resizer. Buffers that it put on the
 # nets that cross a partition were moved off it and rerouted, and the new
@@ -810,6 +841,34 @@ foreach round {1 2 3} {
     break
   }
 }
+# reset pins in shift
+# In function core_rst_n has only a maximum delay and no hold check, so no
+# functional hold stands for its hold in shift and the pads above never
+# see it. On the thirteenth pass it missed hold in shift by 32.7 ps at FF
+# into its pin synchronizer, whose clock came 71 ps after the ports'
+# reference, with 1,218 ps of setup to spare at SS. Each register endpoint
+# of a reset pin without a functional hold figure takes the port target's
+# pads where its setup pays for them.
+set reset_pad_cells 0
+foreach port {core_rst_n fabric_rst_n} {
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+    if {[get_property $pin is_port] || [on_partition $pin] || [on_macro $pin]} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $hold] && $hold < 1e6} {
+      continue
+    }
+    set cells [expr {int(ceil($port_pad_target / $port_hold_step))}]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < $cells * $port_hold_slow + 20.0} {
+      continue
+    }
+    incr reset_pad_cells [pad_pin $pin $cells $port_hold_cell reset_hold_ $reset_pad_cells]
+  }
+}
+lappend port_lines "reset_pads buffers $reset_pad_cells"
+incr port_hold_cells $reset_pad_cells
 if {$port_hold_cells > 0} {
   eco_legalize
 }

@@ -251,6 +251,36 @@ The misses that remain:
   ``scan_lockup_5669``), which the ECO's latch step moved up the drain
   lane gate's tree to a net whose wire reaches them from far away.
 
+Two mends on the third run's route
+----------------------------------
+
+Two of the four misses had a cause that the ECO could act on. The ECO's
+latch step now places a lock-up latch beside the nearest pin of the net
+that it moves to when that pin is more than 20 um away (scan_lockup_5661
+had been 52.7 um from its new net, scan_lockup_5669 27.6 um, and the
+latches within 22 um met the clock slew target). Each register endpoint
+of a reset pin that has no functional hold figure takes the port target's
+pads where its setup pays for them. The ECO with both ran on the third
+run's routed top (``make finish`` on a copy of that build, 7 threads)::
+
+    top_eco lockup_latches_moved 22 placed_beside_net 4
+    reset_pads buffers 20
+    top_eco routing_violations 0
+    top_eco routed_swaps slew 4 setup 700 hold 0 slew_pins_after 7
+
+==============================  ==========================  ==========================
+Check                           Third run                   With the two mends
+==============================  ==========================  ==========================
+setup at SS (sign-off)          -31.9 ps, 26 endpoints      -29.5 ps, 26 endpoints
+functional hold at FF           +13.6 ps                    +15.5 ps
+shift hold at FF                -32.7 ps                    +6.0 ps
+slew pins over 320 ps (SS)      8                           7
+clock slew (sign-off, TT)       75.9 ps, 2 pins             met
+own targets                     22 of 28                    28 of 28 (core skew 44.6
+                                                            ps, clock slew 56.4 ps at
+                                                            typical)
+==============================  ==========================  ==========================
+
 What was not done
 -----------------
 
