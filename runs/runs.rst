@@ -118,6 +118,7 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-28  gridder_frontend  finish      +5.5       0           +6.7        0         0      4163        Thirteenth pass
 2026-12-28  gridder_top       route       -59.2                  -10.5       0         0                  Thirteenth pass
 2026-12-28  gridder_top       finish      -31.9      -399.9      -32.7       0         0      1749        Thirteenth pass
+2026-12-28  gridder_top       finish      -29.5      -351.8      +6.0        0         0                  Thirteenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -210,4 +211,5 @@ mended ECO on that run's routed top, as a trial. The last four are the
 clean-checkout run of commit 74eee4a: the tile and front end sign-off, the
 top's extracted route at the ECO's start (the flow's own figures), and
 the top's sign-off (hold in shift at FF, TNS sign-off's sum of the setup
-misses) (run record "Thirteenth pass").
+misses). The last row is sign-off's timing checks after the ECO of commit
+139203a on that run's route (run record "Thirteenth pass").

@@ -284,11 +284,13 @@ own targets                     22 of 28                    28 of 28 (core skew 
 What was not done
 -----------------
 
-The top is not signed off. Its misses, its own clock-slew target and flat
-timing stand in ``signoff/pending``. None of the four misses was mended
-in this pass, and the top's record was not renewed, since its new layout
-is not signed off. The front end's and tile's records were not renewed
-either: the front end's figures lie within the record's tolerance. The
-route stage keeps its adjustment of 0.15; the trial with none was stopped
-in detailed routing. The front end's non-repeating placement is listed
-as a weakness and not mended.
+The top is not signed off. Setup on the fabric input ports (-29.5 ps at
+SS on the AHB read data paths, -27.1 ps on ``drain_tready`` into the drain
+FIFOs' read enables), the 7 slew pins and flat timing's setup (-29.4 ps)
+stand in ``signoff/pending`` with the figures of the mended ECO on the
+third run's route. No clean-checkout run of the mended ECO was made, and
+the top's record was not renewed. The front end's and tile's records were
+not renewed either: the front end's figures lie within the record's
+tolerance. The route stage keeps its adjustment of 0.15; the trial with
+none was stopped in detailed routing. The front end's non-repeating
+placement is listed as a weakness and not mended.

@@ -17,9 +17,11 @@ every level but the tile. `make -j3 signoff` from a clean checkout of
 commit 74eee4a gave **SIGNOFF PASS** on `gridder_tile` and
 `gridder_frontend`, with their scan shift and own targets, and
 **SIGNOFF FAIL** on `gridder_top` (26 passed; failed: slack, clocks,
-electrical, record). The top's misses, its own clock-slew target and
-flat timing stand in `signoff/pending` with their figures (run record
-"Thirteenth pass"). The last signed-off design is Release 2.0, which
+electrical, record). Two ECO mends of commit 139203a, run on that route,
+then closed the shift hold, the clock slew and the own targets (28 of 28),
+and left setup -29.5 ps at SS on fabric input ports and 7 slew pins,
+which stand in `signoff/pending` with flat timing and the top's record
+(run record "Thirteenth pass"). The last signed-off design is Release 2.0, which
 has the input fault. The RTL is frozen (specification, RTL freeze), with
 the one change of the thirteenth pass.
 
@@ -60,11 +62,12 @@ estimates.
 ## Closed and open
 
 Open, each with its figure in `signoff/pending`: the top's sign-off
-(slack, electrical, clocks and the record of its figures), its own
-clock-slew target, and flat timing. The top's ECO steps that closed these
-on the twelfth pass's layout ran unchanged on the new one, apart from one
-mend to its global route (run record "Thirteenth pass"). Every other own
-check passed, four-state included.
+(setup on fabric input ports, slew on nets from the front end to the
+broadcast stages, and the record of its figures) and flat timing (the
+same setup paths). The figures are those of the current ECO on the route
+of the clean-checkout run of 74eee4a; the table above gives that run's
+own. No clean-checkout run of the current ECO has been made. Every other
+own check passed, four-state included (run record "Thirteenth pass").
 
 Weaknesses found and not closed: every ECO run routes the whole top
 again, so small margins move between runs (the trials of the eleventh
