@@ -311,6 +311,9 @@ both resets together        Everything above, and ``PLL_CONFIG`` returns to ``0x
                             afterwards.
 ==========================  ====================================================================================
 
+The kernel and weight tables keep their contents over every reset.
+After power-up their contents are unknown.
+
 Minimum lengths, with both clocks running:
 
 =================  =============================================
