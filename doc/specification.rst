@@ -247,7 +247,11 @@ AHB slave and bridge
 
 The address-phase inputs decode into the first flops and into the next
 value of ``ahb_hreadyout``, which leaves them about 420 ps. Fabric-side
-registers answer with no wait state. For a core-side access the slave
+registers answer with no wait state. The read data register loads the
+addressed register's value, gated only by the size and alignment check and
+by ``ahb_hwrite``. That value is zero everywhere but at the registers that
+answer at once, so the decode of the rest of the address map (tables,
+unmapped space, core service) stays off its 32 bits. For a core-side access the slave
 raises a request level with held address, data and select. The bridge's
 core half synchronizes it, presents it on ``tbl_*`` and, after ``tbl_ack``,
 raises an acknowledge level with held read data. The fabric half
@@ -448,11 +452,17 @@ endpoint along its hold path whose own setup slack at SS pays for them
 (25 ps a ``BUFx2`` and 20 ps to spare), since the AHB address-phase
 registers are also ends of long decode paths and take none at their D
 pins. Where no pin pays for them all, the pin that pays for the most takes
-what it can. Each of three rounds times the endpoints again and pads the
+what it can. Each of four rounds times the endpoints again and pads the
 path that is now the worst, because an endpoint reached by several short
 paths kept the others short after one round (ninth pass: ``index_q[6]``
 padded on one input of its decode gate, 6.9 ps of functional hold through
-the other). Partition pins are left out, since the port buffers fill the
+the other). An endpoint whose hold path passes a pin that another
+endpoint pads in the same round waits for the next round, except in the
+last, since each pin's setup slack pays only for its own buffers. On the
+thirteenth pass the drain FIFOs' read enables took three buffers ahead of
+their shared inverter for one macro and three behind it for the other
+three in one round, and those three missed setup by up to 27.1 ps with
+57.7 ps of hold in shift to spare. Partition pins are left out, since the port buffers fill the
 rows along the front end's edge.
 
 Hold buffers from earlier repair can sit where a setup path shares the

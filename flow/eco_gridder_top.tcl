@@ -440,6 +440,132 @@ foreach round {1 2 3} {
   }
 }
 
+# late capture of slow port inputs
+# Below the split of the fabric trunk the derates take about 55 ps at SS
+# from every port path, since the budget counts from the mean arrival, and
+# a register that captures a port input can sit ahead of that mean (the
+# slave's read data registers by 10 ps on the thirteenth pass, where their
+# decode missed setup by up to 29.5 ps). A register that captures a port
+# input below the setup goal at SS is clocked later by delay buffers, at
+# most port_late_limit after the mean (sign-off allows 5% of the period)
+# and fabric_skew_goal after the earliest fabric sink (the tree's own
+# target is 60 ps at SS), and only as far as the paths that it launches
+# can give. The port pads below then mend the hold that it loses.
+set port_setup_goal 20.0
+set port_late_limit 40.0
+set fabric_skew_goal 52.0
+set fabric_output [get_pins -of_objects [get_cells $fabric_mux_pattern -filter "ref_name =~ AO22*"] -filter "direction == output"]
+set fabric_earliest 1e9
+foreach pin [clock_trunks::register_pins [$block findNet [get_full_name [get_nets -of_objects $fabric_output]]]] {
+  if {[lindex [split $pin /] end] ne "CLK"} {
+    continue
+  }
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    set fabric_earliest [expr {min($fabric_earliest, $arrival)}]
+  }
+}
+set input_endpoints {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  dict set input_endpoints [get_full_name $pin] 1
+}
+set members [dict get $port_groups fabric_clk]
+set values [lmap name $members {get_property [get_pins $name/CLK] arrival_max_rise}]
+set mean [expr {double([::tcl::mathop::+ {*}$values]) / [llength $values]}]
+set late_buffers 0
+set late_registers 0
+foreach name $members {
+  set data [get_pins -quiet $name/D]
+  if {[llength $data] != 1 || ![dict exists $input_endpoints [get_full_name $data]]} {
+    continue
+  }
+  set setup [get_property $data slack_max]
+  if {![string is double -strict $setup] || $setup >= $port_setup_goal} {
+    continue
+  }
+  set launched 1e9
+  foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {[string is double -strict $slack]} {
+      set launched [expr {min($launched, $slack)}]
+    }
+  }
+  set room [expr {min($mean + $port_late_limit, $fabric_earliest + $fabric_skew_goal) \
+    - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  set buffers [expr {min(int(ceil(($port_setup_goal - $setup) / $clock_delay_step)),
+    int(floor($room / $clock_delay_step)),
+    int(floor(($launched - $setup_guard) / (1.1 * $clock_delay_step))))}]
+  if {$buffers <= 0} {
+    continue
+  }
+  delay_chain [[$block findInst $name] findITerm CLK] $buffers port_late_delay_ $late_buffers
+  incr late_buffers $buffers
+  incr late_registers
+}
+lappend port_lines [format "port_late_capture registers %d buffers %d mean %.1f ps earliest %.1f ps" \
+  $late_registers $late_buffers $mean $fabric_earliest]
+
+# larger gates on slow port inputs
+# The same decode is made of single-drive gates (OR5x1, OR3x1, AND3x1,
+# AO221x1) that the routed threshold swaps below cannot speed further.
+# Each gate on a port path still below the goal tries the larger drives of
+# its flavour, and keeps the one that helps its endpoint most where the
+# hold through it at FF stays above a floor. The port pads below then mend
+# the hold of the short paths.
+set sizing_hold_floor 10.0
+proc larger_masters {master} {
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> stem drive suffix flavour]} {
+    return {}
+  }
+  set found {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp "^${stem}x(\[0-9\]+)f?_${flavour}\$" [$candidate getName] -> size] && $size > $drive} {
+        lappend found [list $size $candidate]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+set sized_gates 0
+# (A search -from the ports does not end here, since an input selects the
+# clock ahead of the ports' reference pin.)
+# The paths are read before any swap, which ends them.
+set sizing_paths {}
+foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $port_setup_goal] {
+  if {[get_property [get_property $path startpoint] is_port]} {
+    lappend sizing_paths [list [get_property $path endpoint] [path_cells $path]]
+  }
+}
+foreach entry $sizing_paths {
+  lassign $entry endpoint cells
+  foreach cell $cells {
+    lassign $cell inst output
+    set original [$inst getMaster]
+    set best $original
+    set best_slack [get_property $endpoint slack_max]
+    foreach candidate [larger_masters [$original getName]] {
+      $inst swapMaster $candidate
+      set slack [get_property $endpoint slack_max]
+      set hold [get_property $output slack_min]
+      if {[string is double -strict $slack] && $slack > $best_slack + 1.0
+          && [string is double -strict $hold] && $hold >= $sizing_hold_floor} {
+        set best $candidate
+        set best_slack $slack
+      }
+    }
+    $inst swapMaster $best
+    if {$best ne $original} {
+      incr sized_gates
+    }
+  }
+}
+lappend port_lines "port_input_sizing gates $sized_gates"
+if {$late_buffers > 0 || $sized_gates > 0} {
+  eco_legalize
+}
+
 # scan clock in shift
 # In shift mode one clock reaches both trees, matched at the clock tree
 # stage on estimates. The ports' budgets count from the mean arrival at the
@@ -749,7 +875,16 @@ proc on_macro {pin} {
 # missed hold in shift by 28.6 ps through the other, which read 6.9 ps of
 # functional hold. So each round times the endpoints again and pads the
 # path that is now the worst.
-foreach round {1 2 3} {
+#
+# An endpoint whose hold path passes a pin that another endpoint padded in
+# the same round waits for the next round, when its timing includes those
+# pads. Each pin's setup slack pays only for its own cells, so two pads on
+# one path can take more than either saw: on the thirteenth pass the drain
+# FIFOs' read enables took three buffers at their inverter's input for one
+# macro and three behind it for the other three, missed setup by 27.1 ps,
+# and had 57.7 ps of hold in shift to spare. The last round defers nothing.
+set pad_rounds {1 2 3 4}
+foreach round $pad_rounds {
   set hold_endpoints {}
   foreach pin $port_endpoints {
     dict set hold_endpoints [get_full_name $pin] [list $pin $port_pad_target]
@@ -767,6 +902,7 @@ foreach round {1 2 3} {
     }
   }
   set port_pads {}
+  set pad_choices {}
   set round_short 0
   dict for {name entry} $hold_endpoints {
     lassign $entry pin target
@@ -824,7 +960,24 @@ foreach round {1 2 3} {
       set chosen $partial
       set cells $partial_cells
     }
+    set path_names [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+    lappend pad_choices [list $chosen $cells $path_names]
+  }
+  set chosen_names {}
+  foreach choice $pad_choices {
+    dict set chosen_names [get_full_name [lindex $choice 0]] 1
+  }
+  set round_deferred 0
+  foreach choice $pad_choices {
+    lassign $choice chosen cells path_names
     set chosen_name [get_full_name $chosen]
+    set upstream [lrange $path_names 0 [expr {[lsearch -exact $path_names $chosen_name] - 1}]]
+    if {$round != [lindex $pad_rounds end] && [llength [lmap name $upstream {
+        if {[dict exists $chosen_names $name]} {set name} else {continue}
+      }]] > 0} {
+      incr round_deferred
+      continue
+    }
     if {![dict exists $port_pads $chosen_name] || [lindex [dict get $port_pads $chosen_name] 1] < $cells} {
       dict set port_pads $chosen_name [list $chosen $cells]
     }
@@ -836,8 +989,8 @@ foreach round {1 2 3} {
   }
   incr port_hold_cells $round_cells
   set port_hold_short $round_short
-  lappend port_lines "hold_pads round $round endpoints_checked [dict size $hold_endpoints] pins [dict size $port_pads] buffers $round_cells left_for_setup $round_short"
-  if {$round_cells == 0} {
+  lappend port_lines "hold_pads round $round endpoints_checked [dict size $hold_endpoints] pins [dict size $port_pads] buffers $round_cells left_for_setup $round_short deferred $round_deferred"
+  if {$round_cells == 0 && $round_deferred == 0} {
     break
   }
 }
@@ -1373,8 +1526,13 @@ foreach entry [slow_nets $slew_ample_threshold] {
     incr slew_cloned
     continue
   }
+  # A load far over the limit sits at the end of a long wire, which a
+  # larger driver does not shorten: on the thirteenth pass a BUFx3 from the
+  # front end reached two broadcast stages round the south channel at
+  # 1,167 ps with 16.8 ps of setup, was kept for setup here and stayed at
+  # 1,135 ps. Such a net is split along its route below.
   if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]
-      && [dict exists $stronger $size]} {
+      && [dict exists $stronger $size] && $slowest <= 1.5 * $slew_limit} {
     set master [[ord::get_db] findMaster "[dict get $stronger $size]_$flavour"]
     if {$master ne "NULL" && min($slack, [worst_slack $inputs]) < $setup_guard + 20.0} {
       incr slew_for_setup

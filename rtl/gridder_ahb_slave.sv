@@ -177,7 +177,10 @@ module gridder_ahb_slave
         hreadyout_q <= !(fault || core_access);
         hresp_q     <= fault;
         core_wait_q <= !fault && core_access;
-        hrdata_q    <= (fault || ahb_hwrite) ? '0 : read_value;
+        // read_value is zero outside the registers that answer at once,
+        // and there fault is only a bad size or alignment, so the address
+        // map's decode stays off the 32 read data bits
+        hrdata_q    <= (!word_access || ahb_hwrite) ? '0 : read_value;
         if (!fault && ahb_hwrite) begin
           error_write_q   <= error_hit;
           pll_write_q     <= pll_hit;
