@@ -694,9 +694,10 @@ tiles, 1 um below the wire. Before any of that, every buffer with 24 loads or mo
 stage (tenth pass: the scan enable's tree had fourteen such buffers, of 40
 to 104 loads). A buffer that drives loads spread further apart takes the
 next size up, and a ``BUFx16f`` or ``BUFx24`` with 24 loads or more gets
-a twin. Any other driver of spread loads (a partition pin or a
-gate) gets a chain along the route to each load that is over, which takes
-that load alone. A partition pin whose net is over also gets a ``BUFx8``
+a twin. Any other driver of spread loads (a partition pin, a gate, or a
+buffer with a load over 1.5 times the limit, whose long wire a larger
+driver does not shorten) gets a chain along the route to each load that
+is over, which takes that load alone. A partition pin whose net is over also gets a ``BUFx8``
 beside it that takes every load left on the net, since it drives weakly
 (the front end's broadcast pins: 530 ps into 82 fF at SS, ninth pass). All of these cost their paths time, so a load is split
 off only where it has 15 ps and 30 ps a buffer of setup slack at SS (60 ps
