@@ -792,12 +792,14 @@ foreach round $pad_rounds {
       continue
     }
     set cells [expr {int(ceil(($target - $hold) / $port_hold_step))}]
+    # The path's pins are read at once: a slack query ends the path.
     set path [lindex [find_timing_paths -path_delay min -corner $fast_corner -to $pin -group_path_count 1] 0]
+    set path_pins [lmap point [get_property $path points] {get_property $point pin}]
+    set path_names [lmap point_pin $path_pins {get_full_name $point_pin}]
     set chosen ""
     set partial ""
     set partial_cells 0
-    foreach point [lreverse [get_property $path points]] {
-      set point_pin [get_property $point pin]
+    foreach point_pin [lreverse $path_pins] {
       if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"
           || [on_partition $point_pin] || [sta::is_clock $point_pin]} {
         continue
@@ -834,7 +836,6 @@ foreach round $pad_rounds {
       set chosen $partial
       set cells $partial_cells
     }
-    set path_names [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
     lappend pad_choices [list $chosen $cells $path_names]
   }
   set chosen_names {}
