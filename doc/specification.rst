@@ -469,7 +469,10 @@ Hold buffers from earlier repair can sit where a setup path shares the
 wire. At the start of the ECO, every hold buffer on a path within 50 ps of
 a setup miss at SS is taken out and its loads joined to its input net
 (eighth pass: a ``BUFx2`` at ``ahb_haddr[8]`` took 34 ps from the paths
-into the slave's read data register). The ECO's hold repair must then
+into the slave's read data register). A hold buffer on an input port's
+own net stays, since the route stage's repair can have taken out the
+port's input buffer, and sign-off wants a buffer at every port. The ECO's
+hold repair must then
 delay the short paths on their own branches, so it may not touch the nets
 of paths within 15 ps of a miss, nor the input ports' nets and their port
 buffers' nets on paths within 50 ps, since a buffer there delays every
@@ -826,7 +829,10 @@ runs from a random start state fired them while the core domain still ran
 from its power-up state. A later change to ``rtl/`` needs a reason from a
 sign-off report, a design review or a failing test, and its run record
 names that reason. Changes to the flow, the constraints and the sign-off
-configurations go on as before. One such change has been made, for a
-failing test: the input's ready flop now loads from the next cycle's hold
+configurations go on as before. Two such changes have been made. For a
+failing test, the input's ready flop now loads from the next cycle's hold
 and fabric reset, so no beat is taken in the first cycle of either (run
-record "Thirteenth pass").
+record "Thirteenth pass"). For a sign-off report (the top's setup at SS,
+-31.9 ps from the AHB address inputs into the read data registers), the
+slave's read data register no longer waits for the decode of the whole
+address map, with the same function (run record "Fourteenth pass").

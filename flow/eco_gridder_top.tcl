@@ -192,7 +192,12 @@ foreach name [dict keys $misplaced] {
   set inst [$block findInst $name]
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
-  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+  # A hold buffer on a port's own net stays, since it may be the port's
+  # only buffer: on the fourteenth pass the route stage's repair had taken
+  # out the input buffer of ahb_hwdata[0], and without its hold buffer the
+  # port drove three gates (sign-off's port_buffers check).
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0
+      || [llength [$input_net getBTerms]] > 0} {
     continue
   }
   foreach iterm [$output_net getITerms] {
