@@ -624,10 +624,10 @@ three terms, two terms give about 78,000 placed cells and four about
 ``TERMS`` stays at 3, with 30 macros, a broadcast of 190 bits and a drain of
 768 beats.
 
-Routed in the thirteenth pass (run record "Thirteenth pass"), the
-subsystem places 130,255 cells, taps, fillers and macros not counted: tile
-21,198 four times, front end 33,148 and top 12,315. That is 16% over the
-first count and 10% over the 118,000 of the requirements. The first count
+Routed in the fourteenth pass (run record "Fourteenth pass"), the
+subsystem places 132,017 cells, taps, fillers and macros not counted: tile
+21,198 four times, front end 33,148 and top 14,077. That is 18% over the
+first count and 12% over the 118,000 of the requirements. The first count
 was taken at placement, before the clock trees and hold repair. In the
 second full pass, whose routed databases held 127,367 cells, the hold
 buffers alone came to 2,565 cells in a tile, 2,972 in the front end and
@@ -799,8 +799,8 @@ Budgets
 ===========================  ==================================================
 Item                         Figure
 ===========================  ==================================================
-cells, placed                130,255: tile 21,198 four times, front end
-                             33,148, top 12,315
+cells, placed                132,017: tile 21,198 four times, front end
+                             33,148, top 14,077
 utilization                  tiles 52%, front end 54%
 SLVT share                   at most 35% of the cells of each level
 setup uncertainty            27 ps core, 30 ps fabric

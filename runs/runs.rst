@@ -119,6 +119,12 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-28  gridder_top       route       -59.2                  -10.5       0         0                  Thirteenth pass
 2026-12-28  gridder_top       finish      -31.9      -399.9      -32.7       0         0      1749        Thirteenth pass
 2026-12-28  gridder_top       finish      -29.5      -351.8      +6.0        0         0                  Thirteenth pass
+2026-12-28  gridder_top       finish      -34.9      -385.2      +3.7        0         0                  Fourteenth pass
+2026-12-28  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Fourteenth pass
+2026-12-28  gridder_frontend  finish      +5.5       0           +6.7        0         0      4163        Fourteenth pass
+2026-12-28  gridder_top       route       -278.6                 +4.7        0         0                  Fourteenth pass
+2026-12-28  gridder_top       finish      -368.7     -1026       -437.9      0         0      1897        Fourteenth pass
+2026-12-28  gridder_top       ECO         -209.9                 -267.9      0         0                  Fourteenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -213,3 +219,13 @@ top's extracted route at the ECO's start (the flow's own figures), and
 the top's sign-off (hold in shift at FF, TNS sign-off's sum of the setup
 misses). The last row is sign-off's timing checks after the ECO of commit
 139203a on that run's route (run record "Thirteenth pass").
+
+In the fourteenth pass the first row is sign-off's timing checks after
+the changed ECO on the thirteenth pass's last route (old RTL; hold is the
+worst of both modes). The next four are the clean-checkout run of commit
+4660e02: the tile and front end sign-off (their stages built in the
+clean-checkout run of 8f799c2), the top's extracted route at the ECO's
+start (the flow's own figures), and the top's sign-off (hold the worst of
+both modes, TNS sign-off's sum of the setup misses at SS). The last row is
+the flow's own routed figures after the trial that limited the lock-up
+latches' nets, on that run's route (run record "Fourteenth pass").

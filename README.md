@@ -8,76 +8,85 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, thirteenth pass](runs/gridder_top_final.png)
+![Routed top level, fourteenth pass](runs/gridder_top_final.png)
 
-The design is **not signed off** at the top. The thirteenth pass mended
-a fault at the visibility input (a beat taken in the first cycle of a
-crossing hold was dropped without `vis_lost`), and the RTL change moved
-every level but the tile. `make -j3 signoff` from a clean checkout of
-commit 74eee4a gave **SIGNOFF PASS** on `gridder_tile` and
-`gridder_frontend`, with their scan shift and own targets, and
-**SIGNOFF FAIL** on `gridder_top` (26 passed; failed: slack, clocks,
-electrical, record). Two ECO mends of commit 139203a, run on that route,
-then closed the shift hold, the clock slew and the own targets (28 of 28),
-and left setup -29.5 ps at SS on fabric input ports and 7 slew pins,
-which stand in `signoff/pending` with flat timing and the top's record
-(run record "Thirteenth pass"). The last signed-off design is Release 2.0, which
-has the input fault. The RTL is frozen (specification, RTL freeze), with
-the one change of the thirteenth pass.
+The design is **not signed off** at the top. The fourteenth pass took
+the slave's read data register off the decode of the address map (an RTL
+change for a sign-off report, with the same function) and changed the
+top's ECO, and so removed every setup miss on the AHB and drain input
+ports and every slew pin of the thirteenth pass's route. `make -j3
+signoff` from a clean checkout of commit 4660e02 then gave **SIGNOFF
+PASS** on `gridder_tile` and `gridder_frontend`, with their scan shift and
+own targets, and **SIGNOFF FAIL** on `gridder_top` (26 passed; failed:
+clocks; open: slack, electrical, record). On that layout the ECO's
+incremental global route took the clock net of one broadcast stage round
+the tiles, and the route stage left the drain lanes of one tile on long
+wires (run record "Fourteenth pass"). The last signed-off design is
+Release 2.0, which has the input fault that the thirteenth pass mended.
+The RTL is frozen (specification, RTL freeze), with the two changes named
+there.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Thirteenth pass" is `make -j3 signoff` from a clean checkout of commit
-74eee4a, with `build/` an empty link: every level built from committed
-files, sign-off on every level, scan shift, own targets, the four-state
-check, flat timing, IR split and hand-off views. It took 163 minutes.
-Figures that rest on the kit's typical-only memory views (every path into
-or out of a table, bank or FIFO macro, and the macros' power) are
-estimates.
+"Fourteenth pass" is `make -j3 signoff` from a clean checkout of commit
+4660e02, in a build that held the tile's and the front end's stages from
+the clean-checkout run of 8f799c2 (built from an empty `build/`). Their
+inputs are the same by content, so make found those stages up to date and
+built the top from synthesis; sign-off, scan shift, the own targets, the
+four-state check, flat timing, IR split and hand-off views ran on every
+level. It took 88 minutes. Figures that rest on the kit's typical-only
+memory views (every path into or out of a table, bank or FIFO macro, and
+the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Thirteenth pass, 74eee4a) |
-| Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Thirteenth pass) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Thirteenth pass) |
-| Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Thirteenth pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.492% (estimate, bank power from the requirements) | `make -j3 signoff` (Thirteenth pass, 74eee4a) |
-| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +5.5 ps, hold +6.7 ps, IR 0.440% (estimate) | `make -j3 signoff` (Thirteenth pass, 74eee4a) |
-| Top sign-off | SIGNOFF PASS | **FAIL** (26 passed): setup -31.9 ps at SS (AHB address inputs into the read data registers, 26 endpoints); hold +13.6 ps in function and -32.7 ps in shift at FF (`core_rst_n` into its pin synchronizer); 8 pins over the slew limit (worst 1.142 ns); clock slew 75.9 ps at typical at two lock-up latches; record | `make -j3 signoff` (Thirteenth pass, 74eee4a) |
-| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Thirteenth pass) |
-| Placed cells | about 118,000 | 130,255: tile 21,198 four times, front end 33,148, top 12,315 (taps, fillers and macros not counted) | final databases (Thirteenth pass) |
-| Scan shift | every chain shifts | 8 of 8 (tile), 8 of 8 (front end), 48 of 48 (top) on the final netlists | `make scan-shift` (Thirteenth pass) |
-| SLVT share | at most 35% per level | tile 23.6%, front end 23.6%, top 8.0% | `make targets` (Thirteenth pass) |
-| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; the top **85.3, 75.9 and 72.2 ps** at `scan_lockup_5661/CLK` | `make targets` (Thirteenth pass) |
-| Top clock tree, own target | register skew 60 ps | core 46.3 ps, fabric 46.4 ps at slow | `make targets` (Thirteenth pass) |
-| Top IR drop | 1.5% | VDD 1.486% (estimate: macro powers from the requirements) | sign-off `ir` (Thirteenth pass) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.978% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Thirteenth pass) |
-| Flat timing | clean in both modes across both levels | **fail**: func setup -31.1 ps (slow), func hold +7.7 ps (fast); shift hold -17.8 ps (slow) and -24.6 ps (fast) | `make flat-timing` (Thirteenth pass, 74eee4a) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +514.5 ps setup at SS, +45.1 ps hold at FF | `make flat-timing` (Thirteenth pass, 74eee4a) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Thirteenth pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 108 of 108 | `make handoff`, `make handoff-check` (Thirteenth pass, 74eee4a) |
-| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Thirteenth pass) |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Fourteenth pass, 4660e02) |
+| Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Fourteenth pass) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Fourteenth pass) |
+| Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Fourteenth pass) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.492% (estimate, bank power from the requirements) | `make -j3 signoff` (Fourteenth pass) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +5.5 ps, hold +6.7 ps, IR 0.440% (estimate) | `make -j3 signoff` (Fourteenth pass) |
+| Top sign-off | SIGNOFF PASS | **FAIL** (26 passed): setup -368.7 ps at SS (lock-up latches into a broadcast stage), hold -437.9 ps (the broadcast stage behind a detoured clock net); 79 pins over the slew limit; clock slew 1281.1 ps at typical; one port without a buffer; record | `make -j3 signoff` (Fourteenth pass, 4660e02) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fourteenth pass) |
+| Placed cells | about 118,000 | 132,017: tile 21,198 four times, front end 33,148, top 14,077 (taps, fillers and macros not counted) | final databases (Fourteenth pass) |
+| Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), 49 of 49 (top) on the final netlists | `make scan-shift` (Fourteenth pass) |
+| SLVT share | at most 35% per level | tile 23.6%, front end 23.6%, top 7.3% | `make targets` (Fourteenth pass) |
+| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; the top **1292.2 ps** at slow at a broadcast stage's leaf buffer | `make targets` (Fourteenth pass) |
+| Top clock tree, own target | register skew 60 ps | core **606.3 ps**, fabric 58.1 ps at slow | `make targets` (Fourteenth pass) |
+| Top IR drop | 1.5% | VDD 1.486% (estimate: macro powers from the requirements) | sign-off `ir` (Fourteenth pass) |
+| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Fourteenth pass) |
+| Flat timing | clean in both modes across both levels | **fail**: func setup -368.7 ps (slow) and -178.9 ps (fast); hold -437.9 ps (slow) and -434.5 ps (fast) in both modes | `make flat-timing` (Fourteenth pass, 4660e02) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +515.5 ps setup at SS, +44.9 ps hold at FF | `make flat-timing` (Fourteenth pass, 4660e02) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top (21 of 21) | `flow/checks/floorplan_check.tcl` (Fourteenth pass) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 111 of 111 | `make handoff`, `make handoff-check` (Fourteenth pass, 4660e02) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Fourteenth pass) |
 
 ## Closed and open
 
 Open, each with its figure in `signoff/pending`: the top's sign-off
-(setup on fabric input ports, slew on nets from the front end to the
-broadcast stages, and the record of its figures) and flat timing (the
-same setup paths). The figures are those of the current ECO on the route
-of the clean-checkout run of 74eee4a; the table above gives that run's
-own. No clean-checkout run of the current ECO has been made. Every other
-own check passed, four-state included (run record "Thirteenth pass").
+(slack, clock slew, electrical, and the record of its figures), flat
+timing and the top's own targets, all from the layout of the
+clean-checkout run of 4660e02. The ECO of commit 0b4ddd5 also keeps a hold
+buffer that stands at an input port, which that run's ECO took out; it
+has run on that route but no clean-checkout run of it has been made.
+Every other own check passed, four-state included (run record
+"Fourteenth pass").
 
 Weaknesses found and not closed: every ECO run routes the whole top
 again, so small margins move between runs (the trials of the eleventh
 pass spread by about 18 ps of setup and 22 ps of hold), and the route
 stage leaves the middle and vertical channels full, so that nets which the
-ECO wires again still detour there. The front end's placement did not
+ECO wires again can detour round the tiles. On the fourteenth pass's
+layout that took a broadcast stage's clock net, which gained lock-up
+latches, to the north edge, and a trial that let latches join only nets
+whose pins lie within 20 um of each other detoured other clock nets
+instead (core skew 398 ps). The front end's placement did not
 repeat exactly: two builds of the same inputs at the same thread count
 differed in `optimize_mirroring` (half-perimeter wire length 129,868.6 and
 129,868.7 um), and the layouts then went apart, so one commit can give two
-layouts. Sign-off's slew check does not judge the partitions' input pins.
+layouts. (The fourteenth pass's front end gave the same sign-off figures as
+the thirteenth pass's third run.) Sign-off's slew check does not judge the partitions' input pins.
 The partitions' timing views carry no on-chip variation on the partitions'
 own share of a path (`write_timing_model` leaves the derates out), which
 the top's ECO covers with a 60 ps margin on paths into partition inputs
@@ -107,8 +116,8 @@ Release 2.0 has a fault at the visibility input: a beat shown in the
 first fabric cycle of a crossing hold (about three fabric edges after
 `core_rst_n` or `lock` falls, or as the fabric domain enters reset) is
 taken and dropped, and a whole subgrid can vanish without `vis_lost`.
-The thirteenth pass mends it in the RTL (run record "Thirteenth pass"),
-and its layout is not signed off at the top, so no release follows it
+The thirteenth pass mends it in the RTL (run record "Thirteenth pass").
+No layout since then is signed off at the top, so no release follows it
 yet. No ECO script of Release 2.0 has gone out of use: the current flow
 runs every one of them.
 
