@@ -429,9 +429,11 @@ the taps again on the extracted parasitics. In shift mode the two trees
 share no clock path below the scan clock's split, about 800 ps of it at
 the slow corner, so the 5% derates alone take about 80 ps from the hold
 slack of every crossing between them, more than a synchronizer's short
-data path has. Each crossing that misses gets ``HB4xp67`` delay cells on
-its first input after the launching register, which carries only paths
-from that register, and the fabric mux's scan input gets no delay, since
+data path has. Each crossing with less than 25 ps of hold gets
+``HB4xp67`` delay cells on its first input after the launching register,
+which carries only paths from that register (15 ps left a crossing 1.1 ps
+short in sign-off on the fourteenth pass, once the rest of the ECO had
+moved the trees), and the fabric mux's scan input gets no delay, since
 every picosecond added to the fabric tree's clock path costs the input
 ports a tenth of one in hold. Sign-off holds ``scan_en`` at 1 in shift,
 so only flat timing times its hold, from the mean over the flops of both
@@ -512,6 +514,17 @@ that the ECO changed are routed with the stock layer assignment. With
 layers by resistance for them as well (an eleventh-pass trial) every
 slew pin passed, but the rerouted crossings got faster and one missed
 hold in shift by 12.1 ps.
+
+The incremental global route wires every changed net again from nothing,
+and where the route stage left a channel full it sends the net round the
+tiles. On the fourteenth pass a broadcast stage's clock net, 17 pins
+within 37 by 3 um of the middle channel, went up to the north edge and
+that stage's registers came 450 ps late, and a scan enable net of 19
+loads in 32 by 3 um went 98 um south. So a net whose pins are not those
+of the route stage, whose pins lie within 200 um (half the perimeter of
+their box) and whose new global route reaches more than 20 um outside
+their box gets one guide over the box, grown by 2 um, on each layer from
+M1 to M7, and the detailed router finds its tracks there.
 
 Between the setup and the hold swaps, the routed core tree is trimmed to
 50 ps of register skew at SS, 10 ps inside its 60 ps target, so that the

@@ -610,7 +610,11 @@ proc pad_pin {pin cells master_name prefix first} {
 # that misses gets delay cells on its first input past the launching
 # register, which only paths from that register pass, so that no path
 # within one domain slows.
-set crossing_margin 15.0
+#
+# The margin covers what the rest of the ECO moves on the trees: on the
+# fourteenth pass core_ready_reg into the fabric's ready synchronizer read
+# 15 ps or more here and missed hold in shift by 1.1 ps at FF in sign-off.
+set crossing_margin 25.0
 set crossing_cell HB4xp67_ASAP7_75t_R
 # its delay at the fast corner, with a light load
 set crossing_step 36.0
@@ -1559,6 +1563,86 @@ utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt -verbose
 set eco_route_log [utl::teeStringEnd]
 check_placement -verbose
+
+# changed nets round the tiles
+# The incremental global route wires a changed net again from nothing, and
+# where the route stage left a channel full it sends the net round the
+# tiles: on the fourteenth pass a broadcast stage's clock net, 17 pins
+# within 37 x 3 um of the middle channel, took guides up to the north edge
+# and its registers came 450 ps late. A changed net whose guides reach
+# more than 20 um outside its pins' box gets guides over that box on every
+# layer from M1 to M7 instead, and the detailed router finds its tracks
+# there. Changed means that its pins are not those of the route stage:
+# a net that only lost loads to a clone, or whose cells were legalized,
+# is routed again as well (a scan enable net of that stage, 19 loads in
+# 32 x 3 um, went 98 um south and read 1.4 ns of slew).
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc guide_box {net} {
+  set xs {}
+  set ys {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set box_reach [expr {20 * $dbu}]
+set box_margin [expr {2 * $dbu}]
+set box_limit [expr {200 * $dbu}]
+set box_layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  lappend box_layers [[ord::get_db_tech] findLayer $name]
+}
+set boxed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $routed_guides $name] && [lindex [dict get $routed_guides $name] 0] eq [pin_signature $net]} {
+    continue
+  }
+  set pins [pin_box $net]
+  set guides [guide_box $net]
+  if {$pins eq "" || $guides eq ""} {
+    continue
+  }
+  lassign $pins px0 py0 px1 py1
+  lassign $guides gx0 gy0 gx1 gy1
+  if {max($px0 - $gx0, $py0 - $gy0, $gx1 - $px1, $gy1 - $py1) <= $box_reach
+      || ($px1 - $px0) + ($py1 - $py0) > $box_limit} {
+    continue
+  }
+  $net clearGuides
+  set rect [odb::new_Rect [expr {$px0 - $box_margin}] [expr {$py0 - $box_margin}] \
+    [expr {$px1 + $box_margin}] [expr {$py1 + $box_margin}]]
+  for {set index 0} {$index < [llength $box_layers]} {incr index} {
+    set layer [lindex $box_layers $index]
+    set above [lindex $box_layers [expr {min($index + 1, [llength $box_layers] - 1)}]]
+    odb::dbGuide_create $net $layer $above $rect 0
+  }
+  puts "top_eco boxed net $name pins [expr {($px1 - $px0) / $dbu}] x [expr {($py1 - $py0) / $dbu}] um"
+  incr boxed_nets
+}
+lappend eco_lines "top_eco boxed_nets $boxed_nets"
 
 # old global routes of unchanged nets
 set guides_restored 0
