@@ -385,7 +385,12 @@ late. Each branch (a clock gate, or a buffer with only registers below it)
 is therefore first delayed to the latest branch of its own tap by a chain
 of ``BUFx4`` buffers ahead of it, in two rounds. Each tap is then delayed
 to the latest tap of its clock by a chain of ``BUFx4`` buffers ahead of its
-tap buffer, in two rounds. A register tap's
+tap buffer, in two rounds. The timing repair after the tree can clone
+a register tap for a clock gate far from it, and the clone takes the
+tap's input ahead of the tap's delay chain: on the fourteenth pass the
+drain lane gate hung on such a clone and its 260 registers came about 100
+ps before the other core registers. The ECO therefore renames such a
+clone as a tap of its own before it balances the taps. A register tap's
 latency is the mean arrival at its clock pins; a partition tap's is the
 arrival at the pin plus the view's insertion delay, so that a partition's
 launch and the top's capture on the broadcast, drain lanes, table access
@@ -724,6 +729,13 @@ its route needs takes as many as it pays for, spread along the route
 (tenth pass: a 107 um net on M2 and M3 with 72.7 ps was kept whole for
 its two buffers and ended at 337 ps), and a buffer whose slack pays for
 none takes the next size, which speeds its wire as well. A net whose
+route reaches more than 20 um outside its pins' box with less than 15 ps
+of setup slack at a load is split by ``BUFx12f`` buffers instead of
+``BUFx4`` (fourteenth pass: ``step_group[0]`` into three tiles within 104
+by 10 um went round the north edge and missed by 7.6 ps behind five
+``BUFx4``). Guides over its pins' box instead of its detour left the
+detailed router with about 100 violations after 30 passes, since that
+channel is full. A net whose
 loads have 100 ps of setup slack or more is mended from 240 ps (three
 quarters of the limit), since the route after the ECO moves a net's slew
 by up to a tenth: a ``BUFx3`` net of four broadcast stage registers read

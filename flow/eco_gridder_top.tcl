@@ -217,6 +217,34 @@ foreach name [dict keys $misplaced] {
 }
 lappend eco_lines "top_eco setup_paths_nets [dict size $setup_nets] hold_buffers_removed $hold_buffers_removed"
 
+# cloned taps
+# The timing repair after the tree can clone a register tap for a clock
+# gate far from it, and the clone takes the tap's input ahead of the tap's
+# delay buffers. On the fourteenth pass's route the drain lane gate (260
+# registers) hung on such a clone and came about 100 ps before the other core
+# registers (core register skew 164.5 ps at SS). A clone is renamed as a
+# tap of its own, so that the balancing below delays it like any other.
+set cloned_taps 0
+foreach inst [$block getInsts] {
+  set old_name [$inst getName]
+  if {![regexp {^clone_([0-9]+)_(clktap_register_\S+)$} $old_name -> number tap]} {
+    continue
+  }
+  set new_name ${tap}_clone_$number
+  $inst rename $new_name
+  dict set placed_before $new_name [dict get $placed_before $old_name]
+  dict unset placed_before $old_name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $routed_guides [$net getName]]} {
+      dict set routed_guides [$net getName] [list [pin_signature $net] [lindex [dict get $routed_guides [$net getName]] 1]]
+    }
+  }
+  puts "top_eco cloned tap $old_name renamed $new_name"
+  incr cloned_taps
+}
+lappend eco_lines "top_eco cloned_taps $cloned_taps"
+
 # taps and branches after routing
 # The tree was balanced on placement estimates with M5's resistance.
 # Routed, its fabric taps spread by 43 ps at slow on the sixth pass (the
@@ -1312,6 +1340,79 @@ proc worst_slack {iterms} {
   }
   return $worst
 }
+
+# detoured nets on setup paths
+# The route stage sends some nets round the tiles where the middle channel
+# is full. On the fourteenth pass's route step_group[0] ran from the drain
+# controller to three tiles within 104 x 10 um by way of the north edge,
+# and split along that route by BUFx4 cells it missed setup by 7.6 ps
+# into u_tile0. Guides over its pins' box left the detailed router with
+# about 100 violations after 30 passes, since that channel is full. A net
+# whose route reaches more than 20 um outside its pins' box, with less than
+# the guard of setup slack at a load, is therefore split along its route
+# by the larger buffer below.
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc guide_box {net} {
+  set xs {}
+  set ys {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set box_reach [expr {20 * $dbu}]
+set box_margin [expr {2 * $dbu}]
+set box_limit [expr {200 * $dbu}]
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0
+      || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins [pin_box $net]
+  set guides [guide_box $net]
+  if {$pins eq "" || $guides eq ""} {
+    continue
+  }
+  lassign $pins px0 py0 px1 py1
+  lassign $guides gx0 gy0 gx1 gy1
+  if {max($px0 - $gx0, $py0 - $gy0, $gx1 - $px1, $gy1 - $py1) <= $box_reach
+      || ($px1 - $px0) + ($py1 - $py0) > $box_limit} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else {continue}
+  }]
+  set slack [worst_slack $loads]
+  if {$slack >= $setup_guard} {
+    continue
+  }
+  dict set detoured [$net getName] $net
+  puts [format "top_eco detoured net %s pins %.0f x %.0f um slack %.1f" [$net getName] \
+    [expr {($px1 - $px0) / $dbu}] [expr {($py1 - $py0) / $dbu}] $slack]
+}
+lappend eco_lines "top_eco detoured_nets [dict size $detoured]"
+set detour_buffer BUFx12f_ASAP7_75t_R
+
 set slew_nets {}
 set slew_upsized 0
 set slew_unsplit 0
@@ -1466,11 +1567,15 @@ estimate_parasitics -placement
 set slew_buffers 0
 foreach entry $slew_nets {
   lassign $entry net loads cuts
+  set cell $slew_buffer
+  if {[dict exists $detoured [$net getName]]} {
+    set cell $detour_buffer
+  }
   # From the loads back to the driver, each buffer drives the one after it.
   set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   foreach cut [lreverse $cuts] {
     lassign $cut x y
-    set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $load_pins \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name slew_buffer -net_name slew_net]
     set load_pins [get_pins "[get_full_name $buffer]/A"]
@@ -1576,42 +1681,11 @@ check_placement -verbose
 # a net that only lost loads to a clone, or whose cells were legalized,
 # is routed again as well (a scan enable net of that stage, 19 loads in
 # 32 x 3 um, went 98 um south and read 1.4 ns of slew).
-proc pin_box {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] < 2} {
-    return {}
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-proc guide_box {net} {
-  set xs {}
-  set ys {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if {[llength $xs] == 0} {
-    return {}
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-set box_reach [expr {20 * $dbu}]
-set box_margin [expr {2 * $dbu}]
-set box_limit [expr {200 * $dbu}]
 set box_layers {}
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   lappend box_layers [[ord::get_db_tech] findLayer $name]
 }
-set boxed_nets 0
+set boxed {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
     continue
@@ -1640,16 +1714,16 @@ foreach net [$block getNets] {
     odb::dbGuide_create $net $layer $above $rect 0
   }
   puts "top_eco boxed net $name pins [expr {($px1 - $px0) / $dbu}] x [expr {($py1 - $py0) / $dbu}] um"
-  incr boxed_nets
+  dict set boxed $name 1
 }
-lappend eco_lines "top_eco boxed_nets $boxed_nets"
+lappend eco_lines "top_eco boxed_nets [dict size $boxed]"
 
 # old global routes of unchanged nets
 set guides_restored 0
 dict for {name entry} $routed_guides {
   lassign $entry signature guides
   set net [$block findNet $name]
-  if {$net eq "NULL" || [pin_signature $net] ne $signature} {
+  if {$net eq "NULL" || [dict exists $boxed $name] || [pin_signature $net] ne $signature} {
     continue
   }
   if {[guide_list $net] eq $guides} {
