@@ -1382,23 +1382,34 @@ proc guide_box {net} {
 set box_reach [expr {20 * $dbu}]
 set box_margin [expr {2 * $dbu}]
 set box_limit [expr {200 * $dbu}]
+# the pins' box of a net whose guides reach further than box_reach
+# outside it, if its half perimeter is within box_limit
+proc detour_box {net} {
+  upvar #0 box_reach reach box_limit limit
+  set pins [pin_box $net]
+  set guides [guide_box $net]
+  if {$pins eq "" || $guides eq ""} {
+    return {}
+  }
+  lassign $pins px0 py0 px1 py1
+  lassign $guides gx0 gy0 gx1 gy1
+  if {max($px0 - $gx0, $py0 - $gy0, $gx1 - $px1, $gy1 - $py1) <= $reach
+      || ($px1 - $px0) + ($py1 - $py0) > $limit} {
+    return {}
+  }
+  return $pins
+}
 set detoured {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0
       || [$net getWire] eq "NULL"} {
     continue
   }
-  set pins [pin_box $net]
-  set guides [guide_box $net]
-  if {$pins eq "" || $guides eq ""} {
+  set pins [detour_box $net]
+  if {$pins eq ""} {
     continue
   }
   lassign $pins px0 py0 px1 py1
-  lassign $guides gx0 gy0 gx1 gy1
-  if {max($px0 - $gx0, $py0 - $gy0, $gx1 - $px1, $gy1 - $py1) <= $box_reach
-      || ($px1 - $px0) + ($py1 - $py0) > $box_limit} {
-    continue
-  }
   set loads [lmap iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {set iterm} else {continue}
   }]
@@ -1694,17 +1705,11 @@ foreach net [$block getNets] {
   if {[dict exists $routed_guides $name] && [lindex [dict get $routed_guides $name] 0] eq [pin_signature $net]} {
     continue
   }
-  set pins [pin_box $net]
-  set guides [guide_box $net]
-  if {$pins eq "" || $guides eq ""} {
+  set pins [detour_box $net]
+  if {$pins eq ""} {
     continue
   }
   lassign $pins px0 py0 px1 py1
-  lassign $guides gx0 gy0 gx1 gy1
-  if {max($px0 - $gx0, $py0 - $gy0, $gx1 - $px1, $gy1 - $py1) <= $box_reach
-      || ($px1 - $px0) + ($py1 - $py0) > $box_limit} {
-    continue
-  }
   $net clearGuides
   set rect [odb::new_Rect [expr {$px0 - $box_margin}] [expr {$py0 - $box_margin}] \
     [expr {$px1 + $box_margin}] [expr {$py1 + $box_margin}]]
