@@ -125,6 +125,13 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-28  gridder_top       route       -278.6                 +4.7        0         0                  Fourteenth pass
 2026-12-28  gridder_top       finish      -368.7     -1026       -437.9      0         0      1897        Fourteenth pass
 2026-12-28  gridder_top       ECO         -209.9                 -267.9      0         0                  Fourteenth pass
+2026-12-29  gridder_top       finish      +5.4       0           -1.1        0         0                  Fifteenth pass
+2026-12-29  gridder_top       finish      -7.6       -7.6        +2.4        0         0                  Fifteenth pass
+2026-12-29  gridder_top       ECO                                                                         Fifteenth pass
+2026-12-29  gridder_top       finish      +9.9       0           +12.7       0         0                  Fifteenth pass
+2026-12-29  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Fifteenth pass
+2026-12-29  gridder_frontend  finish      +5.5       0           +6.7        0         0      4163        Fifteenth pass
+2026-12-29  gridder_top       route       -431.7                 -3.9        0         0                  Fifteenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -229,3 +236,12 @@ start (the flow's own figures), and the top's sign-off (hold the worst of
 both modes, TNS sign-off's sum of the setup misses at SS). The last row is
 the flow's own routed figures after the trial that limited the lock-up
 latches' nets, on that run's route (run record "Fourteenth pass").
+
+In the fifteenth pass the first four top rows are trials A to D of the
+top's ECO on the route of the fourteenth pass's clean-checkout run:
+sign-off's timing checks for A, B and D (hold the worst of both modes),
+and C, which stopped in detailed routing with 98 violations. The next
+three are the clean-checkout run of commit cb4ea9d from an empty build:
+the tile and front end sign-off, and the top's extracted route at the
+ECO's start (the flow's own figures); that run was stopped in the ECO's
+detailed route (run record "Fifteenth pass").

@@ -8,36 +8,38 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, fourteenth pass](runs/gridder_top_final.png)
+![Routed top level, fifteenth pass, trial D](runs/gridder_top_final.png)
 
-The design is **not signed off** at the top. The fourteenth pass took
-the slave's read data register off the decode of the address map (an RTL
-change for a sign-off report, with the same function) and changed the
-top's ECO, and so removed every setup miss on the AHB and drain input
-ports and every slew pin of the thirteenth pass's route. `make -j3
-signoff` from a clean checkout of commit 4660e02 then gave **SIGNOFF
-PASS** on `gridder_tile` and `gridder_frontend`, with their scan shift and
-own targets, and **SIGNOFF FAIL** on `gridder_top` (26 passed; failed:
-clocks; open: slack, electrical, record). On that layout the ECO's
-incremental global route took the clock net of one broadcast stage round
-the tiles, and the route stage left the drain lanes of one tile on long
-wires (run record "Fourteenth pass"). The last signed-off design is
-Release 2.0, which has the input fault that the thirteenth pass mended.
-The RTL is frozen (specification, RTL freeze), with the two changes named
-there.
+The design is **not signed off** at the top. The fifteenth pass changed
+the top's ECO on the route of the fourteenth pass's clean-checkout run
+(commit 4660e02): nets whose new global route detours get guides over
+their pins' box, a clock tap that the clock tree stage's repair cloned is
+balanced as a tap, and nets that the route stage detoured on setup paths
+are split by larger buffers. On that route the ECO of commit 899efb6
+(trial D) gives setup +9.9 ps and hold +12.7 ps in sign-off's timing
+checks, every clock item, and the top's own targets 28 of 28, with three
+pins 4.8 to 11.1 ps over the slew limit and one flat-timing setup miss
+(-6.3 ps) open. No clean-checkout run of that commit has been made. A
+clean-checkout run of cb4ea9d from an empty build gave **SIGNOFF PASS** on
+`gridder_tile` and `gridder_frontend` with their scan shift and own
+targets, and was stopped in the top's ECO, whose route had come out much
+worse than the fourteenth pass's (run record "Fifteenth pass"). The last
+signed-off design is Release 2.0, which has the input fault that the
+thirteenth pass mended. The RTL is frozen (specification, RTL freeze),
+with the two changes named there.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Fourteenth pass" is `make -j3 signoff` from a clean checkout of commit
-4660e02, in a build that held the tile's and the front end's stages from
-the clean-checkout run of 8f799c2 (built from an empty `build/`). Their
-inputs are the same by content, so make found those stages up to date and
-built the top from synthesis; sign-off, scan shift, the own targets, the
-four-state check, flat timing, IR split and hand-off views ran on every
-level. It took 88 minutes. Figures that rest on the kit's typical-only
-memory views (every path into or out of a table, bank or FIFO macro, and
-the macros' power) are estimates.
+"Fifteenth pass" is `make -j3 signoff` from a clean checkout of commit
+cb4ea9d, built from an empty `build/`, for the partitions. "Trial D" is
+the top's ECO of commit 899efb6 run by `make finish` on the route of
+the fourteenth pass's run, and judged by sign-off's timing checks, the
+own targets and flat timing. "Fourteenth pass" is `make -j3 signoff`
+from a clean checkout of commit 4660e02, whose partition stages came from
+a clean-checkout run of 8f799c2 with the same inputs. Figures that rest on the kit's
+typical-only memory views (every path into or out of a table, bank or
+FIFO macro, and the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
@@ -45,43 +47,44 @@ the macros' power) are estimates.
 | Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Fourteenth pass) |
 | Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Fourteenth pass) |
 | Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Fourteenth pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.492% (estimate, bank power from the requirements) | `make -j3 signoff` (Fourteenth pass) |
-| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +5.5 ps, hold +6.7 ps, IR 0.440% (estimate) | `make -j3 signoff` (Fourteenth pass) |
-| Top sign-off | SIGNOFF PASS | **FAIL** (26 passed): setup -368.7 ps at SS (lock-up latches into a broadcast stage), hold -437.9 ps (the broadcast stage behind a detoured clock net); 79 pins over the slew limit; clock slew 1281.1 ps at typical; one port without a buffer; record | `make -j3 signoff` (Fourteenth pass, 4660e02) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Fifteenth pass, cb4ea9d) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +5.5 ps, hold +6.7 ps, IR 0.440% (estimate) | `make -j3 signoff` (Fifteenth pass, cb4ea9d) |
+| Top sign-off | SIGNOFF PASS | not run in full on a new layout; timing checks: setup +9.9 ps at SS, hold +12.7 ps, clocks met, **3 pins over the slew limit** (worst 331.1 ps at SS) | `signoff run --only timing` (Trial D, 899efb6) |
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fourteenth pass) |
 | Placed cells | about 118,000 | 132,017: tile 21,198 four times, front end 33,148, top 14,077 (taps, fillers and macros not counted) | final databases (Fourteenth pass) |
 | Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), 49 of 49 (top) on the final netlists | `make scan-shift` (Fourteenth pass) |
-| SLVT share | at most 35% per level | tile 23.6%, front end 23.6%, top 7.3% | `make targets` (Fourteenth pass) |
-| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; the top **1292.2 ps** at slow at a broadcast stage's leaf buffer | `make targets` (Fourteenth pass) |
-| Top clock tree, own target | register skew 60 ps | core **606.3 ps**, fabric 58.1 ps at slow | `make targets` (Fourteenth pass) |
+| SLVT share | at most 35% per level | tile 23.6%, front end 23.6% (Fourteenth pass), top 6.8% (Trial D) | `make targets` |
+| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end (Fifteenth pass) and on the top (61.1 ps at slow, 52.7 ps at fast; Trial D) | `make targets` |
+| Top clock tree, own target | register skew 60 ps | core 44.7 ps, fabric 53.7 ps at slow | `make targets` (Trial D) |
 | Top IR drop | 1.5% | VDD 1.486% (estimate: macro powers from the requirements) | sign-off `ir` (Fourteenth pass) |
 | IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Fourteenth pass) |
-| Flat timing | clean in both modes across both levels | **fail**: func setup -368.7 ps (slow) and -178.9 ps (fast); hold -437.9 ps (slow) and -434.5 ps (fast) in both modes | `make flat-timing` (Fourteenth pass, 4660e02) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +515.5 ps setup at SS, +44.9 ps hold at FF | `make flat-timing` (Fourteenth pass, 4660e02) |
+| Flat timing | clean in both modes across both levels | **fail**: func setup -6.3 ps at slow (`vis_tvalid` into the front end's FIFO entry gate); every other group met, hold +7.7 ps (func) and +6.2 ps (shift) at fast | `make flat-timing` (Trial D, 899efb6) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +512.7 ps setup at SS, +44.6 ps hold at FF | `make flat-timing` (Trial D, 899efb6) |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top (21 of 21) | `flow/checks/floorplan_check.tcl` (Fourteenth pass) |
 | Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 111 of 111 | `make handoff`, `make handoff-check` (Fourteenth pass, 4660e02) |
 | DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Fourteenth pass) |
 
 ## Closed and open
 
-Open, each with its figure in `signoff/pending`: the top's sign-off
-(slack, clock slew, electrical, and the record of its figures), flat
-timing and the top's own targets, all from the layout of the
-clean-checkout run of 4660e02. The ECO of commit 0b4ddd5 also keeps a hold
-buffer that stands at an input port, which that run's ECO took out; it
-has run on that route but no clean-checkout run of it has been made.
-Every other own check passed, four-state included (run record
-"Fourteenth pass").
+Open, each with its figure in `signoff/pending`: the top's slew (three
+pins on trial D), the record of its figures, and flat timing (one setup
+path into the front end on trial D). The top's setup, hold, clocks and
+own targets were met on trial D, which is an ECO trial on an older
+route, not a `make signoff` run; no clean-checkout run of commit 899efb6
+has been made. Every own check of the partitions passed on the
+clean-checkout run of cb4ea9d, and four-state passed on the fourteenth
+pass (run record "Fifteenth pass").
 
 Weaknesses found and not closed: every ECO run routes the whole top
 again, so small margins move between runs (the trials of the eleventh
 pass spread by about 18 ps of setup and 22 ps of hold), and the route
 stage leaves the middle and vertical channels full, so that nets which the
-ECO wires again can detour round the tiles. On the fourteenth pass's
-layout that took a broadcast stage's clock net, which gained lock-up
-latches, to the north edge, and a trial that let latches join only nets
-whose pins lie within 20 um of each other detoured other clock nets
-instead (core skew 398 ps). The front end's placement did not
+ECO wires again can detour round the tiles. The ECO now boxes such nets'
+guides, but nets that the route stage itself detoured cannot be boxed
+(on trial C the detailed router still read 98 violations after 30
+passes), and the whole ECO took from 20 to 48 minutes on the trials. The top's clock tree stage does not repeat
+at 7 threads: two runs of the same placement gave different trees, and
+their routes read -313.6 and -444.6 ps after repair. The front end's placement did not
 repeat exactly: two builds of the same inputs at the same thread count
 differed in `optimize_mirroring` (half-perimeter wire length 129,868.6 and
 129,868.7 um), and the layouts then went apart, so one commit can give two
