@@ -114,9 +114,12 @@ SS in both modes::
 that drives 115 um of wire to the south with 490 ps of setup to spare;
 the two broadcast pins hang on ``place3512``, a ``BUFx6f`` (SLVT already)
 of five loads with 456 ps to spare. Neither net was split or enlarged
-before the route. On the routed wires the ECO read four pins over and
-its flavour swaps mended one, but a swap is all that the routed step
-does, and these drivers have no faster flavour. The top's own targets passed
+before the route, although a probe of the route stage's database with
+the ECO's parasitics (both corners loaded) read them at 331.1 and 382.5
+ps, over the slew step's thresholds. Why that step passed them over was
+not found. On the routed wires the ECO read four pins over and its
+flavour swaps mended one, but a swap is all that the routed step does,
+and these drivers have no faster flavour. The top's own targets passed
 28 of 28 on this trial (core register skew 44.7 ps, fabric 53.7 ps, clock
 slew at most 61.1 ps at slow).
 
@@ -165,14 +168,24 @@ and the ECO's detailed router still read 205 violations after 47 passes
 (10 nets boxed). The run was stopped there, since its commit was by then
 behind trial D and its top could not finish in the time left.
 
+A whole sign-off run on trial D (its own folder, the trial's copy of
+``signoff/pending``) ended::
+
+    SIGNOFF FAIL gridder_top (not signed off): 26 passed; failed: slack, electrical, levels; open: record
+
+The slack checks passed; the item failed only because that copy still
+carried the slack row of trial B. ``levels`` failed because the folder
+held no runs of the partitions' own GDS, which lay in the fourteenth
+pass's build. Electrical is the three slew pins above. DRC, LVS, IR,
+routing and the bench passed, and the cell area is 1851.1 um2.
+
 What was not done
 -----------------
 
 No clean-checkout run of commit 899efb6 has been made, so no top layout
 since Release 2.0 is signed off, and the top's record keeps the twelfth
-pass's figures. Trial D ran sign-off's timing checks, the own targets and
-flat timing; its full sign-off run is listed in the run table where it
-finished. The three slew pins and the flat-timing miss at ``vis_tvalid``
+pass's figures. Trial D ran sign-off, the own targets and flat timing,
+but not the scan shift, the IR split or the hand-off views. The three slew pins and the flat-timing miss at ``vis_tvalid``
 have no mend yet. The route stage of the top remains the main weakness:
 two runs of the same placement gave -313.6 and -444.6 ps after repair,
 and the ECO took from 20 to 48 minutes on the trials, most of it in the

@@ -128,7 +128,7 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-29  gridder_top       finish      +5.4       0           -1.1        0         0                  Fifteenth pass
 2026-12-29  gridder_top       finish      -7.6       -7.6        +2.4        0         0                  Fifteenth pass
 2026-12-29  gridder_top       ECO                                                                         Fifteenth pass
-2026-12-29  gridder_top       finish      +9.9       0           +12.7       0         0                  Fifteenth pass
+2026-12-29  gridder_top       finish      +9.9       0           +12.7       0         0      1851        Fifteenth pass
 2026-12-29  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Fifteenth pass
 2026-12-29  gridder_frontend  finish      +5.5       0           +6.7        0         0      4163        Fifteenth pass
 2026-12-29  gridder_top       route       -431.7                 -3.9        0         0                  Fifteenth pass

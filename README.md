@@ -49,7 +49,7 @@ FIFO macro, and the macros' power) are estimates.
 | Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Fourteenth pass) |
 | Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Fifteenth pass, cb4ea9d) |
 | Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +5.5 ps, hold +6.7 ps, IR 0.440% (estimate) | `make -j3 signoff` (Fifteenth pass, cb4ea9d) |
-| Top sign-off | SIGNOFF PASS | not run in full on a new layout; timing checks: setup +9.9 ps at SS, hold +12.7 ps, clocks met, **3 pins over the slew limit** (worst 331.1 ps at SS) | `signoff run --only timing` (Trial D, 899efb6) |
+| Top sign-off | SIGNOFF PASS | **FAIL** (26 passed): setup +9.9 ps at SS, hold +12.7 ps, clocks, DRC and LVS met; **3 pins over the slew limit** (worst 331.1 ps at SS); `levels` failed because the trial's folder held no partition runs; record open | `signoff run` on Trial D (899efb6) |
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fourteenth pass) |
 | Placed cells | about 118,000 | 132,017: tile 21,198 four times, front end 33,148, top 14,077 (taps, fillers and macros not counted) | final databases (Fourteenth pass) |
 | Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), 49 of 49 (top) on the final netlists | `make scan-shift` (Fourteenth pass) |
