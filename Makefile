@@ -138,7 +138,7 @@ clean:
 # checks on every level. Each step's verdict is counted, and every step runs
 # even after one fails.
 CI_OUT := build/ci
-.PHONY: ci ci-bench ci-place ci-early ci-floorplan ci-four-state
+.PHONY: ci ci-bench ci-place ci-early ci-floorplan ci-four-state ci-terms
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -148,11 +148,12 @@ ci:
 	@$(MAKE) --no-print-directory ci-floorplan || echo "fail floorplan" >> $(CI_OUT)/results
 	@$(MAKE) --no-print-directory ci-early || echo "fail early" >> $(CI_OUT)/results
 	@$(MAKE) --no-print-directory ci-four-state || echo "fail four-state" >> $(CI_OUT)/results
+	@$(MAKE) --no-print-directory ci-terms || echo "fail bench at other sizes" >> $(CI_OUT)/results
 	@passed=$$(grep -c '^pass' $(CI_OUT)/results || true); failed=$$(grep -c '^fail' $(CI_OUT)/results || true); \
 	  cat $(CI_OUT)/results; echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
 
 ci-bench:
-	signoff run signoff/gridder_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_bench
+	signoff run signoff/gridder_top.toml --only lock,design,bench,mutants,coverage,faults --out $(CI_OUT)/top_bench
 	@echo "pass bench" >> $(CI_OUT)/results
 
 ci-place:
@@ -176,11 +177,15 @@ ci-four-state:
 	$(MAKE) --no-print-directory four-state
 	@echo "pass four-state" >> $(CI_OUT)/results
 
+ci-terms:
+	$(MAKE) --no-print-directory bench-terms
+	@echo "pass bench at other sizes" >> $(CI_OUT)/results
+
 # Scan shift through every chain of a level's netlist (make scan-shift
-# LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb), and the RTL's four-state
-# reset check.
+# LEVEL=gridder_top SCAN_CHECKPOINT=6_final.odb), the RTL's four-state
+# reset check, and sign-off's bench at TERMS = 2 and 4.
 SCAN_CHECKPOINT ?= 4_place.odb
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state bench-terms
 
 scan-shift:
 	CHECKPOINT=$(SCAN_CHECKPOINT) bash tests/scan_shift/scan_shift.sh $(LEVEL)
@@ -188,10 +193,14 @@ scan-shift:
 four-state:
 	bash tests/four_state/four_state.sh
 
+bench-terms:
+	bash tests/terms/bench_terms.sh
+
 # Sign-off of every level from committed files: each level to GDS (the
 # partitions with their views), the whole sign-off run in every mode, the
 # scan shift on the final netlist, our own target checks, the four-state
-# reset check, and flat timing across both levels. Every step runs even after one fails. A level's
+# reset check, the bench at the other sizes of TERMS, and flat timing
+# across both levels. Every step runs even after one fails. A level's
 # verdict is pass only at SIGNOFF PASS; SIGNOFF OPEN is counted as open,
 # and make signoff fails unless every level passes and every own check
 # passes.
@@ -234,6 +243,8 @@ signoff:
 	@cat $(foreach l,$(LEVELS),$(SIGNOFF_OUT)/$(l).results) >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory four-state > $(SIGNOFF_OUT)/four_state.log 2>&1 \
 	  && echo "pass four-state reset check" >> $(SIGNOFF_OUT)/results || echo "fail four-state reset check" >> $(SIGNOFF_OUT)/results
+	@$(MAKE) --no-print-directory bench-terms > $(SIGNOFF_OUT)/bench_terms.log 2>&1 \
+	  && echo "pass bench at TERMS 2 and 4" >> $(SIGNOFF_OUT)/results || echo "fail bench at TERMS 2 and 4" >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory flat-timing > $(SIGNOFF_OUT)/flat_timing.log 2>&1 \
 	  && echo "pass flat timing" >> $(SIGNOFF_OUT)/results || echo "fail flat timing" >> $(SIGNOFF_OUT)/results
 	@$(MAKE) --no-print-directory ir-split > $(SIGNOFF_OUT)/ir_split.log 2>&1 \

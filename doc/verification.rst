@@ -48,6 +48,27 @@ hold_entry          from an idle input, the first beat of a 6-beat and of a 1-be
                     service, apart from the discard
 ==================  ===========================================================================
 
+Other sizes of TERMS
+--------------------
+
+The design is built with three Taylor terms, so sign-off's checks never
+elaborate the code that only two or four terms switch on, such as the
+front end's fourth Taylor sample. ``make bench-terms`` runs sign-off's
+design and bench checks at two and at four terms. It writes a copy of
+``gridder_pkg.sv`` with the other size and a copy of ``design.json`` that
+reads it under ``build/terms/``, and passes the copy to sign-off as the
+``design_file`` variable of the top's configuration. A size passes when
+its run ends with the bench passed and the workload run reports that size.
+Nothing else in the copy differs, and the bench and the reference model
+take their sizes from the package.
+
+The top's configuration plants one fault for this test: the real half of
+the fourth Taylor sample left undriven. In sign-off's faults check with
+that fault, all eleven runs at four terms failed, each at the first beat of
+term 3 in which the model's real words are not all zero, where the
+design's read zero (beat 768 in the workload run). ``make ci`` runs the test and the faults
+check.
+
 Mutants
 -------
 
@@ -145,8 +166,8 @@ Known weaknesses
   Its ``vis_tready`` check starts at the fifth edge, which the interface
   allows, so a beat taken at the fourth edge and lost is caught only by
   the ``vis_lost`` check.
-- Sizes of 2 and 4 Taylor terms were run only on the workload, subgrids,
-  edges and core_reset runs, with a scratch copy of the package.
+- At two and four terms only the bench runs. Mutants, coverage, the
+  gate-level runs, synthesis and layout are at three terms only.
 - The 32-bit counters are not run to their wrap, ``drain_tvalid`` between
   packets is checked only by the AXI4-Stream checker, and nothing measures
   the PLL's output period in the testbench (the throughput figure uses the

@@ -1,7 +1,11 @@
 # Gridder top level: implementation side of the sign-off configuration
 include = ["signoff/gridder_top.limits.toml", "signoff/gridder_top.sources.toml"]
-design = "design.json"
+design = "$design_file"
 patience = 4
+
+# tests/terms/bench_terms.sh names a copy with another TERMS
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/gridder_top/1_synth.v"
@@ -117,6 +121,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# faults that only another size of TERMS shows
+[[fault]]
+name = "taylor_term3_real"
+patch = "tests/faults/taylor_term3_real.patch"
+command = "bash tests/terms/bench_terms.sh 4"
+says = "fail terms 4"
 
 [power]
 workload = "test=workload,seed=1"

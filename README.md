@@ -186,6 +186,7 @@ installed `signoff` command, which the project needs and does not wrap.
     make targets LEVEL=gridder_tile        # own target checks of a routed level
     make handoff                           # hand-off views of every level, with a manifest
     make handoff-check                     # the top's abstract and Liberty against its database
+    make bench-terms                       # sign-off's bench on copies of the top at TERMS = 2 and 4
     signoff run signoff/gridder_top.toml --only lock,design,bench --out build/signoff/bench
 
 `build/` is a link to a folder outside the checkout. Each stage reruns only
@@ -201,7 +202,8 @@ other, and the second finds the stage up to date.
 
     make ci
 
-This is what `.ci/run` calls: sign-off's lock, design, bench, mutant and
-coverage checks on the top, the tile through placement with the floorplan check
-(and a test that the check fails on bad input), sign-off's early
-constraint checks on every level, and the four-state reset check.
+This is what `.ci/run` calls: sign-off's lock, design, bench, mutant,
+coverage and faults checks on the top, sign-off's bench at two and four
+Taylor terms (`make bench-terms`), the tile through placement with the
+floorplan check (and a test that the check fails on bad input), sign-off's
+early constraint checks on every level, and the four-state reset check.
