@@ -63,11 +63,11 @@ Nothing else in the copy differs, and the bench and the reference model
 take their sizes from the package.
 
 The top's configuration plants one fault for this test: the real half of
-the fourth Taylor sample left undriven. In sign-off's faults check with
-that fault, all eleven runs at four terms failed, each at the first beat of
-term 3 in which the model's real words are not all zero, where the
-design's read zero (beat 768 in the workload run). ``make ci`` runs the test and the faults
-check.
+the fourth Taylor sample left undriven. In sign-off's faults check of
+commit f178f19, all eleven runs at four terms failed with it, each at the
+first beat of term 3 in which the model's real words are not all zero,
+where the design's read zero (beat 768 in the workload run). ``make ci``
+runs the test and the faults check.
 
 Mutants
 -------

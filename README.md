@@ -45,6 +45,7 @@ FIFO macro, and the macros' power) are estimates.
 |---|---|---|---|
 | Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Fourteenth pass, 4660e02) |
 | Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Fourteenth pass) |
+| Bench at two and four terms | every run passes | 11 of 11 at each size, and all 11 at four terms fail with the planted fault | `make bench-terms`, sign-off `faults` (f178f19) |
 | Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Fourteenth pass) |
 | Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Fourteenth pass) |
 | Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Fifteenth pass, cb4ea9d) |
