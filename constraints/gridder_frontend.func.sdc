@@ -16,12 +16,18 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# visibility input: the pins are at the top's west edge right beside us, so the top's 400 ps budget plus 20 ps of wire
+# visibility input
+# The pins are at the top's west edge right beside us: the top's 400 ps
+# budget, 20 ps of wire, and 60 ps for the derates on the top's clock
+# paths, which flat timing sees and our own check does not. The top counts
+# the delay from its port registers, late by 5% on about 600 ps, and its
+# path to our fabric_clk pin shares little of theirs and is early by 5%.
+# The top's ECO keeps the same 60 ps on paths into our other inputs.
 set fabric_side [at_mean_arrival fabric_clk]
 set vis_inputs [get_ports {vis_tdata[*] vis_tvalid vis_tlast}]
-set_input_delay {*}$fabric_side -max 420 $vis_inputs
+set_input_delay {*}$fabric_side -max 480 $vis_inputs
 set_input_delay {*}$fabric_side -min 0 $vis_inputs
-set_output_delay {*}$fabric_side -max 420 [get_ports vis_tready]
+set_output_delay {*}$fabric_side -max 480 [get_ports vis_tready]
 set_output_delay {*}$fabric_side -min 0 [get_ports vis_tready]
 
 # fabric-side control: flops at both ends, 40% each

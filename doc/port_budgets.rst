@@ -55,7 +55,7 @@ Front end
 Interface             Ports                                     Clock       Inside (ps)  At the top   Checked by
                                                                                          (ps)
 ====================  ========================================  ==========  ===========  ===========  ================
-visibility            ``vis_tdata``, ``vis_tvalid``,            fabric_clk  580          420          own, top, flat
+visibility            ``vis_tdata``, ``vis_tvalid``,            fabric_clk  520          480          own, top, flat
                       ``vis_tlast`` in, ``vis_tready`` out
 broadcast             ``bcast_*`` out                           core_clk    533.8        355          own, top, flat
 table access          ``tbl_req``, ``tbl_write``, ``tbl_sel``,  core_clk    533.8        355          own, top, flat
@@ -78,8 +78,15 @@ clocks                ``core_clk``, ``fabric_clk``                          no b
 ====================  ========================================  ==========  ===========  ===========  ================
 
 The visibility ports stand at the top's west edge, right behind the top's
-own pins, so they take the top's 400 ps (below) and 20 ps of wire from the
-pin. The front end has no drain lanes. Its own constraints time every scan
+own pins, so they take the top's 400 ps (below), 20 ps of wire from the
+pin and 60 ps for the derates on the top's clock paths. The top counts the
+port's delay from its own port registers, whose clock path of about
+600 ps at SS is taken 5% late, while its path to the front end's
+``fabric_clk`` pin shares little of it and is taken 5% early. Only flat
+timing sees that, about 50 ps on these paths, and the front end's own
+check must leave room for it. The top's ECO keeps the same 60 ps on
+paths from its registers into the partitions' inputs.
+The front end has no drain lanes. Its own constraints time every scan
 port against ``core_clk``, but its chains 6 and 7 hold the input FIFO's
 fabric flops, so its view gives those ports fabric timing and the top times
 them against ``fabric_clk`` (below).

@@ -135,6 +135,50 @@ proc clear_of_blocks {} {
     }
   }
   puts "clear_of_blocks: $moved cells moved off macros and partitions"
+
+  # A buffer that repair sized up in a row too short for it is sized down
+  # to the widest of its flavour that fits, since legalization looks for a
+  # site only within its reach. At the top the rows between the core's west
+  # edge and the front end hold 16 free sites, and a visibility port's
+  # buffer sized up to a BUFx12f there stopped the clock tree stage
+  # (DPL-0036).
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_width 0
+  if {[info exists ::tap_cell]} {
+    set tap_width [[[ord::get_db] findMaster $::tap_cell] getWidth]
+  }
+  set short_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < 5 * $dbu} {
+      dict lappend short_rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set sized_down 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    if {![dict exists $short_rows $y] || [$inst getPlacementStatus] ne "PLACED"
+        || ![regexp {^BUFx[0-9]+f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> flavour]} {
+      continue
+    }
+    foreach span [dict get $short_rows $y] {
+      lassign $span x0 x1
+      set room [expr {$x1 - $x0 - 2 * $tap_width}]
+      if {$x < $x0 || $x >= $x1 || [$master getWidth] <= $room} {
+        continue
+      }
+      foreach size {BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+        set smaller [[ord::get_db] findMaster ${size}_$flavour]
+        if {$smaller ne "NULL" && [$smaller getWidth] <= $room} {
+          $inst swapMaster $smaller
+          incr sized_down
+          break
+        }
+      }
+    }
+  }
+  puts "clear_of_blocks: $sized_down buffers sized down to fit short rows"
 }
 
 # legalization, after moving cells off the partitions at a level that asks

@@ -263,6 +263,27 @@ if {[info exists clock_trunks]} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# far sinks
+# A register that the tree left at the end of a long leaf wire gets a clock
+# buffer of its own beside it. At the top the core reset's lock
+# synchronizer stands between the north tiles, 96 um from its leaf
+# buffer, and its clock pin read 78.4 ps at SS.
+set far_sinks 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $cts_build_slew} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $pin \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name clkfar -net_name clkfar_net
+  puts [format "cts: far sink %s at %.1f ps gets a buffer" [get_full_name $pin] $slew]
+  incr far_sinks
+}
+lappend report_lines "far_sink_buffers $far_sinks"
 legalize
 optimize_mirroring
 check_placement -verbose

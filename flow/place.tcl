@@ -121,6 +121,22 @@ source flow/scan_stitch.tcl
 # ports keep their tree.
 buffer_ports -inputs -outputs
 
+# A level whose outputs drive long wires in the level above gives their
+# port buffers a size for that wire (strong_output_ports in its settings).
+if {[info exists strong_output_ports]} {
+  set strong_count 0
+  foreach port [get_ports $strong_output_ports] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^BUFx[0-9]+f?_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
+        $inst swapMaster [[ord::get_db] findMaster ${strong_output_buffer}_$flavour]
+        incr strong_count
+      }
+    }
+  }
+  puts "place: $strong_count output port buffers sized to $strong_output_buffer"
+}
+
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 foreach box $blockages {
   odb::dbBlockage_create $block {*}$box

@@ -36,8 +36,8 @@ model = ["views/macros/fakeregfile_64x64.sv"]
 [[timing.port]]
 name = "vis_*"
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -56,6 +56,12 @@ set scan_max_length 500
 # placement
 set signal_layers {M1 M6}
 set place_density 0.62
+# The drain lanes and the control outputs run up to about 150 um at the top
+# before its repair buffers them. With the kit's smallest buffer at the pin,
+# a lane from the nearest tile reached its register at the top at 331 ps
+# of slew at SS, over the 320 ps limit.
+set strong_output_ports {drain_lane* ctl_ready ctl_last_done}
+set strong_output_buffer BUFx6f
 set slow_corner slow
 set fast_corner fast
 
