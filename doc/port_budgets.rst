@@ -46,7 +46,10 @@ Sign-off's ``sdc`` check holds each level's external delays to the limits
 in its sign-off configuration. Every level's constraints drive each input
 from a ``BUFx4_ASAP7_75t_R`` and load each output with 4 fF. At the top
 these stand for the chip's driver and load, which must be no weaker and
-no heavier.
+no heavier. The tile's drain lanes and control outputs drive up to about
+150 um of the top's wire before the top buffers them, so their port
+buffers are ``BUFx6f`` rather than the smallest buffer that 4 fF asks
+for.
 
 Front end
 ~~~~~~~~~

@@ -397,6 +397,13 @@ launch and the top's capture on the broadcast, drain lanes, table access
 and control line up. The tap latencies must lie within 25 ps of each other
 per clock after the tree is built and within 50 ps after routing.
 
+A register that the tree builder leaves at the end of a long leaf wire,
+with more than 95% of the clock slew limit at its clock pin, gets a
+``BUFx4`` of its own beside it before the last legalization. The core
+reset's lock synchronizer is such a register: placement puts it between
+the north tiles, on the way from the PLL's ``lock`` pin to the reset
+controller, about 100 um from any register tap.
+
 Clock nets at the top are routed on M4 to M7, and the tree is built on
 estimates with M5's resistance and capacitance. The routed tree is the
 tree that was timed only where the trunks find room in the channels. With
@@ -642,10 +649,11 @@ three terms, two terms give about 78,000 placed cells and four about
 ``TERMS`` stays at 3, with 30 macros, a broadcast of 190 bits and a drain of
 768 beats.
 
-Routed in the fourteenth pass (run record "Fourteenth pass"), the
-subsystem places 132,017 cells, taps, fillers and macros not counted: tile
-21,198 four times, front end 33,148 and top 14,077. That is 18% over the
-first count and 12% over the 118,000 of the requirements. The first count
+The routed partitions of the sixteenth pass and the top of the
+fourteenth pass (run records "Sixteenth pass" and "Fourteenth pass")
+place 131,393 cells, taps, fillers and macros not counted: tile 21,059
+four times, front end 33,080 and top 14,077. That is 17% over the first
+count and 11% over the 118,000 of the requirements. The first count
 was taken at placement, before the clock trees and hold repair. In the
 second full pass, whose routed databases held 127,367 cells, the hold
 buffers alone came to 2,565 cells in a tile, 2,972 in the front end and
@@ -675,7 +683,10 @@ points (tiles 52%, front end 54%), and the table gives the placed figure.
 The partitions' outlines are fixed from the second full pass.
 At the top, the front end stands 2.16 um in from the core's west edge,
 with the AHB slave above it. The strip of rows between the edge and the
-front end takes the visibility ports' buffers beside their pins. The four tiles form a quad with 10 um channels, the north row
+front end takes the visibility ports' buffers beside their pins. Its rows
+hold 16 free sites between their end taps, so a buffer that timing repair
+sizes up there is sized down again to the widest that fits (``BUFx10``)
+before each legalization. The four tiles form a quad with 10 um channels, the north row
 mirrored about the x axis so that every tile's pins face the middle
 channel, which carries the broadcast. The drain channel under the quad
 (23.8 um) holds the drain lane registers, fenced in its upper 8 um under
@@ -824,8 +835,8 @@ Budgets
 ===========================  ==================================================
 Item                         Figure
 ===========================  ==================================================
-cells, placed                132,017: tile 21,198 four times, front end
-                             33,148, top 14,077
+cells, placed                131,393: tile 21,059 four times, front end
+                             33,080, top 14,077
 utilization                  tiles 52%, front end 54%
 SLVT share                   at most 35% of the cells of each level
 setup uncertainty            27 ps core, 30 ps fabric

@@ -132,6 +132,14 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-29  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Fifteenth pass
 2026-12-29  gridder_frontend  finish      +5.5       0           +6.7        0         0      4163        Fifteenth pass
 2026-12-29  gridder_top       route       -431.7                 -3.9        0         0                  Fifteenth pass
+2026-12-29  gridder_tile      finish      +11.0      0           +10.3       0         0      2724        Sixteenth pass
+2026-12-29  gridder_frontend  finish      +5.0       0           +8.1        0         0      4169        Sixteenth pass
+2026-12-29  gridder_top       clock tree                                                                   Sixteenth pass
+2026-12-29  gridder_tile      finish      +9.5       0           +8.8        0         0      2712        Sixteenth pass
+2026-12-29  gridder_frontend  finish      +5.2       0           +9.6        0         0      4161        Sixteenth pass
+2026-12-29  gridder_top       GR repair   -4.0       -4.0        -3.1        0                             Sixteenth pass
+2026-12-29  gridder_top       route       -31.0                  +2.5        0         0                  Sixteenth pass
+2026-12-29  gridder_top       ECO                                                       2                  Sixteenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -245,3 +253,12 @@ three are the clean-checkout run of commit cb4ea9d from an empty build:
 the tile and front end sign-off, and the top's extracted route at the
 ECO's start (the flow's own figures); that run was stopped in the ECO's
 detailed route (run record "Fifteenth pass").
+
+In the sixteenth pass the first three rows are the clean-checkout run of
+commit a441352 from an empty build: the tile and front end sign-off, and
+the top's clock tree stage, which stopped in legalization (DPL-0036). The
+other five are the clean-checkout run of commit 67f715a from an empty
+build: the tile and front end sign-off, the top's global route after
+repair and its extracted route at the ECO's start (both the flow's own
+figures), and the ECO's detailed route, which stayed at two shorts on M6
+(run record "Sixteenth pass").

@@ -10,29 +10,26 @@ an accumulator tile.
 
 ![Routed top level, fifteenth pass, trial D](runs/gridder_top_final.png)
 
-The design is **not signed off** at the top. The fifteenth pass changed
-the top's ECO on the route of the fourteenth pass's clean-checkout run
-(commit 4660e02): nets whose new global route detours get guides over
-their pins' box, a clock tap that the clock tree stage's repair cloned is
-balanced as a tap, and nets that the route stage detoured on setup paths
-are split by larger buffers. On that route the ECO of commit 899efb6
-(trial D) gives setup +9.9 ps and hold +12.7 ps in sign-off's timing
-checks, every clock item, and the top's own targets 28 of 28, with three
-pins 4.8 to 11.1 ps over the slew limit and one flat-timing setup miss
-(-6.3 ps) open. No clean-checkout run of that commit has been made. A
-clean-checkout run of cb4ea9d from an empty build gave **SIGNOFF PASS** on
-`gridder_tile` and `gridder_frontend` with their scan shift and own
-targets, and was stopped in the top's ECO, whose route had come out much
-worse than the fourteenth pass's (run record "Fifteenth pass"). The last
-signed-off design is Release 2.0, which has the input fault that the
-thirteenth pass mended. The RTL is frozen (specification, RTL freeze),
-with the two changes named there.
+The design is **not signed off** at the top. The last clean-checkout
+`make -j3 signoff`, of commit 67f715a from an empty build, gave **SIGNOFF
+PASS** on `gridder_tile` and `gridder_frontend` with their scan shift and
+own targets, and built the top through routing (setup -4.0 ps after the
+route stage's repair), but the top's ECO could not route: its detailed
+route of the whole top stayed at two shorts on M6, so the top has no
+final database from that run and its sign-off, flat timing and hand-off
+views did not run (run record "Sixteenth pass"). The best top layout is
+still the fifteenth pass's trial D, an ECO trial on an older route (setup
++9.9 ps, hold +12.7 ps, three pins up to 11.1 ps over the slew limit, and
+one flat-timing setup miss of 6.3 ps). The last signed-off design is
+Release 2.0, which has the input fault that the thirteenth pass mended.
+The RTL is frozen (specification, RTL freeze), with the two changes named
+there.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Fifteenth pass" is `make -j3 signoff` from a clean checkout of commit
-cb4ea9d, built from an empty `build/`, for the partitions. "Trial D" is
+"Sixteenth pass" is `make -j3 signoff` from a clean checkout of commit
+67f715a, built from an empty `build/`, whose top stopped in its ECO. "Trial D" is
 the top's ECO of commit 899efb6 run by `make finish` on the route of
 the fourteenth pass's run, and judged by sign-off's timing checks, the
 own targets and flat timing. "Fourteenth pass" is `make -j3 signoff`
@@ -48,18 +45,19 @@ FIFO macro, and the macros' power) are estimates.
 | Bench at two and four terms | every run passes | 11 of 11 at each size, and all 11 at four terms fail with the planted fault | `make bench-terms`, sign-off `faults` (f178f19) |
 | Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Fourteenth pass) |
 | Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Fourteenth pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +11.0 ps, hold +10.3 ps, IR 0.497% (estimate, bank power from the requirements) | `make -j3 signoff` (Fifteenth pass, cb4ea9d) |
-| Front-end sign-off | SIGNOFF PASS | **PASS** (28 passed): setup +5.5 ps, hold +6.7 ps, IR 0.440% (estimate) | `make -j3 signoff` (Fifteenth pass, cb4ea9d) |
-| Top sign-off | SIGNOFF PASS | **FAIL** (26 passed): setup +9.9 ps at SS, hold +12.7 ps, clocks, DRC and LVS met; **3 pins over the slew limit** (worst 331.1 ps at SS); `levels` failed because the trial's folder held no partition runs; record open | `signoff run` on Trial D (899efb6) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +9.5 ps, hold +8.8 ps, IR 0.391% (estimate, bank power from the requirements) | `make -j3 signoff` (Sixteenth pass, 67f715a) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +5.2 ps, hold +9.6 ps, IR 0.398% (estimate) | `make -j3 signoff` (Sixteenth pass, 67f715a) |
+| Top sign-off | SIGNOFF PASS | **not run**: the ECO's detailed route stayed at 2 shorts on M6, so no final database | `make -j3 signoff` (Sixteenth pass, 67f715a) |
+| Top sign-off, best layout | SIGNOFF PASS | **FAIL** (26 passed): setup +9.9 ps at SS, hold +12.7 ps, clocks, DRC and LVS met; **3 pins over the slew limit** (worst 331.1 ps at SS); `levels` failed because the trial's folder held no partition runs; record open | `signoff run` on Trial D (899efb6) |
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fourteenth pass) |
-| Placed cells | about 118,000 | 132,017: tile 21,198 four times, front end 33,148, top 14,077 (taps, fillers and macros not counted) | final databases (Fourteenth pass) |
-| Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), 49 of 49 (top) on the final netlists | `make scan-shift` (Fourteenth pass) |
-| SLVT share | at most 35% per level | tile 23.6%, front end 23.6% (Fourteenth pass), top 6.8% (Trial D) | `make targets` |
-| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end (Fifteenth pass) and on the top (61.1 ps at slow, 52.7 ps at fast; Trial D) | `make targets` |
+| Placed cells | about 118,000 | 131,393: tile 21,059 four times and front end 33,080 (Sixteenth pass), top 14,077 (Fourteenth pass); taps, fillers and macros not counted | final databases |
+| Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end) on the final netlists (Sixteenth pass), 49 of 49 (top, Fourteenth pass) | `make scan-shift` |
+| SLVT share | at most 35% per level | tile 22.9%, front end 23.3% (Sixteenth pass), top 6.8% (Trial D) | `make targets` |
+| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end (Sixteenth pass) and on the top (61.1 ps at slow, 52.7 ps at fast; Trial D) | `make targets` |
 | Top clock tree, own target | register skew 60 ps | core 44.7 ps, fabric 53.7 ps at slow | `make targets` (Trial D) |
 | Top IR drop | 1.5% | VDD 1.486% (estimate: macro powers from the requirements) | sign-off `ir` (Fourteenth pass) |
 | IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Fourteenth pass) |
-| Flat timing | clean in both modes across both levels | **fail**: func setup -6.3 ps at slow (`vis_tvalid` into the front end's FIFO entry gate); every other group met, hold +7.7 ps (func) and +6.2 ps (shift) at fast | `make flat-timing` (Trial D, 899efb6) |
+| Flat timing | clean in both modes across both levels | **fail**: func setup -6.3 ps at slow (`vis_tvalid` into the front end's FIFO entry gate); every other group met, hold +7.7 ps (func) and +6.2 ps (shift) at fast. Not run on the front end with the 480 ps visibility budget, since no top was finished with it | `make flat-timing` (Trial D, 899efb6) |
 | PLL pins | 150 ps setup, 40 ps hold on `cfg` | +512.7 ps setup at SS, +44.6 ps hold at FF | `make flat-timing` (Trial D, 899efb6) |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top (21 of 21) | `flow/checks/floorplan_check.tcl` (Fourteenth pass) |
 | Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 111 of 111 | `make handoff`, `make handoff-check` (Fourteenth pass, 4660e02) |
@@ -67,14 +65,19 @@ FIFO macro, and the macros' power) are estimates.
 
 ## Closed and open
 
-Open, each with its figure in `signoff/pending`: the top's slew (three
-pins on trial D), the record of its figures, and flat timing (one setup
-path into the front end on trial D). The top's setup, hold, clocks and
-own targets were met on trial D, which is an ECO trial on an older
-route, not a `make signoff` run; no clean-checkout run of commit 899efb6
-has been made. Every own check of the partitions passed on the
-clean-checkout run of cb4ea9d, and four-state passed on the fourteenth
-pass (run record "Fifteenth pass").
+Open, each with its figure in `signoff/pending`: the top's routing (the
+ECO's detailed route of the clean-checkout run of 67f715a ended no run,
+stuck at two shorts on M6), the top's slew (three pins on trial D), the
+record of its figures, and flat timing (one setup path into the front end
+on trial D, not run since). The sixteenth pass widened the front end's
+visibility budget to 480 ps for the derates that only flat timing sees,
+gave the tile's drain lane and control outputs `BUFx6f` port buffers, and
+added two guards to the top's flow after a clean-checkout run of a441352
+stopped in the top's clock tree stage. None of these has yet been judged
+on a finished top. Every own check of the partitions passed on the
+clean-checkout run of 67f715a; four-state and the bench at two and four
+terms passed on the clean-checkout run of a441352 (run record "Sixteenth
+pass").
 
 Weaknesses found and not closed: every ECO run routes the whole top
 again, so small margins move between runs (the trials of the eleventh
@@ -83,9 +86,13 @@ stage leaves the middle and vertical channels full, so that nets which the
 ECO wires again can detour round the tiles. The ECO now boxes such nets'
 guides, but nets that the route stage itself detoured cannot be boxed
 (on trial C the detailed router still read 98 violations after 30
-passes), and the whole ECO took from 20 to 48 minutes on the trials. The top's clock tree stage does not repeat
+passes), and the whole ECO took from 20 to 48 minutes on the trials.
+On the sixteenth pass the ECO's detailed route did not converge on either
+route that it was run on (2 shorts left on one, about 175 violations on
+the other). The top's clock tree stage does not repeat
 at 7 threads: two runs of the same placement gave different trees, and
-their routes read -313.6 and -444.6 ps after repair. The front end's placement did not
+their routes read -313.6 and -444.6 ps after repair; the sixteenth pass's
+route read -4.0 ps. The front end's placement did not
 repeat exactly: two builds of the same inputs at the same thread count
 differed in `optimize_mirroring` (half-perimeter wire length 129,868.6 and
 129,868.7 um), and the layouts then went apart, so one commit can give two
