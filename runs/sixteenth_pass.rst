@@ -154,6 +154,11 @@ A rerun of the top's ECO on the rerun route of run A's placement (old
 front end, 4 threads) was stopped at 175 violations after its 19th
 iteration, still between 168 and 219 for several iterations.
 
+``.ci/run`` on a clean clone of 6baf95f (the documents of this pass on
+67f715a), with an empty ``build/`` and a fresh home, ended "6 passed, 0
+failed" in 741 s. The ECO's detailed route of run B was still at two
+shorts after its 40th iteration when this record was written.
+
 What failed or went unchecked
 -----------------------------
 
