@@ -1758,24 +1758,141 @@ foreach net [$block getNets] {
     incr unrouted_nets
   }
 }
+# The router can hold a few shorts through every later iteration: on a
+# clean-checkout run it reached two M6 shorts by its seventh iteration and
+# kept them to its fortieth. So it stops at eco_route_iterations, and each
+# net named in a violation loses its wire and is routed again in a pass of
+# its own. From the second such pass those nets get guides over their pins'
+# box on every layer, and their neighbours at the marker lose their wires
+# too, so that the router finds new tracks.
+set eco_route_iterations 20
+set eco_repair_rounds 3
 set eco_drc_file $build_dir/6_eco_drc.rpt
-file delete -force $eco_drc_file
-if {[catch {detailed_route -output_drc $eco_drc_file -verbose 1} message]} {
-  write_db $build_dir/6_eco_failed.odb
-  error "eco: detailed route stopped: $message"
-}
-set eco_violations 0
-if {[file exists $eco_drc_file]} {
-  set channel [open $eco_drc_file]
-  set eco_violations [regexp -all -line {^\s*violation type:} [read $channel]]
+
+proc eco_detailed_route {drc_file iterations} {
+  file delete -force $drc_file
+  if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1} message]} {
+    write_db $::build_dir/6_eco_failed.odb
+    error "eco: detailed route stopped: $message"
+  }
+  set violations {}
+  if {![file exists $drc_file]} {
+    return $violations
+  }
+  set channel [open $drc_file]
+  set entry {}
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set entry [dict create type $type sources {} box {} layer {}]
+    } elseif {[regexp {^srcs:\s*(.*)$} $line -> sources]} {
+      dict set entry sources $sources
+    } elseif {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+        $line -> x0 y0 x1 y1 layer]} {
+      dict set entry box [list $x0 $y0 $x1 $y1]
+      dict set entry layer $layer
+      lappend violations $entry
+    } elseif {$line ne "" && ![string match "comment:*" $line]} {
+      close $channel
+      error "eco: unparsed line in $drc_file: $line"
+    }
+  }
   close $channel
+  return $violations
 }
+
+# signal nets named in a violation
+proc violation_nets {violation} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach source [regexp -all -inline {\S+} [dict get $violation sources]] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# signal nets whose wire reaches into a marker, with a margin
+proc neighbour_nets {violation margin} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value [dict get $violation box] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    if {$box eq "" || $box eq "NULL"} {
+      continue
+    }
+    if {[$box xMin] <= $x1 + $margin && [$box xMax] >= $x0 - $margin
+        && [$box yMin] <= $y1 + $margin && [$box yMax] >= $y0 - $margin} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set eco_violation_counts {}
+set violations [eco_detailed_route $eco_drc_file $eco_route_iterations]
+lappend eco_violation_counts [llength $violations]
+for {set round 1} {$round <= $eco_repair_rounds && [llength $violations] > 0} {incr round} {
+  set repair_nets {}
+  foreach violation $violations {
+    puts "top_eco route round $round violation [dict get $violation type] on [dict get $violation layer]\
+      at [dict get $violation box]: [dict get $violation sources]"
+    foreach net [violation_nets $violation] {
+      dict set repair_nets [$net getName] $net
+    }
+    if {$round > 1} {
+      foreach net [neighbour_nets $violation [expr {$dbu / 2}]] {
+        dict set repair_nets [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $repair_nets] == 0} {
+    break
+  }
+  dict for {name net} $repair_nets {
+    if {$round > 1} {
+      set pins [pin_box $net]
+      if {$pins ne ""} {
+        lassign $pins px0 py0 px1 py1
+        $net clearGuides
+        set rect [odb::new_Rect [expr {$px0 - $box_margin}] [expr {$py0 - $box_margin}] \
+          [expr {$px1 + $box_margin}] [expr {$py1 + $box_margin}]]
+        for {set index 0} {$index < [llength $box_layers]} {incr index} {
+          set layer [lindex $box_layers $index]
+          set above [lindex $box_layers [expr {min($index + 1, [llength $box_layers] - 1)}]]
+          odb::dbGuide_create $net $layer $above $rect 0
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "top_eco route round $round: [dict size $repair_nets] nets routed again"
+  set violations [eco_detailed_route $eco_drc_file $eco_route_iterations]
+  lappend eco_violation_counts [llength $violations]
+}
+set eco_violations [llength $violations]
 
 set eco_lines [concat $eco_lines $shift_lines $port_lines [list \
   "top_eco new_cells $new_cells changed_cells $changed_cells rewired_nets [dict size $rewired] routed_again $unrouted_nets" \
   "top_eco port_clock_delay_buffers $port_buffers" \
   "top_eco guides_restored $guides_restored" \
-  "top_eco routing_violations $eco_violations"]]
+  "top_eco routing_violations $eco_violations after rounds [join $eco_violation_counts ,]"]]
 if {$eco_violations > 0} {
   puts "eco: $eco_violations routing violations after the top's ECO (see $eco_drc_file)"
   write_db $build_dir/6_eco_failed.odb
