@@ -1,32 +1,26 @@
 # Top ECO steps, sourced by eco.tcl after the threshold swaps
 
-# After routing, the fabric registers on port paths spread by about 100 ps,
-# and in shift mode the crossings between the core and fabric trees miss
-# hold. Both are mended here on the routed database: new and resized cells
-# are legalized with every other cell locked, their nets lose their wires,
-# and the incremental global route and the detailed router wire them again.
+# After routing, the fabric registers on port paths spread apart, and in
+# shift mode the crossings between the core and fabric trees miss hold.
+# Both are mended here on the routed database. New and resized cells are
+# legalized with every other cell locked, and their nets are wired again by
+# the incremental global route and the detailed router.
 source flow/clock_tap_procs.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 
-# The incremental global route below sees the middle channel as full, since
-# the route stage left it at its capacity less the adjustment. With that
-# adjustment the nets that the ECO wires again went round the tiles on the
-# thirteenth pass (a clock net of the broadcast stages from 47 to 406 um,
-# hold -322 ps, setup -938 ps). The ECO's nets may therefore use the
-# reserve: with no adjustment 15 of 3,523 of them ran more than 20 um
-# outside their pins' box, against 78 with it, and no clock net.
+# The route stage fills the middle channel up to its capacity less the
+# adjustment, and with the same adjustment the incremental global route
+# below sends the ECO's nets round the tiles. The ECO's nets may therefore
+# use the reserve.
 set_global_routing_layer_adjustment [join $route_layers -] 0
 set_wire_rc -clock -layer $cts_wire_layer
 
 # partition inputs
 # write_timing_model leaves the derates out of a partition's view, so the
-# top reads the partition's own share of a path into its inputs without
-# on-chip variation: the front end's core_rst_n pin read +32.5 ps at the
-# top and -2.9 ps in flat timing on the tenth pass, and +52.5 and +4.6 ps
-# on a later trial. The derates on the 300 ps behind the pin and on the
-# front end's clock latency make about half of that gap. Cells on such
-# paths take faster flavours up to a margin where their hold allows.
-# Paths from ports are left alone, since their hold in shift is thin.
+# top reads up to about 50 ps more setup slack at a partition input than
+# flat timing does. Cells on such paths take faster flavours up to the
+# margin below where their hold allows, except on paths from ports, whose
+# hold in shift is thin.
 set partition_setup_margin 60.0
 set partition_hold_floor 20.0
 set partition_inputs [get_pins -of_objects [concat [get_cells -quiet -filter "ref_name == $frontend_pattern" *] \
@@ -59,12 +53,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 lappend eco_lines "top_eco partition_input_swaps $partition_swaps"
 
 # global routes as routed
-# The incremental global route below also routed again nets that no step
-# touched, and put some of them on M2 to M4: on the tenth pass a 154 um
-# net of two loads (net2794) went from M6 and M7 to M2 and M3 and broke
-# the slew limit, and two clock trunk nets left M6 and M7 for M4 and M5.
-# Each net's pins and guides are kept here, and a net whose pins are where
-# they were gets its guides back before the detailed route.
+# The incremental global route also routes again nets that no step
+# touched, and can move them from M6 and M7 down to M2 to M5, where they
+# break the slew limit. Each net's pins and guides are kept here, and a net
+# whose pins are where they were gets its guides back before the detailed
+# route.
 proc pin_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -99,8 +92,8 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Every cell that is new, has another master or was moved is legalized;
-# the rest are locked meanwhile, so that no routed cell moves under its
+# Every cell that is new, has another master or was moved is legalized.
+# The rest are locked meanwhile, so that no routed cell moves under its
 # wires.
 proc eco_legalize {} {
   upvar #0 placed_before placed_before route_placement_reach reach
@@ -124,11 +117,10 @@ proc eco_legalize {} {
 }
 
 # parasitics
-# Placement estimates are made first and the extracted parasitics read
-# over them, so that only the nets that the ECO makes are estimated. With
-# the extracted ones alone the new nets had no wire at all, and
-# global-route estimates stop here, since the guides read back from the
-# database do not reach every pin (RSZ-0074).
+# The extracted parasitics alone give the ECO's new nets no wire, so
+# placement estimates are made first and the extracted parasitics read over
+# them. Global-route estimates cannot be used, since the guides read back
+# from the database do not reach every pin (RSZ-0074).
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {
@@ -136,26 +128,16 @@ foreach corner $corners {
 }
 
 # hold buffers on setup paths
-# Hold repair on placement estimates can put its buffers where a setup path
-# shares the wire: on the sixth pass two of them sat on drain_tready's way
-# to the output register's enables, which missed setup by 56 ps on the
-# extracted parasitics, and on the eighth a BUFx2 at ahb_haddr[8] took
-# 34 ps from five paths into the slave's read data register that then
-# missed by up to 12 ps. The paths' wires and their reference register
-# move between here and sign-off: on trials of this step the next address
-# input lost about 20 ps, and sign-off picks the port paths' reference
-# register at each corner alone while this session has both corners
-# loaded (two readings of ahb_hready into hrdata_q[23] differed by more
-# than 10 ps). So every hold buffer on a path within 50 ps of a setup miss
-# is taken out, its loads joined to its input net. The nets of the paths
-# within 15 ps are held from the hold repair below, and so are the input
-# ports' own nets and their port buffers' nets on paths within 50 ps,
-# since a buffer there delays every branch of the port (the repair put a
-# BUFx2 on ahb_haddr[9] and the same five paths missed by 14.8 ps). The
-# repair must then delay the short paths on their own branches. Holding
-# every net within 50 ps took setup to -86 ps on a trial. The buffers are
-# taken out by hand: remove_buffers inside the incremental route left a
-# net that the router could not join to its pins (GRT-0703, eighth pass).
+# Hold repair on placement estimates can put buffers on wires that setup
+# paths share, and both those wires and the port paths' reference register,
+# which sign-off picks at each corner alone, still move before sign-off.
+# Every hold buffer on a path within 50 ps of a setup miss is therefore
+# taken out by hand and its loads joined to its input net, since
+# remove_buffers inside the incremental route leaves a net that the router
+# cannot join to its pins (GRT-0703). The hold repair below leaves alone the
+# nets of paths within 15 ps and, on paths within 50 ps, the input ports'
+# nets and their port buffers' nets, since a buffer there delays every
+# branch of the port.
 set setup_guard 15.0
 set hold_buffer_guard 50.0
 set setup_nets {}
@@ -192,10 +174,9 @@ foreach name [dict keys $misplaced] {
   set inst [$block findInst $name]
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
-  # A hold buffer on a port's own net stays, since it may be the port's
-  # only buffer: on the fourteenth pass the route stage's repair had taken
-  # out the input buffer of ahb_hwdata[0], and without its hold buffer the
-  # port drove three gates (sign-off's port_buffers check).
+  # A hold buffer on a port's own net stays, since it may be the port's only
+  # buffer once the route stage's repair has taken out the input buffer.
+  # Sign-off's port_buffers check fails where a port drives gates directly.
   if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0
       || [llength [$input_net getBTerms]] > 0} {
     continue
@@ -220,10 +201,8 @@ lappend eco_lines "top_eco setup_paths_nets [dict size $setup_nets] hold_buffers
 # cloned taps
 # The timing repair after the tree can clone a register tap for a clock
 # gate far from it, and the clone takes the tap's input ahead of the tap's
-# delay buffers. On the fourteenth pass's route the drain lane gate (260
-# registers) hung on such a clone and came about 100 ps before the other core
-# registers (core register skew 164.5 ps at SS). A clone is renamed as a
-# tap of its own, so that the balancing below delays it like any other.
+# delay buffers, and its registers then come early. A clone is renamed as
+# a tap of its own, so that the balancing below delays it like any other.
 set cloned_taps 0
 foreach inst [$block getInsts] {
   set old_name [$inst getName]
@@ -246,24 +225,21 @@ foreach inst [$block getInsts] {
 lappend eco_lines "top_eco cloned_taps $cloned_taps"
 
 # taps and branches after routing
-# The tree was balanced on placement estimates with M5's resistance.
-# Routed, its fabric taps spread by 43 ps at slow on the sixth pass (the
-# drain output registers' tap the earliest) and its branches with them, so
-# branches and then taps are balanced again on the extracted parasitics.
+# The tree was balanced on placement estimates with M5's resistance, and
+# its fabric taps and branches spread once routed. Branches and then taps
+# are balanced again on the extracted parasitics.
 set report_lines {}
 balance_clock_branches eco {} eco_legalize
 balance_clock_taps eco {} eco_legalize
 set eco_lines [concat $eco_lines $report_lines]
 
 # lock-up latches
-# A lock-up latch opens on the falling edge, which reaches every leaf of
-# the tree about 70 ps after the rising one at SS (scan_lockup_5774: rise
-# 567 ps, fall 640 ps after its edge, ninth pass), so beside its launching
-# flop it opened 60 to 115 ps after the earliest registers' rising edge.
-# Each latch moves up the tree to the net whose falling edge comes nearest
-# its launching flop's rising edge. An earlier latch keeps its function:
-# it still closes before the flop's next bit arrives, and its half-cycle
-# path into the next chain gains the time.
+# A lock-up latch opens on the falling edge, which reaches the leaves of
+# the tree later than the rising one at SS, so beside its launching flop it
+# opens well after the earliest registers' rising edge. Each latch moves up
+# the tree to the net whose falling edge comes nearest its launching flop's
+# rising edge. An earlier latch still closes before the flop's next bit
+# arrives, and its half-cycle path into the next chain gains the time.
 proc edge_latency {pin edge} {
   upvar #0 slow_corner slow_corner
   set latest ""
@@ -327,8 +303,8 @@ foreach inst [$block getInsts] {
     if {$latency eq ""} {
       break
     }
-    # Only a buffer's net takes the latch: behind a clock gate's output
-    # (an ICGx1) the bridge's latch read 95.5 ps of clock slew on a trial.
+    # Only a buffer's net takes the latch, since a small clock gate's output
+    # leaves the latch with too much clock slew.
     set upstream ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -353,11 +329,9 @@ foreach inst [$block getInsts] {
   dict set merged_nets [$best getName] 1
   incr latches_moved
 
-  # A latch far from its new net goes beside that net's nearest pin. On the
-  # thirteenth pass two latches stayed 52.7 and 27.6 um from a leaf net of
-  # the drain lane gate's tree and read 75.9 and 70.1 ps of clock slew at
-  # typical; those within 22 um met the target. Only scan wires grow, which
-  # shift times at 100 MHz.
+  # A latch further than latch_reach from its new net goes beside that net's
+  # nearest pin, since latches much further away miss the clock slew target.
+  # Only its scan wires grow, and those are timed at the 100 MHz of shift.
   lassign [$inst getLocation] latch_x latch_y
   set nearest ""
   foreach iterm [$best getITerms] {
@@ -388,11 +362,10 @@ foreach line $latch_lines {
 }
 lappend eco_lines "top_eco lockup_latches_moved $latches_moved placed_beside_net $latches_placed"
 
-# Slew is not repaired here by the resizer. Buffers that it put on the
-# nets that cross a partition were moved off it and rerouted, and the new
-# wires came out so resistive (607 ps across one of them, 1.83 ns of slew
-# at its end) that setup fell from -41 to -492 ps. Slow nets are split
-# along their own routes further down instead.
+# The resizer does not repair slew here. The buffers that it puts on nets
+# that cross a partition are moved off the partition, and the rerouted
+# wires come out far too resistive for setup.
+# Slow nets are split along their own routes further down instead.
 
 # port registers
 # Port budgets count from the mean clock arrival at the registers on port
@@ -475,15 +448,12 @@ foreach round {1 2 3} {
 
 # scan clock in shift
 # In shift mode one clock reaches both trees, matched at the clock tree
-# stage on estimates. The ports' budgets count from the mean arrival at the
-# port registers, most of them fabric registers, and every picosecond that
-# the scan clock's delay adds to the fabric tree costs the ports a tenth of
-# it under the derates: with the fabric mux's scan input delayed by 2 and
-# by 4 buffers here, the ports into the AHB slave missed hold by 13 and
-# 24 ps at FF (sixth pass). The delay therefore stays as built, and only
-# the arrivals and the worst crossing in each direction are measured. Hold
-# repair while the scan clock drove both trees came to 3,071 buffers on
-# the fifth pass, and the router then stopped on pin access (DRT-1231).
+# stage on estimates. The port budgets count from the mean arrival at the
+# port registers, and delay added to the fabric tree's scan clock costs the
+# port paths hold under the derates, so the fabric side stays as built and
+# only the arrivals and the worst crossing each way are measured. Hold
+# repair with the scan clock on both trees is not used, since it adds so
+# many buffers that the router fails on pin access (DRT-1231).
 proc branch_registers {mux_pattern} {
   set output [get_pins -of_objects [get_cells $mux_pattern -filter "ref_name =~ AO22*"] -filter "direction == output"]
   set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $output]]]
@@ -499,8 +469,8 @@ proc branch_registers {mux_pattern} {
 
 # Worst hold slack of the paths that start under one mux and end under
 # the other. Each register's data pins are read by their slack, and only
-# those within reach of a miss are traced to their start. (A search with
-# -from and -to over both trees did not end in 20 minutes.)
+# those within reach of a miss are traced to their start, since a search
+# with -from and -to over both trees takes far too long.
 proc worst_crossing_hold {launch capture} {
   set worst ""
   dict for {inst unused} $capture {
@@ -543,9 +513,8 @@ proc mean_clock_pin_arrival {registers} {
   return [expr {double([::tcl::mathop::+ {*}$times]) / [llength $times]}]
 }
 
-# scan_en stays free: held at 1, it would stop OpenSTA's clock at every
-# clock gate and hide the gated registers' crossings (the bridge's among
-# them, sixth pass).
+# scan_en is left unset, since a case value of 1 stops OpenSTA's clock at
+# every clock gate and hides the gated registers' crossings.
 set_case_analysis 1 [get_ports test_mode]
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
@@ -553,16 +522,13 @@ set core_registers [branch_registers $core_mux_pattern]
 set fabric_registers [branch_registers $fabric_mux_pattern]
 
 # scan clock at the fast corner
-# The tree stage matches the two trees' scan arrivals at the slow corner on
-# estimates. The fabric side's scan path is mostly the trunk across the
-# die, which gains less from the fast corner than the core side's buffers
-# do, so at FF the core flops came out 35 ps ahead of the fabric flops on
-# the tenth pass (487 and 523 ps). The ports' mean arrival, most of the
-# flops being core flops, then sat 13 ps ahead of the AHB slave's
-# registers, and the AHB inputs missed hold in shift by 11.4 ps. The core
-# mux's scan input takes delay buffers until the two means at FF lie
-# within half a buffer. Only shift timing moves: in function the mux
-# passes the PLL's clock. The crossings below are padded for the new skew.
+# The tree stage matches the two trees' scan arrivals at the slow corner,
+# but the fabric side's trunk across the die gains less at the fast corner
+# than the core side's buffers, so at FF the core flops come early and the
+# AHB inputs miss hold in shift. The core mux's scan input takes delay
+# buffers until the two means at FF lie within half a buffer, which moves
+# only shift timing since the mux passes the PLL's clock in function. The
+# crossings below are padded for the new skew.
 proc fast_mean_arrival {registers} {
   upvar #0 fast_corner fast_corner
   sta::worst_slack_cmd max
@@ -633,15 +599,12 @@ proc pad_pin {pin cells master_name prefix first} {
 # crossings in shift
 # Below the split the two trees share no clock path, about 800 ps of it in
 # shift, so a crossing with a short data path misses hold by the 5%
-# derates alone: on the sixth pass by about 60 ps either way with the
-# scan clock's delay set for the crossings, at both corners. Each crossing
-# that misses gets delay cells on its first input past the launching
-# register, which only paths from that register pass, so that no path
-# within one domain slows.
+# derates alone. Each crossing that misses gets delay cells on its first
+# input past the launching register, which only paths from that register
+# pass, so that no path within one domain slows.
 #
-# The margin covers what the rest of the ECO moves on the trees: on the
-# fourteenth pass core_ready_reg into the fabric's ready synchronizer read
-# 15 ps or more here and missed hold in shift by 1.1 ps at FF in sign-off.
+# The margin covers what the rest of the ECO moves on the trees, which can
+# take about 16 ps from a crossing's hold before sign-off.
 set crossing_margin 25.0
 set crossing_cell HB4xp67_ASAP7_75t_R
 # its delay at the fast corner, with a light load
@@ -692,12 +655,10 @@ lappend shift_lines "scan_clock crossing_pins [dict size $pads] delay_cells $cro
 
 # scan enable
 # Sign-off holds scan_en at 1 in shift, so only flat timing times its
-# hold, from the mean arrival over every flop of both levels, most of them
-# the tiles'. On a trial of the eleventh pass the drain output registers,
-# late on the fabric tree, read -0.4 ps there at FF (-29.3 ps on the tenth
-# pass, before the fast-corner match above). Its setup has the shift
-# budget's 4 ns, so a delay cell goes in right behind the port, ahead of
-# the whole tree.
+# hold, from the mean arrival over every flop of both levels, and there the
+# drain output registers, late on the fabric tree, have almost no hold
+# slack at FF. A delay cell goes in right behind the port, ahead of the
+# whole tree, where the shift budget's 4 ns of setup pays for it.
 set scan_enable_cells 0
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set scan_enable_loads [lmap iterm [$scan_enable_net getITerms] {
@@ -732,36 +693,26 @@ set_propagated_clock [all_clocks]
 # port inputs in shift
 # In shift the scan clock reaches the fabric registers through its trunk
 # across the die as well, and the derates on that longer clock path take
-# about 30 ps more from the hold slack of every input port path than in
-# function: at FF the visibility inputs into the front end and the AHB
-# inputs into the slave missed hold in shift by up to 14 ps (65
-# endpoints, sixth pass) with 15 ps to spare in function. The flow's
-# constraints do not time shift, so each register endpoint of a fabric
-# input port with less than a target of functional hold slack at FF gets buffers
-# ahead of it, where its setup slack at SS pays for them with room to
-# spare. Any other endpoint with less than 15 ps of hold at FF on the
-# extracted wires gets the same: the hold repair below works on placement
-# estimates, and on the ninth pass's top the drain lane registers into the
-# FIFO macros' write data read -12.5 ps after routing with it.
+# about 30 ps more from every input port path's hold than in function. The
+# flow's constraints do not time shift, so each register endpoint of a
+# fabric input port below a target of functional hold at FF gets buffers
+# ahead of it where its setup at SS pays for them. Any other endpoint below
+# 15 ps of hold at FF on the extracted wires gets the same, since the hold
+# repair below works on placement estimates and misses what routing takes.
 #
-# The buffers go ahead of the pin nearest the endpoint along its hold
-# path whose own setup slack pays for them. At the endpoint itself the
-# AHB address-phase registers could take none, since their long decode
-# paths end there too, and missed hold in shift by up to 35 ps (ninth
-# pass); their short paths from other address bits enter by a gate input
-# of their own.
+# The buffers go ahead of the pin nearest the endpoint along its hold path
+# whose own setup slack pays for them. This keeps them off long paths that
+# share the endpoint, such as the AHB address-phase registers' decode
+# paths, whose short paths enter by a gate input of their own.
 set port_hold_target 35.0
-# Pads at port endpoints aim higher. With 35 ps the AHB address-phase
-# registers missed hold in shift by up to 23 ps on the ninth pass; with
-# 60 ps by up to 29 ps, but setup, slew and functional hold came out
-# better on the same routed top (run record "Ninth pass").
+# Pads at port endpoints aim higher than the port hold target, since the
+# AHB address-phase registers still miss hold in shift when padded to
+# 35 ps of functional hold.
 set port_pad_target 60.0
 set hold_target 15.0
-# The macros' data pins read 18 ps less hold in sign-off than here on the
-# ninth pass (a drain lane register into a FIFO macro's write data, -3.2
-# ps), and 35 ps less on trials of the eleventh (-6.7 ps after 30 ps
-# here), so they aim higher as well. Their write data have 278 ps of
-# setup at SS or more.
+# The macros' data pins read up to 35 ps less hold in sign-off than here,
+# so they aim higher as well. Their write data have 278 ps of setup at SS
+# or more to pay for it.
 set macro_hold_target 50.0
 set port_hold_cell BUFx2_ASAP7_75t_R
 # its delay with a light load at the fast and at the slow corner
@@ -780,20 +731,16 @@ proc on_macro {pin} {
   return [expr {[$master isBlock] && ![on_partition $pin]}]
 }
 
-# One pad per endpoint and round, on its worst path. An endpoint reached by
-# several short paths kept its other ones short after one round: on the
-# ninth pass index_q[6] got a pad on one input of its decode gate and
-# missed hold in shift by 28.6 ps through the other, which read 6.9 ps of
-# functional hold. So each round times the endpoints again and pads the
-# path that is now the worst.
+# One pad per endpoint and round, on its worst path. An endpoint reached
+# by several short paths still has the others short after one round, so
+# each round times the endpoints again and pads the path that is now the
+# worst.
 #
 # An endpoint whose hold path passes a pin that another endpoint padded in
 # the same round waits for the next round, when its timing includes those
-# pads. Each pin's setup slack pays only for its own cells, so two pads on
-# one path can take more than either saw: on the thirteenth pass the drain
-# FIFOs' read enables took three buffers at their inverter's input for one
-# macro and three behind it for the other three, missed setup by 27.1 ps,
-# and had 57.7 ps of hold in shift to spare. The last round defers nothing.
+# pads. Each pin's setup slack pays only for its own cells, and two pads on
+# one path could otherwise take more setup than either saw. The last round
+# defers nothing.
 set pad_rounds {1 2 3 4}
 foreach round $pad_rounds {
   set hold_endpoints {}
@@ -817,10 +764,9 @@ foreach round $pad_rounds {
   set round_short 0
   dict for {name entry} $hold_endpoints {
     lassign $entry pin target
-    # A buffer at a partition pin lands beside the partition's edge, where
-    # the port buffers fill the rows: on the sixth pass such buffers were
-    # legalized tens of microns away and took vis_tdata to -375.6 ps. The
-    # drain FIFO macros' pins in the east strip take them.
+    # Partition pins take no buffer, since it would land beside the
+    # partition's edge, where the port buffers fill the rows, and be legalized
+    # far away. The drain FIFO macros' pins in the east strip do take them.
     if {[on_partition $pin]} {
       continue
     }
@@ -829,7 +775,7 @@ foreach round $pad_rounds {
       continue
     }
     set cells [expr {int(ceil(($target - $hold) / $port_hold_step))}]
-    # The path's pins are read at once: a slack query ends the path.
+    # The path's pins are read at once, since a slack query ends the path.
     set path [lindex [find_timing_paths -path_delay min -corner $fast_corner -to $pin -group_path_count 1] 0]
     set path_pins [lmap point [get_property $path points] {get_property $point pin}]
     set path_names [lmap point_pin $path_pins {get_full_name $point_pin}]
@@ -841,9 +787,9 @@ foreach round $pad_rounds {
           || [on_partition $point_pin] || [sta::is_clock $point_pin]} {
         continue
       }
-      # Not ahead of a driver of many loads: on a trial 118 pins went over
-      # the slew limit, most of them on the scan enable's tree (whose setup
-      # slack is the 3 ns bound) and on a bridge select of 104 loads.
+      # Pads do not go ahead of a cell that drives more than eight loads, where
+      # they put many pins over the slew limit, as on the scan enable's tree
+      # and on wide select nets.
       if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $point_pin] -filter "direction == output"]] -filter "direction == input"]] > 8} {
         continue
       }
@@ -861,10 +807,8 @@ foreach round $pad_rounds {
         set partial_cells $affordable
       }
     }
-    # Where no pin pays for every cell, the pin that pays for the most
-    # takes what it can: the drain FIFOs' read enables on drain_tready had
-    # 91 ps of setup at SS, too little for the four cells of the port
-    # target, and missed hold in shift by 21 ps on the ninth pass.
+    # Where no pin pays for every cell, the pin that pays for the most takes
+    # what it can, since part of the pad still narrows the miss in shift.
     if {$chosen eq ""} {
       incr round_short
       if {$partial eq ""} {
@@ -909,11 +853,8 @@ foreach round $pad_rounds {
 # reset pins in shift
 # In function core_rst_n has only a maximum delay and no hold check, so no
 # functional hold stands for its hold in shift and the pads above never
-# see it. On the thirteenth pass it missed hold in shift by 32.7 ps at FF
-# into its pin synchronizer, whose clock came 71 ps after the ports'
-# reference, with 1,218 ps of setup to spare at SS. Each register endpoint
-# of a reset pin without a functional hold figure takes the port target's
-# pads where its setup pays for them.
+# see it. Each register endpoint of a reset pin without a functional hold
+# figure takes the port target's pads where its setup pays for them.
 set reset_pad_cells 0
 foreach port {core_rst_n fabric_rst_n} {
   foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
@@ -939,17 +880,13 @@ if {$port_hold_cells > 0} {
 }
 
 # wide nets on setup misses
-# The output register's enable on drain_tready is one BUFx12f driving 72
-# data gates (53 fF, 115 ps at SS on the eighth pass), and the gate ahead
-# of it takes another 152 ps. A buffer on a failing path that drives many
-# loads is cloned: the twin takes its input and the half of its loads on
-# one side of the wider spread, so each drives half the load with no
-# stage added.
+# A buffer on a failing path that drives many loads, such as the output
+# register's enable on drain_tready, is cloned, so that each copy drives
+# half the load with no stage added.
 set clone_fanout 24
 set clone_nets {}
-# Paths within the guard count too: on the ninth pass the BUFx24 that
-# drives drain_tready's 141 enable gates read 30 ps of slack here and
-# missed by 6.3 ps in sign-off after the whole top was routed again.
+# Paths within the guard count too, since routing the whole top again
+# still moves their slack before sign-off.
 foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 200 \
     -endpoint_path_count 1 -slack_max $setup_guard] {
   foreach point [get_property $path points] {
@@ -1009,13 +946,12 @@ lappend eco_lines "top_eco clones [dict size $clone_nets]"
 eco_legalize
 
 # slew along the routed wires
-# Nets that cross the tile quad in the channels were routed at two to four
-# times their pins' distance, on M2 and M3 (net3499: 84 um apart, 310 um
-# of wire, 911 ps of slew at SS on the seventh pass), and repair on
-# estimates never saw the detour. Each such net gets buffers along its own
-# route, one every 80 um of wire where the route passes a row, so that the
-# router finds the same way in shorter pieces. Nets are split from 10%
-# below the cell libraries' limit, the margin of every other slew repair.
+# Nets that cross the tile quad in the channels can be routed far longer
+# than their pins' distance on M2 and M3, a detour that repair on estimates
+# does not see. Each such net gets buffers along its own route, one every
+# 80 um of wire where the route passes a row, so that the router finds the
+# same way in shorter pieces. Nets are split from 10% below the cell
+# libraries' limit, the margin of every other slew repair.
 set slew_limit 320.0
 set slew_threshold [expr {0.9 * $slew_limit}]
 set slew_step 80.0
@@ -1158,10 +1094,9 @@ proc route_path {graph from to} {
 }
 
 # A place for a buffer at a point of a wire, or beside it across the
-# wire's direction within slew_reach. Nets between the west control block
-# and the east strip ran 200 um along the north edge above the tiles (the
-# eighth pass), where the one place for a buffer is in the gap between
-# the north tiles, a few microns below the wire.
+# wire's direction within slew_reach. Nets along the north edge above the
+# tiles can be buffered only in the gap between the north tiles, a few
+# microns below the wire.
 proc place_near {x y horizontal} {
   upvar #0 slew_reach reach dbu dbu
   if {[placeable $x $y]} {
@@ -1268,26 +1203,20 @@ proc slow_nets {threshold} {
   return $found
 }
 
-# A buffer that drives loads spread apart takes the next size up instead:
-# on a trial of the eighth pass, a BUFx6f on the output register's enables
-# (87 loads, 77 fF) left 40 of them up to 40 ps over the limit.
+# A buffer whose loads are spread apart takes about twice its drive from
+# this map instead of a split along the route.
 set stronger {
   BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f
   BUFx8 BUFx12f BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f
 }
-# Every new buffer and every larger one costs its path time: on the
-# eighth pass's top they took a lock-up latch's half-cycle path and
-# drain_tready's way to the output register below zero. A net is split
-# only where its loads have the guard and 30 ps a buffer of setup slack
-# at SS, and a buffer is enlarged only where its loads and its own input
-# have the guard and 20 ps. (With 60 ps a buffer the ninth pass left nets
-# of 100 to 150 ps of slack whole, with up to 555 ps of slew, where the
-# wire that a split shortens costs more than the buffers add.)
+# Every new buffer and every larger one costs its path time. A net is
+# split only where its loads have the guard and 30 ps per buffer of setup
+# slack at SS, and a buffer is enlarged only where its loads and its own
+# input have the guard and 20 ps. A higher cost would leave nets whole
+# where the wire that a split shortens costs more than the buffers add.
 set slew_cut_cost 30.0
-# A load over 1.5 times the limit sits on a wire whose delay a split cuts by
-# more than its buffers add, so such a net is split whatever its slack:
-# the front end's broadcast origin pin reached its one load at 754 ps with
-# 19.8 ps of setup to spare on the ninth pass, and was left whole.
+# A load over 1.5 times the limit sits on a wire whose delay a split cuts
+# by more than its buffers add, so such a net is split whatever its slack.
 proc cut_cost {iterms} {
   upvar #0 slew_limit slew_limit slew_cut_cost slew_cut_cost
   foreach iterm $iterms {
@@ -1301,8 +1230,7 @@ proc cut_cost {iterms} {
 
 # The cuts that a net's setup slack pays for, spread along its route.
 # Where it pays for fewer than all, a partial split still shortens every
-# piece of the wire (tenth pass: a 107 um net on M2 and M3 with 72.7 ps
-# of slack was kept whole for its two cuts and ended at 337 ps of slew).
+# piece of the wire.
 proc affordable_cuts {cuts slack cost} {
   upvar #0 setup_guard setup_guard
   set count [llength $cuts]
@@ -1320,9 +1248,7 @@ proc affordable_cuts {cuts slack cost} {
 }
 
 # A partition's input counts its slack less the partition margin, since
-# its view reads the partition's share without derates (eleventh pass: two
-# slew buffers into the front end's ctl_core_hold left +14.9 ps at the top
-# and -7.2 ps in flat timing).
+# its view reads the partition's share without derates.
 proc worst_slack {iterms} {
   upvar #0 partition_setup_margin partition_setup_margin frontend_pattern frontend_pattern tile_pattern tile_pattern
   set worst 1e9
@@ -1343,14 +1269,11 @@ proc worst_slack {iterms} {
 
 # detoured nets on setup paths
 # The route stage sends some nets round the tiles where the middle channel
-# is full. On the fourteenth pass's route step_group[0] ran from the drain
-# controller to three tiles within 104 x 10 um by way of the north edge,
-# and split along that route by BUFx4 cells it missed setup by 7.6 ps
-# into u_tile0. Guides over its pins' box left the detailed router with
-# about 100 violations after 30 passes, since that channel is full. A net
-# whose route reaches more than 20 um outside its pins' box, with less than
-# the guard of setup slack at a load, is therefore split along its route
-# by the larger buffer below.
+# is full, and guides over their pins' box leave the detailed router with
+# violations there. A net whose route reaches more than 20 um outside its
+# pins' box, with less than the guard of setup slack at a load, is split
+# along its route by the larger buffer below, since the usual slew buffer
+# leaves such a path short of setup.
 proc pin_box {net} {
   set xs {}
   set ys {}
@@ -1432,10 +1355,8 @@ set slew_skipped 0
 set slew_cloned 0
 set slew_drivers {}
 # Buffers with many loads are cloned from three quarters of the limit,
-# before any is enlarged: on a trial the scan enable's tree had fourteen
-# buffers of 40 to 104 loads over that, and the one of 98 loads, enlarged
-# to a BUFx16f, reached the broadcast stages' pins at 380 to 400 ps in
-# sign-off.
+# before any is enlarged, since an enlarged buffer of a hundred loads still
+# leaves its far loads over the limit in sign-off.
 foreach entry [slow_nets [expr {0.75 * $slew_limit}]] {
   lassign $entry net driver loads
   set inst [$driver getInst]
@@ -1446,9 +1367,7 @@ foreach entry [slow_nets [expr {0.75 * $slew_limit}]] {
 }
 # A net whose loads have ample setup slack is mended from a lower slew,
 # since the route after this step moves a net's slew by a tenth either
-# way: on trials of the eleventh pass a BUFx3 net of four broadcast stage
-# registers, 418 ps of setup slack, read 355 ps after one route and
-# passed after another.
+# way.
 set slew_ample_threshold [expr {0.75 * $slew_limit}]
 set slew_ample_slack 100.0
 foreach entry [slow_nets $slew_ample_threshold] {
@@ -1465,14 +1384,13 @@ foreach entry [slow_nets $slew_ample_threshold] {
   if {$slowest <= $net_threshold} {
     continue
   }
-  # A partition pin drives weakly (the front end's broadcast pins: 530 ps
-  # into 82 fF at SS on the ninth pass), so it also gets a BUFx8 beside it
-  # that takes every load left on its net.
+  # A partition pin drives weakly, so it also gets a BUFx8 beside it that
+  # takes every load left on its net.
   if {[llength [$net getBTerms]] == 0 && [[[$driver getInst] getMaster] getName] in [list $frontend_pattern $tile_pattern] && $slack >= $setup_guard + 40.0} {
     lappend slew_drivers $net
   }
-  # Only nets whose loads stand together are split along the route; a
-  # buffer would take the others off their branches.
+  # Only nets whose loads stand together are split along the route, since a
+  # buffer on one route would take the other loads off their branches.
   set centers [lmap iterm $loads {pin_center $iterm}]
   set xs [lmap center $centers {lindex $center 0}]
   set ys [lmap center $centers {lindex $center 1}]
@@ -1500,8 +1418,7 @@ foreach entry [slow_nets $slew_ample_threshold] {
         && [dict exists $stronger $size]
         && [set master [[ord::get_db] findMaster "[dict get $stronger $size]_$flavour"]] ne "NULL"} {
       # With no slack for a buffer, the driver takes the next size, which
-      # also speeds the wire (eleventh pass: a BUFx4f into 107 um of M5 on
-      # a path with no slack read 322.5 ps).
+      # also speeds the wire.
       [$driver getInst] swapMaster $master
       incr slew_upsized
     } else {
@@ -1513,20 +1430,17 @@ foreach entry [slow_nets $slew_ample_threshold] {
   set inputs [lmap iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {set iterm} else {continue}
   }]
-  # The largest buffers are cloned instead: on a trial of this step a
-  # BUFx16f driving 128 drain-side gates left them at 325 ps. A clone adds
-  # no stage and halves the load, so it needs no setup guard (the ninth
-  # pass kept drain_tready's BUFx24 of 141 loads whole for its 30 ps).
+  # The largest buffers are cloned instead, since even the largest size
+  # leaves a wide load over the limit. A clone adds no stage and halves the
+  # load, so it needs no setup guard.
   if {[regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]] && [llength $loads] >= $clone_fanout} {
     clone_driver $inst $net
     incr slew_cloned
     continue
   }
   # A load far over the limit sits at the end of a long wire, which a
-  # larger driver does not shorten: on the thirteenth pass a BUFx3 from the
-  # front end reached two broadcast stages round the south channel at
-  # 1,167 ps with 16.8 ps of setup, was kept for setup here and stayed at
-  # 1,135 ps. Such a net is split along its route below.
+  # larger driver does not shorten, so such a net is split along its route
+  # below.
   if {[regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]
       && [dict exists $stronger $size] && $slowest <= 1.5 * $slew_limit} {
     set master [[ord::get_db] findMaster "[dict get $stronger $size]_$flavour"]
@@ -1541,9 +1455,8 @@ foreach entry [slow_nets $slew_ample_threshold] {
     continue
   }
   # Any other driver of spread loads, a partition pin or a gate, gets a
-  # chain along the route to each load that is over, which takes that
-  # load alone: on the eighth pass these were the front end's broadcast
-  # pins, each with three loads in the middle channel.
+  # chain along the route to each load that is over, which takes that load
+  # alone.
   if {[llength [$net getBTerms]] > 0 || [$net getWire] eq "NULL"} {
     incr slew_skipped
     continue
@@ -1621,10 +1534,8 @@ lappend eco_lines "top_eco slew_nets [llength $slew_nets] partition_pins [llengt
 eco_legalize
 
 # hold, with the new clock delays
-# Timing repair refuses the extracted parasitics read over estimates
-# (EST-0104), so every net takes placement estimates from here on. The
-# margin covers what those estimates miss: at 5 ps, core_rst_n into its
-# pin synchronizer still missed hold by 0.3 ps at FF in sign-off.
+# The hold margin of 15 ps covers what the placement estimates miss
+# against sign-off.
 estimate_parasitics -placement
 set held_nets {}
 foreach name [dict keys $setup_nets] {
@@ -1683,15 +1594,11 @@ check_placement -verbose
 # changed nets round the tiles
 # The incremental global route wires a changed net again from nothing, and
 # where the route stage left a channel full it sends the net round the
-# tiles: on the fourteenth pass a broadcast stage's clock net, 17 pins
-# within 37 x 3 um of the middle channel, took guides up to the north edge
-# and its registers came 450 ps late. A changed net whose guides reach
-# more than 20 um outside its pins' box gets guides over that box on every
-# layer from M1 to M7 instead, and the detailed router finds its tracks
-# there. Changed means that its pins are not those of the route stage:
-# a net that only lost loads to a clone, or whose cells were legalized,
-# is routed again as well (a scan enable net of that stage, 19 loads in
-# 32 x 3 um, went 98 um south and read 1.4 ns of slew).
+# tiles. A changed net whose guides reach more than 20 um outside its pins'
+# box gets guides over that box on every layer from M1 to M7 instead, and
+# the detailed router finds its tracks there. A net counts as changed when
+# its pins differ from the route stage's, which includes a net that only
+# lost loads to a clone or whose cells were legalized.
 set box_layers {}
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   lappend box_layers [[ord::get_db_tech] findLayer $name]
@@ -1745,12 +1652,9 @@ dict for {name entry} $routed_guides {
 }
 
 # detailed route of the whole top
-# Routing the changed nets alone stopped on pins that no change touched
-# (DRT-1231, no access point at g_staging[1].staging_q[1]_reg/SI and at
-# write_data[72]_reg/SE on the eighth pass's top, with the slew step and
-# without it), and again after their nets were unrouted in the same
-# session. Every wire therefore goes, the guides stay, and the whole top
-# is routed again as in the route stage.
+# Routing the changed nets alone stops on pin access at pins that no
+# change touched (DRT-1231). Every wire therefore goes, the guides stay,
+# and the whole top is routed again as in the route stage.
 set unrouted_nets 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -1758,13 +1662,12 @@ foreach net [$block getNets] {
     incr unrouted_nets
   }
 }
-# The router can hold a few shorts through every later iteration: on a
-# clean-checkout run it reached two M6 shorts by its seventh iteration and
-# kept them to its fortieth. So it stops at eco_route_iterations, and each
-# net named in a violation loses its wire and is routed again in a pass of
-# its own. From the second such pass those nets get guides over their pins'
-# box on every layer, and their neighbours at the marker lose their wires
-# too, so that the router finds new tracks.
+# The router can hold a few shorts through every later iteration, so it
+# stops at eco_route_iterations, and each net named in a violation loses
+# its wire and is routed again in a repair round of its own. From the
+# second round those nets get guides over their pins' box on every layer,
+# and their neighbours at the marker lose their wires too, so that the
+# router finds new tracks.
 set eco_route_iterations 20
 set eco_repair_rounds 3
 set eco_drc_file $build_dir/6_eco_drc.rpt
@@ -1900,16 +1803,12 @@ if {$eco_violations > 0} {
 }
 
 # threshold swaps on the routed ECO
-# Hold repair above works on placement estimates and puts buffers on paths
-# that met setup when the swaps ran: on the sixth pass three of them sat on
-# drain_tready's way to the drain FIFOs' read enables, which then missed
-# setup by 22.4 ps at SS in sign-off with 55 ps of functional hold to
-# spare at FF on the extracted wires. The routed ECO is extracted again,
-# and cells on setup misses take faster flavours while their own hold slack
-# stays above the port paths' target, since those paths have about 30 ps
-# less hold in shift than in function. Then port endpoints below that
-# target take slower flavours where their setup allows. Swaps keep the
-# layout, so nothing is routed again.
+# Hold repair above works on placement estimates and can leave paths that
+# met setup failing once routed. The routed ECO is extracted again, and
+# cells on setup misses take faster flavours while their own hold slack
+# stays above the port paths' target, after which port endpoints below
+# that target take slower flavours where their setup allows. Swaps keep
+# the layout, so nothing is routed again.
 set routed_database $build_dir/6_eco_routed.odb
 write_db $routed_database
 extract_level $routed_database $build_dir/6_eco_extract_routed.log
@@ -1921,9 +1820,9 @@ foreach entry [slow_nets $slew_limit] {
 lappend swap_lines "top_eco routed slew_pins_over_limit $slew_pins"
 
 # A swap is kept only if the cell's own slack on the other side stays
-# above its floor: the port paths' hold target, and 8 ps of setup, which
-# covers the 3 ps that sign-off read below the flow on the first trial
-# of these swaps (seventh pass).
+# above its floor. The hold floor is the port paths' target, and the 8 ps
+# setup floor covers the few picoseconds by which sign-off reads below
+# this flow.
 set swap_hold_floor $port_hold_target
 set swap_setup_floor 8.0
 # Setup swaps start below the guard of the hold repair above.
@@ -1989,18 +1888,13 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 
 # core register skew
-# The routed top's core registers spread by 60.2 ps at SS on the eleventh
-# pass against the 60 ps target. The earliest were the drain lane
-# registers below their clock gate (485 ps, on the leaves of one half of
-# its tree, which came out up to 15 ps ahead of the other half), the
-# latest the drain controller's write pointers and a lock-up latch (545
-# ps), behind the write pointers' gate and the long wire that it shares
-# with the FIFO macros' clocks. The buffers above the earliest register,
-# up to its clock gate, take slower flavours one step at a time, the
-# highest first, so that a whole subtree moves together. A swap is kept
-# where the skew does not grow, the subtree's earliest register rises,
-# the registers' own paths stay above the floors (setup from their
-# outputs, hold into their inputs) and the clock slew stays under 60 ps.
+# The routed core registers can spread as far as the 60 ps skew target.
+# The buffers above the earliest register, up to its clock gate, take
+# slower flavours one step at a time, the highest first, so that a whole
+# subtree moves together. A swap is kept where the skew does not grow, the
+# subtree's earliest register rises, the registers' setup from their
+# outputs and hold into their inputs stay above the floors, and the clock
+# slew stays under 60 ps.
 set skew_goal 50.0
 set routed_hold_target 10.0
 set skew_setup_floor 20.0
@@ -2212,9 +2106,8 @@ foreach pin [get_fanout -from [concat $port_inputs $scan_inputs] -endpoints_only
 }
 # Every other endpoint under the hold target on the extracted wires, the
 # macros' pins among them, takes slower flavours along its path the same
-# way: on a trial of the eleventh pass a drain lane register into a FIFO
-# macro's write data read 30 ps of hold on the ECO's estimates and -6.7 ps
-# once routed.
+# way, since routing can take tens of picoseconds from hold read on the
+# ECO's estimates.
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -corner $fast_corner -group_path_count 200 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $routed_hold_target]
