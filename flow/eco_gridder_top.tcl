@@ -1720,26 +1720,27 @@ proc violation_nets {violation} {
   return $nets
 }
 
-# signal nets whose wire reaches into a marker, with a margin
+# signal nets whose guides on the marker's layer reach into it, with a
+# margin (a wire's own box is not readable from Tcl)
 proc neighbour_nets {violation margin} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [lmap value [dict get $violation box] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set layer_name [dict get $violation layer]
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set box [$wire getBBox]
-    if {$box eq "" || $box eq "NULL"} {
-      continue
-    }
-    if {[$box xMin] <= $x1 + $margin && [$box xMax] >= $x0 - $margin
-        && [$box yMin] <= $y1 + $margin && [$box yMax] >= $y0 - $margin} {
-      lappend nets $net
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne $layer_name} {
+        continue
+      }
+      set box [$guide getBox]
+      if {[$box xMin] <= $x1 + $margin && [$box xMax] >= $x0 - $margin
+          && [$box yMin] <= $y1 + $margin && [$box yMax] >= $y0 - $margin} {
+        lappend nets $net
+        break
+      }
     }
   }
   return $nets
