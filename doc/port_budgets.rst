@@ -95,12 +95,11 @@ fabric flops, so its view gives those ports fabric timing and the top times
 them against ``fabric_clk`` (below).
 
 In shift mode both clock pins carry ``scan_clk``, and the front end's own
-shift constraints start them together. The top's trees do not match the
-two pins, and the order has changed between builds: ``core_clk`` came
-36 ps after ``fabric_clk`` at the fast corner on the seventh pass (80 ps
-at the slow one), and ``fabric_clk`` 88 ps after ``core_clk`` at the fast
-corner on the eighth (flat timing). A crossing path has that much less
-hold at the top than alone, so the front end's flow holds every
+shift constraints start them together. The top's trees do not match the two
+pins, and either pin can be the later one. At the fast corner ``core_clk``
+can arrive up to about 36 ps after ``fabric_clk``, and ``fabric_clk`` up to
+about 88 ps after ``core_clk`` (flat timing). A crossing path has that much
+less hold at the top than alone, so the front end's flow holds every
 fabric-to-core path (the input FIFO's entries) 40 ps longer than its own
 trees need, and every core-to-fabric path (the few read pointer bits)
 100 ps longer. Flat timing checks the real difference.
@@ -108,8 +107,8 @@ trees need, and every core-to-fabric path (the few read pointer bits)
 The visibility inputs' minimum budget is 0 ps. In shift mode the top
 counts their input delay from a register on its core tree, and the front
 end's registers behind these pins are clocked later than that register,
-so the top missed hold into ``vis_tvalid``
-and ``vis_tdata`` by up to 4.4 ps at FF (eighth pass). The front end's
+so with the budget alone the top's hold into ``vis_tvalid`` and
+``vis_tdata`` would fall up to 4.4 ps short at FF. The front end's
 flow therefore pads those paths as if the budget were -25 ps, which moves
 the hold requirement in its view 25 ps down.
 
@@ -186,7 +185,6 @@ at its chain's ends, 40% of that clock's period: the top's chains 5 to 7
 and the front end's chains 6 and 7 (ports 14 and 15) hold fabric flops,
 every other chain core flops. With ``scan_en`` at 0 they reach only SI pins
 that no flop selects, so their setup is not timed in this mode and their
-hold is. In the second full pass all of them were timed against
-``fabric_clk``, and the top's worst functional setup, -854 ps from
-``u_frontend/scan_out[0]`` to ``scan_out[8]``, was on such a path (run
-record "Second full pass").
+hold is. A port timed against the other clock would form a false
+crossing between the domains, with a setup check that can't be met and
+means nothing.

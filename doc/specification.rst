@@ -322,9 +322,9 @@ the register, and the pins, one fabric cycle later, so that no path runs
 from the AHB pins across the die within a cycle; a read in that cycle
 returns the staged value. The register loads through a clock gate whose
 enable is the commit of a staged write or the reset of both domains, so its
-flops have no load-or-hold path. With such a mux, whose logic synthesis
-shared with the read-back, each bit crossed the die twice within a cycle
-and missed setup by 35.4 ps (run record "Fifth pass").
+flops have no load-or-hold path. A load-or-hold mux would share its logic
+with the read-back in synthesis, and each bit would then cross the die
+twice within a fabric cycle.
 
 Clock trees
 -----------
@@ -346,10 +346,10 @@ and its slew step counts a partition input's setup slack less those
 60 ps.
 
 At the top a tree built on straight-line estimates does not survive
-routing: only vertical M7 crosses a partition, so every horizontal stretch
-of a clock net must run in a channel, and the routed trunks came out with
-hundreds of picoseconds more skew than the tree builder had planned. The
-top therefore builds its own trunks along the channels, and the tree
+routing. Only vertical M7 crosses a partition, so every horizontal stretch
+of a clock net must run in a channel, and routed trunks end up with
+hundreds of picoseconds more skew than the tree builder plans. The top
+therefore builds its own trunks along the channels, and the tree
 builder grows only the registers' leaves below them:
 
 * **Core clock.** From ``u_pll/clk_out`` through the core clock mux beside
@@ -364,10 +364,9 @@ builder grows only the registers' leaves below them:
   one branch runs east along the middle channel and up the east strip to
   the PLL configuration register and ``u_pll/cfg_clk``, the other east
   along the south strip to the drain FIFOs and the output register. A
-  trunk buffer stands at the split itself. Without it the south branch
-  left from the buffer 40 um east of the split, which then drove 179 um
-  of wire, and the next buffer on the middle channel saw 64.7 ps of slew
-  at typical (eighth pass).
+  trunk buffer stands at the split itself, because a branch taken from
+  the next buffer along would load that buffer with the other branch's
+  wire and push the buffer after it over the clock slew limit.
 
 Every sink hangs on a tap at its nearest trunk buffer. The partitions' clock
 pins get tap buffers of their own. The top's registers get one tap buffer
@@ -377,25 +376,25 @@ drain FIFOs' write and read clocks and the PLL's ``cfg_clk`` hang on the
 nearest register leaf of their own clock, so they sit at the depth of the
 registers that talk to them.
 
-Below a register tap the tree builder grows one tree for the registers,
-one for the clock gates, and one below each gate, without balancing them
-against each other. On the fifth pass the branches of one tap lay up to
-140 ps apart after routing, the register tree early and the gated trees
-late. Each branch (a clock gate, or a buffer with only registers below it)
-is therefore first delayed to the latest branch of its own tap by a chain
-of ``BUFx4`` buffers ahead of it, in two rounds. Each tap is then delayed
-to the latest tap of its clock by a chain of ``BUFx4`` buffers ahead of its
-tap buffer, in two rounds. The timing repair after the tree can clone
-a register tap for a clock gate far from it, and the clone takes the
-tap's input ahead of the tap's delay chain: on the fourteenth pass the
-drain lane gate hung on such a clone and its 260 registers came about 100
-ps before the other core registers. The ECO therefore renames such a
-clone as a tap of its own before it balances the taps. A register tap's
-latency is the mean arrival at its clock pins; a partition tap's is the
-arrival at the pin plus the view's insertion delay, so that a partition's
-launch and the top's capture on the broadcast, drain lanes, table access
-and control line up. The tap latencies must lie within 25 ps of each other
-per clock after the tree is built and within 50 ps after routing.
+Below a register tap the tree builder grows one tree for the registers, one
+for the clock gates, and one below each gate, without balancing them
+against each other. After routing the branches of one tap can lie up to
+about 140 ps apart, the register tree early and the gated trees late. Each
+branch (a clock gate, or a buffer with only registers below it) is
+therefore first delayed to the latest branch of its own tap by a chain of
+``BUFx4`` buffers ahead of it, in two rounds. Each tap is then delayed to
+the latest tap of its clock by a chain of ``BUFx4`` buffers ahead of its
+tap buffer, in two rounds. The timing repair after the tree can clone a
+register tap for a clock gate far from it, and the clone takes the tap's
+input ahead of the tap's delay chain, so every register below the clone
+would arrive early by the length of that chain. The ECO therefore renames
+such a clone as a tap of its own before it balances the taps. A register
+tap's latency is the mean arrival at its clock pins; a partition tap's is
+the arrival at the pin plus the view's insertion delay, so that a
+partition's launch and the top's capture on the broadcast, drain lanes,
+table access and control line up. The tap latencies must lie within 25 ps
+of each other per clock after the tree is built and within 50 ps after
+routing.
 
 A register that the tree builder leaves at the end of a long leaf wire,
 with more than 95% of the clock slew limit at its clock pin, gets a
@@ -405,85 +404,79 @@ the north tiles, on the way from the PLL's ``lock`` pin to the reset
 controller, about 100 um from any register tap.
 
 Clock nets at the top are routed on M4 to M7, and the tree is built on
-estimates with M5's resistance and capacitance. The routed tree is the
-tree that was timed only where the trunks find room in the channels. With
-the broadcast and the drain lanes both in the middle channel, about 500
-horizontal wires in 10 um, the global router sent clock nets round the
-tiles (run record "Third pass"), so the lanes now run in the drain channel
-and leave the middle channel about 200. The
-clock slew limit is 60 ps at every pin of the tree at the typical corner;
-the tree is built to 75 ps at the slow corner. The tap spread is a target at the slow and the
-fast corner alike, since buffer chains and wires scale differently.
+estimates with M5's resistance and capacitance. The routed tree matches the
+timed one only where the trunks find room in the channels. The broadcast
+and the drain lanes together would put about 500 horizontal wires in the
+10 um middle channel, and the global router would then send clock nets
+round the tiles. The lanes therefore run in the drain channel, which leaves
+the middle channel about 200. The clock slew limit is 60 ps at every pin of
+the tree at the typical corner; the tree is built to 75 ps at the slow
+corner. The tap spread is a target at the slow and the fast corner alike,
+since buffer chains and wires scale differently.
 
 In shift mode ``scan_clk`` reaches the core mux beside the scan pins and
 the fabric mux across the die. ``scan_clk`` and ``test_mode`` get trunk
 buffers of their own every 80 um along the fabric trunk's channels to the
-fabric mux, since the repair buffers that had carried them there left
-their wires on M2 and M3 with up to 1.3 ns of slew. The first of them
-stands 40 um from the pin, because the pin's own driver gave 65.5 ps of
-slew at typical at a buffer a whole step away (eighth pass). Since every tap of a clock is balanced to
+fabric mux, since repair buffers alone leave these wires on M2 and M3
+far over the slew limit. The first of them stands 40 um from the pin,
+because the pin's own driver can't hold the clock slew limit over a whole
+80 um step. Since every tap of a clock is balanced to
 its latest, the flow delays the early mux's scan input until the flops of
 both clocks see the scan clock together, and keeps that path from later
 repair. The match leaves at most one delay step (about 20 ps) between the
 two clocks' flops in shift mode at the slow corner. At the fast corner the
 fabric side, mostly trunk wire, gains less than the core side's buffers,
-and on the tenth pass the core flops came out 35 ps ahead of the fabric
-flops at FF. The input ports' budgets count from the mean over both, so
-the AHB inputs into the slave missed hold in shift by 11.4 ps. The ECO
+and the core flops end up tens of picoseconds ahead of the fabric flops.
+The input ports' budgets count from the mean over both, so that offset
+would make the AHB inputs into the slave miss hold in shift. The ECO
 therefore matches the two means again at FF on the extracted parasitics,
 with delay buffers on the core mux's scan input, which only shift mode
 uses.
 
-The routed tree is not quite the estimated one: on the sixth pass the
-fabric taps lay 43 ps apart after routing, the drain output registers'
-tap the earliest. The ECO stage therefore balances the branches and then
+The routed tree is not quite the estimated one, since routing moves the
+taps apart again. The ECO stage therefore balances the branches and then
 the taps again on the extracted parasitics. In shift mode the two trees
-share no clock path below the scan clock's split, about 800 ps of it at
-the slow corner, so the 5% derates alone take about 80 ps from the hold
-slack of every crossing between them, more than a synchronizer's short
-data path has. Each crossing with less than 25 ps of hold gets
-``HB4xp67`` delay cells on its first input after the launching register,
-which carries only paths from that register (15 ps left a crossing 1.1 ps
-short in sign-off on the fourteenth pass, once the rest of the ECO had
-moved the trees), and the fabric mux's scan input gets no delay, since
-every picosecond added to the fabric tree's clock path costs the input
-ports a tenth of one in hold. Sign-off holds ``scan_en`` at 1 in shift,
-so only flat timing times its hold, from the mean over the flops of both
-levels, and the drain output registers, late on the fabric tree, missed
-it by 29.3 ps at FF on the tenth pass. An ``HB4xp67`` therefore stands
+share no clock path below the scan clock's split, about 800 ps of it at the
+slow corner, so the 5% derates alone take about 80 ps from the hold slack
+of every crossing between them, more than a synchronizer's short data path
+has. Each crossing with less than 25 ps of hold gets ``HB4xp67`` delay
+cells on its first input after the launching register, which carries only
+paths from that register. The 25 ps threshold leaves room for the rest of
+the ECO, which moves the trees after this step. The fabric mux's scan input
+gets no delay, since every picosecond added to the fabric tree's clock path
+costs the input ports a tenth of one in hold. Sign-off holds ``scan_en`` at
+1 in shift, so only flat timing times its hold, from the mean over the
+flops of both levels, and the drain output registers, late on the fabric
+tree, would miss it by about 30 ps at FF. An ``HB4xp67`` therefore stands
 between the ``scan_en`` port and its tree, where the shift budget's 4 ns
-leaves setup to spare. The input ports lose about
-30 ps of hold slack in shift against function for the same reason, so
-each register or macro endpoint of a fabric or scan input with less than
-60 ps of functional hold slack at FF gets buffers (35 ps up to the eighth
-pass, which left the AHB address-phase registers up to 23 ps short in
-shift on the ninth). Every other macro pin with less than 50 ps, and every
-other endpoint with less than 15 ps, at FF on the extracted wires gets
-them too, since the ECO's hold repair works on placement estimates (ninth
-pass: a drain lane register into a FIFO macro's write data read 18 ps less
-in sign-off than here, and 35 ps less on an eleventh-pass trial). The buffers go ahead of the pin nearest the
-endpoint along its hold path whose own setup slack at SS pays for them
-(25 ps a ``BUFx2`` and 20 ps to spare), since the AHB address-phase
-registers are also ends of long decode paths and take none at their D
-pins. Where no pin pays for them all, the pin that pays for the most takes
-what it can. Each of four rounds times the endpoints again and pads the
-path that is now the worst, because an endpoint reached by several short
-paths kept the others short after one round (ninth pass: ``index_q[6]``
-padded on one input of its decode gate, 6.9 ps of functional hold through
-the other). An endpoint whose hold path passes a pin that another
+leaves setup to spare. The input ports lose about 30 ps of hold slack in
+shift against function for the same reason, so each register or macro
+endpoint of a fabric or scan input with less than 60 ps of functional hold
+slack at FF gets buffers. Every other macro pin with less than 50 ps, and
+every other endpoint with less than 15 ps, at FF on the extracted wires
+gets them too, since the ECO's hold repair works on placement estimates,
+and a macro pin can read up to about 35 ps less hold in sign-off than here.
+The buffers go ahead of the pin nearest the endpoint along its hold path
+whose own setup slack at SS pays for them (25 ps a ``BUFx2`` and 20 ps to
+spare), since the AHB address-phase registers are also ends of long decode
+paths and take none at their D pins. Where no pin pays for them all, the
+pin that pays for the most takes what it can. Each of four rounds times the
+endpoints again and pads the path that is now the worst, because an
+endpoint reached by several short paths still has the others short once one
+is padded (``index_q[6]``, for example, is reached through both inputs of
+its decode gate). An endpoint whose hold path passes a pin that another
 endpoint pads in the same round waits for the next round, except in the
-last, since each pin's setup slack pays only for its own buffers. On the
-thirteenth pass the drain FIFOs' read enables took three buffers ahead of
-their shared inverter for one macro and three behind it for the other
-three in one round, and those three missed setup by up to 27.1 ps with
-57.7 ps of hold in shift to spare. Partition pins are left out, since the port buffers fill the
-rows along the front end's edge.
+last, since each pin's setup slack pays only for its own buffers. Without
+this rule the drain FIFOs' read enables, which share an inverter, could
+take buffers both ahead of it and behind it in one round and spend the same
+setup slack twice. Partition pins are left out, since the port buffers fill
+the rows along the front end's edge.
 
 Hold buffers from earlier repair can sit where a setup path shares the
 wire. At the start of the ECO, every hold buffer on a path within 50 ps of
 a setup miss at SS is taken out and its loads joined to its input net
-(eighth pass: a ``BUFx2`` at ``ahb_haddr[8]`` took 34 ps from the paths
-into the slave's read data register). A hold buffer on an input port's
+(a ``BUFx2`` on an AHB address input, for example, costs the paths into
+the slave's read data register about 34 ps). A hold buffer on an input port's
 own net stays, since the route stage's repair can have taken out the
 port's input buffer, and sign-off wants a buffer at every port. The ECO's
 hold repair must then
@@ -492,8 +485,8 @@ of paths within 15 ps of a miss, nor the input ports' nets and their port
 buffers' nets on paths within 50 ps, since a buffer there delays every
 branch of the port. A buffer on a setup path within 15 ps of a miss that drives 24 loads
 or more gets a twin beside the half of its loads on one side, with the
-same input (eighth pass: ``drain_tready``'s enable buffer drove 72 data
-gates of the output register, 53 fF, at 115 ps).
+same input (``drain_tready``'s enable buffer into the 72 data gates of the
+output register is such a buffer).
 
 The ECO's hold repair works on placement estimates, the clock nets
 included, and can put buffers on a path that has hold to spare once it is
@@ -506,47 +499,43 @@ setup slack at SS takes a faster flavour on the same condition. Then a port
 endpoint under 35 ps takes slower flavours along
 its hold path while each cell keeps 8 ps of setup slack and its output
 slew stays under 288 ps, and so does every other endpoint under 10 ps,
-macro pins included (eleventh pass: a drain lane register into a FIFO
-macro's write data read 30 ps of hold on the ECO's estimates and -6.7 ps
-once routed). The 15 ps guard covers the picoseconds by which
-sign-off reads port paths below the flow: the port budgets count from the
-register nearest the mean clock arrival, which sign-off picks at each
-corner alone and the flow with both corners loaded, and on an eighth-pass
-trial the two readings of one AHB address path differed by more than
-10 ps. Once
-its cells are placed, the ECO takes every signal wire off and the detailed
-router wires the whole top again on the global routes, since routing only
-the changed nets stopped on pins that no change had touched (eighth
-pass). After the incremental global route, every net whose pins are
-where they were gets its old global route back, since on the tenth pass
-that route had also moved untouched nets down to M2 to M4: two clock
-trunk nets left M6 and M7 and broke the 60 ps clock slew target at
-typical, and a 154 um net of two loads reached 374 ps of slew. The nets
-that the ECO changed are routed with the stock layer assignment. With
-layers by resistance for them as well (an eleventh-pass trial) every
-slew pin passed, but the rerouted crossings got faster and one missed
-hold in shift by 12.1 ps.
+macro pins included, since a path can lose more than 30 ps of hold
+between the ECO's estimates and the routed wires. The 15 ps guard covers
+the picoseconds by which sign-off reads port paths below the flow. The
+port budgets count from the register nearest the mean clock arrival,
+which sign-off picks at each corner alone and the flow with both corners
+loaded, and the two readings of one AHB address path can differ by more
+than 10 ps.
+
+Once the ECO's cells are placed, every signal wire is taken off and the
+detailed router wires the whole top again on the global routes, since a
+router given only the changed nets can stop on pins that no change has
+touched. After the incremental global route, every net whose pins are
+where they were gets its old global route back, since that route also
+moves untouched nets down to M2 to M4, where clock trunk nets break the
+60 ps clock slew target at typical and long signal nets go over the slew
+limit. The nets that the ECO changed are routed with the stock layer
+assignment, because layers by resistance would make the rerouted
+crossings faster and cost them their hold in shift.
 
 The incremental global route wires every changed net again from nothing,
 and where the route stage left a channel full it sends the net round the
-tiles. On the fourteenth pass a broadcast stage's clock net, 17 pins
-within 37 by 3 um of the middle channel, went up to the north edge and
-that stage's registers came 450 ps late, and a scan enable net of 19
-loads in 32 by 3 um went 98 um south. So a net whose pins are not those
-of the route stage, whose pins lie within 200 um (half the perimeter of
-their box) and whose new global route reaches more than 20 um outside
-their box gets one guide over the box, grown by 2 um, on each layer from
-M1 to M7, and the detailed router finds its tracks there.
+tiles, even when its pins lie close together. A broadcast stage's clock net
+with 17 pins within 37 by 3 um of the middle channel can go up to the north
+edge and make that stage's registers hundreds of picoseconds late. A net
+whose pins are not those of the route stage, whose pins lie within 200 um
+(half the perimeter of their box) and whose new global route reaches more
+than 20 um outside their box therefore gets one guide over the box, grown
+by 2 um, on each layer from M1 to M7, and the detailed router finds its
+tracks there.
 
 Between the setup and the hold swaps, the routed core tree is trimmed to
 50 ps of register skew at SS, 10 ps inside its 60 ps target, so that the
-hold swaps see the new clock arrivals. On the eleventh pass the core
-registers spread by 60.2 ps. The earliest were the drain lane registers
-(485 ps), on the leaves of one half of their gate's tree, up to 15 ps
-ahead of the other half. The latest were the drain controller's write
-pointers and a lock-up latch beside them (545 ps), behind the write
-pointers' gate and the long wire that they share with the FIFO macros'
-clocks, which no swap can make shorter. Each buffer between the earliest
+hold swaps see the new clock arrivals. The latest core registers can sit
+behind a long clock wire that no swap can make shorter, as the drain
+controller's write pointers do behind the wire that they share with the
+FIFO macros' clocks, so the trim delays the earliest registers instead.
+Each buffer between the earliest
 register and its clock gate is a candidate, the highest first, so that a
 whole subtree moves together, and it takes the next slower flavour. The
 swap is kept if the skew does not grow, the subtree's earliest register
@@ -577,8 +566,8 @@ At the top each clock domain has its own chains (core 0 to 4, fabric 5 to
 open while the launching clock is low, holds the bit for half a cycle. The
 latch stands beside the flop that launches into it, so that it shares that
 flop's leaf of the tree. It opens on the falling edge, which reaches the
-leaves about 70 ps after the rising one at SS, so beside its flop it opened
-up to 115 ps after the earliest registers' rising edge (ninth pass). After
+leaves about 70 ps after the rising one at SS, so beside its flop it would
+open up to about 115 ps after the earliest registers' rising edge. After
 routing, the ECO therefore hangs each latch on the net up the tree, driven
 by a clock buffer, whose falling edge comes nearest its launching flop's
 rising edge. An earlier latch still closes before the flop's next bit
@@ -680,7 +669,7 @@ gridder_top               343.44 x 228.96                    3:2 outline, see be
 Utilization counts cells, taps and macros over the core, as sign-off does.
 The floorplan scripts size each partition's core for its target within 2
 points (tiles 52%, front end 54%), and the table gives the placed figure.
-The partitions' outlines are fixed from the second full pass.
+The partitions' outlines are fixed.
 At the top, the front end stands 2.16 um in from the core's west edge,
 with the AHB slave above it. The strip of rows between the edge and the
 front end takes the visibility ports' buffers beside their pins. Its rows
@@ -704,58 +693,50 @@ on M1 to M7, with corridors only at the PLL's own pins.
 
 The top routes signals on M2 to M7, and its global router assigns layers
 by resistance, so that the long nets in the channels take M4 to M7. With
-the default assignment, 23 nets that cross the channels ran on M2 and M3
-and ended over the slew limit (run record "Fifth pass").
+the default assignment, nets that cross the channels run on M2 and M3 and
+end over the slew limit.
 
 A net that runs across a row of tiles must go round them, since only M7
 passes over a partition. Where the channels are full the router takes the
 strip between the north tiles and the die's edge, or the tiles' own
 margins, and such a net is routed at two to four times its pins' distance
-on M2 and M3 (``net3499`` in the seventh pass: 84 um apart, 310 um of wire,
-911 ps of slew at SS). Repair on estimates does not see the detour. The
-ECO therefore reads each net's routed wire, and a net with load pins over
-288 ps at SS (the libraries' 320 ps less 10%) whose loads stand within
-20 um of one another gets a ``BUFx4`` every 80 um of its own route, at the
-first place past each step where a cell can stand, on the wire or up to
-6 um beside it. Where the route runs on over a partition or the die's
+on M2 and M3, far over the slew limit. Repair on estimates does not see the
+detour. The ECO therefore reads each net's routed wire, and a net with load
+pins over 288 ps at SS (the libraries' 320 ps less 10%) whose loads stand
+within 20 um of one another gets a ``BUFx4`` every 80 um of its own route,
+at the first place past each step where a cell can stand, on the wire or up
+to 6 um beside it. Where the route runs on over a partition or the die's
 edge, the buffer goes at the last place before it. Nets between the west
-control block and the east strip ran 200 um along the strip above the
-north tiles, where the one place for a buffer is the gap between the two
-tiles, 1 um below the wire. Before any of that, every buffer with 24 loads or more and a load over
-240 ps (three quarters of the limit) gets a twin as above, which adds no
-stage (tenth pass: the scan enable's tree had fourteen such buffers, of 40
-to 104 loads). A buffer that drives loads spread further apart takes the
-next size up, and a ``BUFx16f`` or ``BUFx24`` with 24 loads or more gets
-a twin. Any other driver of spread loads (a partition pin, a gate, or a
-buffer with a load over 1.5 times the limit, whose long wire a larger
-driver does not shorten) gets a chain along the route to each load that
-is over, which takes that load alone. A partition pin whose net is over also gets a ``BUFx8``
-beside it that takes every load left on the net, since it drives weakly
-(the front end's broadcast pins: 530 ps into 82 fF at SS, ninth pass). All of these cost their paths time, so a load is split
-off only where it has 15 ps and 30 ps a buffer of setup slack at SS (60 ps
-up to the ninth pass, which left nets of 100 to 150 ps of slack whole with
-up to 555 ps of slew), and a buffer is enlarged only where its loads and
-its input have 15 and 20 ps. A net whose slack pays for fewer buffers than
-its route needs takes as many as it pays for, spread along the route
-(tenth pass: a 107 um net on M2 and M3 with 72.7 ps was kept whole for
-its two buffers and ended at 337 ps), and a buffer whose slack pays for
-none takes the next size, which speeds its wire as well. A net whose
-route reaches more than 20 um outside its pins' box with less than 15 ps
-of setup slack at a load is split by ``BUFx12f`` buffers instead of
-``BUFx4`` (fourteenth pass: ``step_group[0]`` into three tiles within 104
-by 10 um went round the north edge and missed by 7.6 ps behind five
-``BUFx4``). Guides over its pins' box instead of its detour left the
-detailed router with about 100 violations after 30 passes, since that
-channel is full. A net whose
-loads have 100 ps of setup slack or more is mended from 240 ps (three
-quarters of the limit), since the route after the ECO moves a net's slew
-by up to a tenth: a ``BUFx3`` net of four broadcast stage registers read
-355 ps after one route of an eleventh-pass trial and passed after
-another. A load over 480 ps (1.5 times the limit) is
-split off whatever its slack, since the wire that a split shortens costs
-it more than the buffers add (ninth pass: a front-end broadcast pin
-reached its one load at 754 ps with 19.8 ps of setup to spare). The router then wires the pieces again (eighth pass: 278
-buffers on 157 nets, 21 larger buffers, 16 nets left whole for setup).
+control block and the east strip run 200 um along the strip above the north
+tiles, where the one place for a buffer is the gap between the two tiles,
+1 um below the wire. Before any of that, every buffer with 24 loads or more
+and a load over 240 ps (three quarters of the limit) gets a twin as above,
+which adds no stage. A buffer that drives loads spread further apart takes
+the next size up, and a ``BUFx16f`` or ``BUFx24`` with 24 loads or more
+gets a twin. Any other driver of spread loads (a partition pin, a gate, or
+a buffer with a load over 1.5 times the limit, whose long wire a larger
+driver does not shorten) gets a chain along the route to each load that is
+over, which takes that load alone. A partition pin whose net is over also
+gets a ``BUFx8`` beside it that takes every load left on the net, since
+partition pins, such as the front end's broadcast pins, drive weakly. All
+of these cost their paths time, so a load is split off only where it has
+15 ps and 30 ps a buffer of setup slack at SS (a higher price per buffer
+would leave long nets with over 100 ps of slack unmended), and a buffer is
+enlarged only where its loads and its input have 15 and 20 ps. A net whose
+slack pays for fewer buffers than its route needs takes as many as it pays
+for, spread along the route, and a buffer whose slack pays for none takes
+the next size, which speeds its wire as well. A net whose route reaches
+more than 20 um outside its pins' box with less than 15 ps of setup slack
+at a load is split by ``BUFx12f`` buffers instead of ``BUFx4``, since a
+chain of ``BUFx4`` along such a detour costs the path more than it has.
+Guides that pull the net back over its pins' box are not used, because the
+channel there is full and the detailed router can't clear the violations
+they cause. A net whose loads have 100 ps of setup slack or more is mended
+from 240 ps (three quarters of the limit), since the route after the ECO
+can move a net's slew by up to a tenth. A load over 480 ps (1.5 times the
+limit) is split off whatever its slack, since the wire that a split
+shortens costs it more than the buffers add. The router then wires the
+pieces again.
 
 Power
 -----
@@ -788,10 +769,8 @@ through M4 rails, so each gets four M5 pairs of its own at 1.8 um, as the
 tile's banks do.
 
 Sign-off's drop analysis runs at 0.7 V, so the top's 1.5% is 10.5 mV and a
-partition's 0.5% is 3.5 mV. Rebuilt on the second pass's routed top and
-analysed with sign-off's own script, this grid gave 10.4 mV (1.49%) on VDD,
-10.0 mV (1.43%) on VSS and 0.12% on VDDA, against 6.14% and 7.81% for the
-first grid; these are estimates until the top is rebuilt on it.
+partition's 0.5% is 3.5 mV. The grid meets both limits with little room
+(integration notes, IR drop).
 
 Below M7 the top has M1 and M2 rails and M5 (vertical) and M6 (horizontal)
 straps at 5.4 um, like the front end. The M8 VSS straps cross the PLL
@@ -802,10 +781,11 @@ whose pads would touch the ring are left out, and a VDD bump stands west
 and one south of the ring.
 
 The drop analysis draws a partition's whole current (87 mA for a tile) at
-one point in the middle of each of its M6 pins. In the first grid the nearest
-VSS strap stood 5.2 um from the middle of ``u_tile0``, and that stretch of M6
-alone took 27.5 mV of its 54.7 mV drop. With a pair on the middle line, each rail
-has a strap 0.36 um from that point, and the rest of the drop is the mesh
+one point in the middle of each of its M6 pins. All of it flows through
+the M6 between that point and the nearest strap, and about 5 um of M6
+would take more than the top's whole 10.5 mV. The M7 pair on each
+partition's middle line therefore gives each rail a strap 0.36 um from
+that point, and the rest of the drop is the mesh
 carrying the current sideways to the bump columns.
 
 Bumps stand every 40 um per rail, the VSS array 10 um east and 20 um north
@@ -859,16 +839,7 @@ visibility ports take the top's 400 ps and 20 ps of wire from the west edge.
 RTL freeze
 ----------
 
-The RTL is frozen from 2026-12-25. The last change before the freeze made
-the assertions wait for the first reset of their domain, because gate-level
-runs from a random start state fired them while the core domain still ran
-from its power-up state. A later change to ``rtl/`` needs a reason from a
-sign-off report, a design review or a failing test, and its run record
-names that reason. Changes to the flow, the constraints and the sign-off
-configurations go on as before. Two such changes have been made. For a
-failing test, the input's ready flop now loads from the next cycle's hold
-and fabric reset, so no beat is taken in the first cycle of either (run
-record "Thirteenth pass"). For a sign-off report (the top's setup at SS,
--31.9 ps from the AHB address inputs into the read data registers), the
-slave's read data register no longer waits for the decode of the whole
-address map, with the same function (run record "Fourteenth pass").
+The RTL is frozen from 2026-12-25. A change to ``rtl/`` needs a reason
+from a sign-off report, a design review or a failing test, and its run
+record names that reason. The flow, the constraints and the sign-off
+configurations are not frozen.
