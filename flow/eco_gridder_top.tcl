@@ -78,6 +78,14 @@ proc guide_list {net} {
   }
   return $guides
 }
+proc add_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set added [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $added setIsJumper $jumper
+    $added setIsConnectedToTerm $to_term
+  }
+}
 set routed_guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -1489,6 +1497,7 @@ global_connect
 # from here on.
 estimate_parasitics -placement
 set slew_buffers 0
+set split_parent {}
 foreach entry $slew_nets {
   lassign $entry net loads cuts
   set cell $slew_buffer
@@ -1503,6 +1512,13 @@ foreach entry $slew_nets {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name slew_buffer -net_name slew_net]
     set load_pins [get_pins "[get_full_name $buffer]/A"]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      set piece [$iterm getNet]
+      if {$piece ne "NULL" && ![dict exists $routed_guides [$piece getName]]
+          && ![dict exists $split_parent [$piece getName]]} {
+        dict set split_parent [$piece getName] [$net getName]
+      }
+    }
     incr slew_buffers
   }
 }
@@ -1599,6 +1615,10 @@ check_placement -verbose
 # the detailed router finds its tracks there. A net counts as changed when
 # its pins differ from the route stage's, which includes a net that only
 # lost loads to a clone or whose cells were legalized.
+# A thin box in a full channel has too few tracks for a long net, so the
+# box comes on top of the route stage's guides of the net, or of the net
+# that a slew buffer split it from. Those guides hold the tracks that the
+# net's old wire gave up.
 set box_layers {}
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   lappend box_layers [[ord::get_db_tech] findLayer $name]
@@ -1625,7 +1645,16 @@ foreach net [$block getNets] {
     set above [lindex $box_layers [expr {min($index + 1, [llength $box_layers] - 1)}]]
     odb::dbGuide_create $net $layer $above $rect 0
   }
-  puts "top_eco boxed net $name pins [expr {($px1 - $px0) / $dbu}] x [expr {($py1 - $py0) / $dbu}] um"
+  set origin $name
+  if {[dict exists $split_parent $name]} {
+    set origin [dict get $split_parent $name]
+  }
+  set corridor 0
+  if {[dict exists $routed_guides $origin]} {
+    set corridor [llength [lindex [dict get $routed_guides $origin] 1]]
+    add_guides $net [lindex [dict get $routed_guides $origin] 1]
+  }
+  puts "top_eco boxed net $name pins [expr {($px1 - $px0) / $dbu}] x [expr {($py1 - $py0) / $dbu}] um, $corridor guides of $origin"
   dict set boxed $name 1
 }
 lappend eco_lines "top_eco boxed_nets [dict size $boxed]"
@@ -1642,12 +1671,7 @@ dict for {name entry} $routed_guides {
     continue
   }
   $net clearGuides
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $to_term
-  }
+  add_guides $net $guides
   incr guides_restored
 }
 
@@ -1665,9 +1689,9 @@ foreach net [$block getNets] {
 # The router can hold a few shorts through every later iteration, so it
 # stops at eco_route_iterations, and each net named in a violation loses
 # its wire and is routed again in a repair round of its own. From the
-# second round those nets get guides over their pins' box on every layer,
-# and their neighbours at the marker lose their wires too, so that the
-# router finds new tracks.
+# second round those nets get guides over their pins' box on every layer
+# besides their own, and their neighbours at the marker lose their wires
+# too, so that the router finds new tracks.
 set eco_route_iterations 20
 set eco_repair_rounds 3
 set eco_drc_file $build_dir/6_eco_drc.rpt
@@ -1771,7 +1795,6 @@ for {set round 1} {$round <= $eco_repair_rounds && [llength $violations] > 0} {i
       set pins [pin_box $net]
       if {$pins ne ""} {
         lassign $pins px0 py0 px1 py1
-        $net clearGuides
         set rect [odb::new_Rect [expr {$px0 - $box_margin}] [expr {$py0 - $box_margin}] \
           [expr {$px1 + $box_margin}] [expr {$py1 + $box_margin}]]
         for {set index 0} {$index < [llength $box_layers]} {incr index} {
