@@ -1770,49 +1770,56 @@ proc neighbour_nets {violation margin} {
   return $nets
 }
 
-set eco_violation_counts {}
-set violations [eco_detailed_route $eco_drc_file $eco_route_iterations]
-lappend eco_violation_counts [llength $violations]
-for {set round 1} {$round <= $eco_repair_rounds && [llength $violations] > 0} {incr round} {
-  set repair_nets {}
-  foreach violation $violations {
-    puts "top_eco route round $round violation [dict get $violation type] on [dict get $violation layer]\
-      at [dict get $violation box]: [dict get $violation sources]"
-    foreach net [violation_nets $violation] {
-      dict set repair_nets [$net getName] $net
-    }
-    if {$round > 1} {
-      foreach net [neighbour_nets $violation [expr {$dbu / 2}]] {
+proc eco_route_with_repair {} {
+  upvar #0 eco_drc_file drc_file eco_route_iterations iterations eco_repair_rounds rounds \
+    box_layers box_layers box_margin box_margin dbu dbu
+  set counts {}
+  set violations [eco_detailed_route $drc_file $iterations]
+  lappend counts [llength $violations]
+  for {set round 1} {$round <= $rounds && [llength $violations] > 0} {incr round} {
+    set repair_nets {}
+    foreach violation $violations {
+      puts "top_eco route round $round violation [dict get $violation type] on [dict get $violation layer]\
+        at [dict get $violation box]: [dict get $violation sources]"
+      foreach net [violation_nets $violation] {
         dict set repair_nets [$net getName] $net
       }
-    }
-  }
-  if {[dict size $repair_nets] == 0} {
-    break
-  }
-  dict for {name net} $repair_nets {
-    if {$round > 1} {
-      set pins [pin_box $net]
-      if {$pins ne ""} {
-        lassign $pins px0 py0 px1 py1
-        set rect [odb::new_Rect [expr {$px0 - $box_margin}] [expr {$py0 - $box_margin}] \
-          [expr {$px1 + $box_margin}] [expr {$py1 + $box_margin}]]
-        for {set index 0} {$index < [llength $box_layers]} {incr index} {
-          set layer [lindex $box_layers $index]
-          set above [lindex $box_layers [expr {min($index + 1, [llength $box_layers] - 1)}]]
-          odb::dbGuide_create $net $layer $above $rect 0
+      if {$round > 1} {
+        foreach net [neighbour_nets $violation [expr {$dbu / 2}]] {
+          dict set repair_nets [$net getName] $net
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[dict size $repair_nets] == 0} {
+      break
     }
+    dict for {name net} $repair_nets {
+      if {$round > 1} {
+        set pins [pin_box $net]
+        if {$pins ne ""} {
+          lassign $pins px0 py0 px1 py1
+          set rect [odb::new_Rect [expr {$px0 - $box_margin}] [expr {$py0 - $box_margin}] \
+            [expr {$px1 + $box_margin}] [expr {$py1 + $box_margin}]]
+          for {set index 0} {$index < [llength $box_layers]} {incr index} {
+            set layer [lindex $box_layers $index]
+            set above [lindex $box_layers [expr {min($index + 1, [llength $box_layers] - 1)}]]
+            odb::dbGuide_create $net $layer $above $rect 0
+          }
+        }
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "top_eco route round $round: [dict size $repair_nets] nets routed again"
+    set violations [eco_detailed_route $drc_file $iterations]
+    lappend counts [llength $violations]
   }
-  puts "top_eco route round $round: [dict size $repair_nets] nets routed again"
-  set violations [eco_detailed_route $eco_drc_file $eco_route_iterations]
-  lappend eco_violation_counts [llength $violations]
+  return [list $violations $counts]
 }
+
+lassign [eco_route_with_repair] violations eco_violation_counts
 set eco_violations [llength $violations]
 
 set eco_lines [concat $eco_lines $shift_lines $port_lines [list \
@@ -1866,6 +1873,198 @@ proc swap_within {inst output order side floor} {
   $inst swapMaster $master
   return 0
 }
+
+# late repair on the routed wires
+# The slew and setup steps above read placement estimates and the route
+# stage's wires, and the whole top is routed again after them, so a net can
+# come out longer and a path slower than they saw. On the extracted wires,
+# each load still over the split threshold gets buffers along its final
+# route, and each cell on a path under the late setup target takes a faster
+# flavour or the next larger size of its kind where its hold allows. Only
+# the nets of those cells are routed again, by the incremental global and
+# detailed router, and the top is extracted once more.
+set late_setup_target 10.0
+set late_rounds 3
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# larger sizes of one kind, smallest first
+set sizes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_(?:SL|L|R))$} [$master getName] -> stem drive suffix]} {
+      dict lappend sizes "$stem $suffix" [list [expr {[$master getWidth] * [$master getHeight]}] $master]
+    }
+  }
+}
+proc larger_size {inst} {
+  upvar #0 sizes sizes
+  set master [$inst getMaster]
+  if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_(?:SL|L|R))$} [$master getName] -> stem drive suffix]
+      || ![dict exists $sizes "$stem $suffix"]} {
+    return NULL
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set terms [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  foreach entry [lsort -integer -index 0 [dict get $sizes "$stem $suffix"]] {
+    lassign $entry other_area other
+    if {$other_area > $area && [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $terms} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+set late_flavours 0
+set late_sizes 0
+for {set round 0} {$round < $late_rounds} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 100 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $late_setup_target] {
+    lappend candidates [list [get_property $path endpoint] [path_cells $path]]
+  }
+  set changed 0
+  foreach entry $candidates {
+    lassign $entry endpoint cells
+    foreach cell $cells {
+      set slack [get_property $endpoint slack_max]
+      if {![string is double -strict $slack] || $slack >= $late_setup_target} {
+        break
+      }
+      lassign $cell inst output
+      if {[swap_within $inst $output $faster hold $port_hold_target]} {
+        incr late_flavours
+        incr changed
+        continue
+      }
+      set master [$inst getMaster]
+      set larger [larger_size $inst]
+      if {$larger eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $larger
+      set after [get_property $endpoint slack_max]
+      set hold [get_property $output slack_min]
+      if {[string is double -strict $after] && $after > $slack + 0.5
+          && [string is double -strict $hold] && $hold >= $port_hold_target} {
+        incr late_sizes
+        incr changed
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+# slew splits along the final routes
+set late_splits {}
+set late_unsplit 0
+foreach entry [slow_nets $slew_threshold] {
+  lassign $entry net driver loads
+  if {[[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]] > 0 || [$net getWire] eq "NULL"} {
+    incr late_unsplit
+    continue
+  }
+  set graph [route_graph $net]
+  set start [nearest_node $graph {*}[pin_center $driver]]
+  foreach iterm $loads {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= $slew_threshold} {
+      continue
+    }
+    set cuts [path_cuts [route_path $graph $start [nearest_node $graph {*}[pin_center $iterm]]]]
+    set paid [affordable_cuts $cuts [worst_slack [list $iterm]] [cut_cost [list $iterm]]]
+    puts [format "top_eco late slew net %s load %s slew %.1f cuts %d paid %d" [$net getName] [[$iterm getInst] getName] \
+      [get_property $pin slew_max] [llength $cuts] [llength $paid]]
+    if {[llength $paid] == 0} {
+      incr late_unsplit
+    } else {
+      lappend late_splits [list $net [list $iterm] $paid]
+    }
+  }
+}
+if {[llength $late_splits] > 0} {
+  estimate_parasitics -placement
+}
+set late_buffers 0
+foreach entry $late_splits {
+  lassign $entry net loads cuts
+  set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  foreach cut [lreverse $cuts] {
+    lassign $cut x y
+    set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $load_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name late_slew_buffer -net_name late_slew_net]
+    set load_pins [get_pins "[get_full_name $buffer]/A"]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      set piece [$iterm getNet]
+      if {$piece ne "NULL" && ![dict exists $routed_guides [$piece getName]]
+          && ![dict exists $split_parent [$piece getName]]} {
+        dict set split_parent [$piece getName] [$net getName]
+      }
+    }
+    incr late_buffers
+  }
+}
+eco_legalize
+
+# Nets of new, resized or moved cells lose their wires, and get the route
+# stage's guides of themselves or of the net they were split from beside
+# their new global route.
+set late_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name]
+      && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set late_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $late_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/6_eco_late_congestion.rpt
+dict for {name net} $late_nets {
+  set origin $name
+  if {[dict exists $split_parent $name]} {
+    set origin [dict get $split_parent $name]
+  }
+  if {[dict exists $routed_guides $origin]} {
+    add_guides $net [lindex [dict get $routed_guides $origin] 1]
+  }
+}
+lappend swap_lines "top_eco late flavours $late_flavours sizes $late_sizes slew_splits [llength $late_splits] buffers $late_buffers unsplit $late_unsplit nets_routed_again [dict size $late_nets]"
+if {[dict size $late_nets] > 0} {
+  lassign [eco_route_with_repair] violations late_counts
+  lappend swap_lines "top_eco late routing_violations [llength $violations] after rounds [join $late_counts ,]"
+  if {[llength $violations] > 0} {
+    puts "eco: [llength $violations] routing violations after the late repair (see $eco_drc_file)"
+    write_db $build_dir/6_eco_failed.odb
+    exit 1
+  }
+  write_db $routed_database
+  extract_level $routed_database $build_dir/6_eco_extract_late.log
+}
+lappend swap_lines "top_eco late setup_wns_ps [worst $slow_corner max] hold_wns_ps [worst $fast_corner min]"
+set slew_pins 0
+foreach entry [slow_nets $slew_limit] {
+  incr slew_pins [lindex $entry 3]
+}
+lappend swap_lines "top_eco late slew_pins_over_limit $slew_pins"
 
 # Drivers of the nets still over the limit take faster flavours, which
 # drive harder with the same layout, where their hold allows.
