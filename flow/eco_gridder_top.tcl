@@ -1883,8 +1883,8 @@ proc swap_within {inst output order side floor} {
 # flavour or the next larger size of its kind where its hold allows. Only
 # the nets of those cells are routed again, by the incremental global and
 # detailed router, and the top is extracted once more.
-set late_setup_target 10.0
-set late_rounds 3
+set late_setup_target 20.0
+set late_rounds 4
 set placed_before {}
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -1963,7 +1963,11 @@ for {set round 0} {$round < $late_rounds} {incr round} {
 }
 
 # slew splits along the final routes
+# A net still over the threshold here is short, often about 100 um of
+# wire with no row beside its far end, so the late step cuts every 40 um.
 set late_splits {}
+set split_step $slew_step
+set slew_step 40.0
 set late_unsplit 0
 foreach entry [slow_nets $slew_threshold] {
   lassign $entry net driver loads
@@ -1989,6 +1993,7 @@ foreach entry [slow_nets $slew_threshold] {
     }
   }
 }
+set slew_step $split_step
 if {[llength $late_splits] > 0} {
   estimate_parasitics -placement
 }
