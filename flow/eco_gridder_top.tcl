@@ -1962,6 +1962,62 @@ for {set round 0} {$round < $late_rounds} {incr round} {
   }
 }
 
+# useful skew at port registers
+# A register whose setup from a port still misses after sizing, with every
+# gate on the path already at its fastest, takes one clock delay buffer
+# ahead of its own clock pin. Its hold and the setup of the paths that it
+# launches must pay for that, at the fast corner's share of the buffer's
+# delay on top of the port paths' hold target.
+set late_skew_buffers 0
+set skewed {}
+foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count 100 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  if {[get_property $endpoint is_port]} {
+    continue
+  }
+  set cell [get_cells -of_objects $endpoint]
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [dict exists $skewed [$inst getName]] || ![dict exists $port_cells [$inst getName]]
+      || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set launch_slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set launch_slack [expr {min($launch_slack, $slack)}]
+    }
+  }
+  set hold 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set hold [expr {min($hold, $slack)}]
+    }
+  }
+  puts [format "top_eco late skew %s setup %.1f launch %.1f hold %.1f" [$inst getName] \
+    [get_property $endpoint slack_max] $launch_slack $hold]
+  if {$launch_slack < 2 * $clock_delay_step + $setup_guard || $hold < $port_hold_target + 0.7 * $clock_delay_step} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set leaf [$iterm getNet]
+  set kept [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
+  lassign [$iterm getAvgXY] found x y
+  lassign [new_buffer $clock_delay_buffer late_clock_delay_$late_skew_buffers [microns $x] [microns $y] $leaf] \
+    delay_inst delay_net
+  $iterm disconnect
+  $iterm connect $delay_net
+  $leaf setDoNotTouch $kept
+  dict set skewed [$inst getName] 1
+  incr late_skew_buffers
+}
+
 # slew splits along the final routes
 # A net still over the threshold here is short, often about 100 um of
 # wire with no row beside its far end, so the late step cuts every 40 um.
@@ -2052,7 +2108,7 @@ dict for {name net} $late_nets {
     add_guides $net [lindex [dict get $routed_guides $origin] 1]
   }
 }
-lappend swap_lines "top_eco late flavours $late_flavours sizes $late_sizes slew_splits [llength $late_splits] buffers $late_buffers unsplit $late_unsplit nets_routed_again [dict size $late_nets]"
+lappend swap_lines "top_eco late flavours $late_flavours sizes $late_sizes skew_buffers $late_skew_buffers slew_splits [llength $late_splits] buffers $late_buffers unsplit $late_unsplit nets_routed_again [dict size $late_nets]"
 if {[dict size $late_nets] > 0} {
   lassign [eco_route_with_repair] violations late_counts
   lappend swap_lines "top_eco late routing_violations [llength $violations] after rounds [join $late_counts ,]"
