@@ -14,21 +14,19 @@ set_max_delay 3000 -from [get_ports scan_en]
 # functional mode leaves out.
 unset_path_exceptions -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# The top's two clock pins are not matched in shift mode, and the order
-# has changed between passes: core_clk came 36 ps after fabric_clk at the
-# fast corner on the seventh pass, and fabric_clk 88 ps after core_clk on
-# the eighth (flat timing). The crossings are therefore held longer than
-# our own trees need in both directions. Fabric to core is the FIFO's
-# entry bits, held 40 ps longer, and core to fabric is the few read
-# pointer bits, held 100 ps longer. Hold repair binds at the fast corner,
-# where these paths are shortest.
+# The top's two clock pins are not matched in shift mode, and either can
+# come first by up to about 90 ps at the fast corner, so the crossings
+# are held longer than our own trees need in both directions. Fabric to
+# core is the FIFO's entry bits, held 40 ps longer, and core to fabric is
+# the few read pointer bits, held 100 ps longer. Hold repair binds at the
+# fast corner, where these paths are shortest.
 set_min_delay 40 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_min_delay 100 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # visibility input in shift
 # In shift mode the top's scan clock reaches our fabric_clk pin later than
-# its own input port reference, and the top missed hold into vis_tvalid
-# and vis_tdata by up to 4.4 ps at the fast corner (eighth pass). The top
+# its own input port reference, which costs hold into vis_tvalid and
+# vis_tdata at the fast corner. The top
 # cannot buffer at our pins, where its port buffers fill the rows along
 # the west edge, so the input paths are held 25 ps longer here.
 set_input_delay {*}[at_mean_arrival fabric_clk] -min -25 [get_ports {vis_tdata[*] vis_tvalid vis_tlast}]

@@ -234,9 +234,9 @@ proc balance_clock_taps {stage measure settle} {
 # branch balancing
 # Below a register tap the tree builder grows one tree for the registers
 # and one for the clock gates, and each gate's own tree below that, but it
-# balances none of them against the others: on the fifth pass the routed
-# branches of one tap lay up to 140 ps apart (the registers' tree early,
-# the gated trees late), which no tap delay can mend. Each branch (a clock
+# balances none of them against the others. The routed branches of one
+# tap can lie over 100 ps apart (the registers' tree early, the gated trees
+# late), which no tap delay can mend. Each branch (a clock
 # gate, or a buffer on a tap net with only registers below it) is delayed
 # towards the latest branch of its clock, in two rounds like the taps.
 proc clock_branches {} {

@@ -87,10 +87,10 @@ foreach {clock paths} $clock_trunks {
 
   # trunk buffers every trunk step along each path
   # A branch starts from the trunk buffer nearest its start, so a buffer
-  # stands at every point where a branch leaves. Without one the fabric
-  # branch to the drain FIFOs left from a buffer 40 um past its corner,
-  # which then drove 179 um of wire, and the next trunk buffer's input
-  # reached 64.7 ps of slew at typical (eighth pass).
+  # stands at every point where a branch leaves. Otherwise a branch can
+  # leave from a buffer well past its corner, which then drives the extra
+  # wire back, and the next trunk buffer's input goes over the clock slew
+  # limit at typical.
   set branch_points {}
   foreach path $paths {
     set start [lindex $path 0]
@@ -201,7 +201,7 @@ foreach {clock paths} $clock_trunks {
 # test trunks
 # scan_clk and test_mode enter on the east edge and also reach the fabric
 # clock mux on the west edge. Buffered by repair, they crossed the die on
-# M2 and M3 with up to 1.3 ns of slew at the mux (fifth pass), so each gets
+# M2 and M3 with far over a nanosecond of slew at the mux, so each gets
 # trunk buffers of its own along the fabric trunk's channels. Each of its
 # sinks there takes the nearest buffer, and the repair buffers left without
 # a load are removed.
@@ -255,9 +255,8 @@ if {[info exists test_trunks]} {
     set nodes [list [list $port $point(port_x) $point(port_y) $port_net]]
     set previous_net $port_net
     set at [list $point(port_x) $point(port_y)]
-    # The port's own driver reaches the first buffer, half a step in: a
-    # whole step gave 65.5 ps of slew at typical at its input in shift
-    # (eighth pass).
+    # The port's own driver reaches the first buffer, half a step in,
+    # since a whole step is over the clock slew limit at typical in shift.
     set carried [expr {$clock_trunk_step / 2}]
     set count 0
     foreach corner $test_trunk_path {

@@ -268,7 +268,7 @@ repair_timing -hold -hold_margin $cts_hold_margin
 # A register that the tree left at the end of a long leaf wire gets a clock
 # buffer of its own beside it. At the top the core reset's lock
 # synchronizer stands between the north tiles, 96 um from its leaf
-# buffer, and its clock pin read 78.4 ps at SS.
+# buffer, which puts its clock pin over the limit at SS.
 set far_sinks 0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]

@@ -56,14 +56,12 @@ lappend eco_lines "frontend_eco register_path_swaps $register_swaps rounds $roun
 
 # clock slew at typical and fast
 # The tree is repaired to 75 ps at slow, and every clock pin must also stay
-# under 60 ps at typical and fast. On the thirteenth pass the issue clock's
-# first net ran its wire past eight BUFx12f leaf buffers, and the farthest
-# read 60.04 ps at FF (61.96 ps at SS, which this session reads, since the
-# slow corner's slews are the highest). Leaf buffers behind another clock
-# buffer whose input reads over 60 ps here take the LVT flavour, whose input
-# has 4% less capacitance: the two farthest then read 59.3 ps at FF and
-# 58.1 ps at typical, with setup unchanged. Their registers' clock comes
-# about 2 ps later, which sign-off's hold judges.
+# under 60 ps at typical and fast. The issue clock's first net runs its
+# wire past eight BUFx12f leaf buffers, and the farthest can end just over
+# that. This session reads SS, whose slews are the highest. Leaf buffers
+# behind another clock buffer whose input reads over 60 ps here take the
+# LVT flavour, whose input has 4% less capacitance. Their registers' clock
+# comes about 2 ps later, which sign-off's hold judges.
 set clock_slew_target 60.0
 set clock_slew_swaps 0
 foreach net [$block getNets] {

@@ -98,8 +98,8 @@ global_route -end_incremental -congestion_report_file $build_dir/6_route_congest
 
 # The kept nets stay free for setup repair, since with them kept
 # repair_timing stopped (ODB-0373, a connection to the dont_touch net
-# test_mode). Gate cloning and load splitting are left out: this sequence
-# is the one that ran through on the top (run record "Fourth pass").
+# test_mode). Gate cloning and load splitting are left out, since repair
+# with them does not run through on the top.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -skip_gate_cloning
 
@@ -125,11 +125,9 @@ if {$final_overflow ne "" && $final_overflow > 0} {
 check_placement -verbose
 
 # layers by resistance
-# The router's own layer assignment put long nets in the channels on M2 and
-# M3, and 23 of them ended over the slew limit (fifth pass). Routed again
-# with layers chosen by resistance, the fifth pass's tree went from -701.8
-# to -55.2 ps of setup slack on the global-route estimate before repair,
-# and its hold from -159.2 to +1.1 ps. In that mode the repairs above
+# The router's own layer assignment puts long nets in the channels on M2
+# and M3, where many end over the slew limit, so the top is routed again
+# with layers chosen by resistance. In that mode the repairs above
 # stopped the router (GRT-0183, heap underflow in 3D maze routing on a
 # drain lane), so it is the last global route, of the whole top.
 utl::teeStringBegin

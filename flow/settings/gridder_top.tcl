@@ -133,8 +133,8 @@ set north_edge_vss_bumps 1
 set scan_chains 8
 set scan_max_length 500
 # Lock-up latches where a chain changes clock branch (a clock gate's own
-# tree or the register tree): on the second pass's routed top, 16 bits of
-# three chains were lost on such links, 7 of them hold misses in timing.
+# tree or the register tree), since the skew between branches loses shift
+# bits on such links.
 set scan_lockup 1
 
 # placement
