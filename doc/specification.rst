@@ -638,11 +638,11 @@ three terms, two terms give about 78,000 placed cells and four about
 ``TERMS`` stays at 3, with 30 macros, a broadcast of 190 bits and a drain of
 768 beats.
 
-The routed partitions of the sixteenth pass and the top of the
-fourteenth pass (run records "Sixteenth pass" and "Fourteenth pass")
-place 131,393 cells, taps, fillers and macros not counted: tile 21,059
-four times, front end 33,080 and top 14,077. That is 17% over the first
-count and 11% over the 118,000 of the requirements. The first count
+The routed levels of the seventeenth pass's clean-checkout run of
+38d7bd7 (run record "Seventeenth pass", run D) place 129,837 cells, taps,
+fillers and macros not counted: tile 21,059 four times, front end 33,080
+and top 12,521. That is 16% over the first count and 10% over the 118,000
+of the requirements. The first count
 was taken at placement, before the clock trees and hold repair. In the
 second full pass, whose routed databases held 127,367 cells, the hold
 buffers alone came to 2,565 cells in a tile, 2,972 in the front end and
@@ -815,8 +815,8 @@ Budgets
 ===========================  ==================================================
 Item                         Figure
 ===========================  ==================================================
-cells, placed                131,393: tile 21,059 four times, front end
-                             33,080, top 14,077
+cells, placed                129,837: tile 21,059 four times, front end
+                             33,080, top 12,521
 utilization                  tiles 52%, front end 54%
 SLVT share                   at most 35% of the cells of each level
 setup uncertainty            27 ps core, 30 ps fabric

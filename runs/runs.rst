@@ -140,6 +140,13 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-29  gridder_top       GR repair   -4.0       -4.0        -3.1        0                             Sixteenth pass
 2026-12-29  gridder_top       route       -31.0                  +2.5        0         0                  Sixteenth pass
 2026-12-29  gridder_top       ECO                                                       2                  Sixteenth pass
+2026-12-30  gridder_tile      finish      +9.5       0           +8.8        0         0      2712        Seventeenth pass
+2026-12-30  gridder_frontend  finish      +5.0       0           +9.1        0         0      4162        Seventeenth pass
+2026-12-30  gridder_top       GR repair   -35.4      -2373.2     -9.3        0                            Seventeenth pass
+2026-12-30  gridder_top       ECO                                                      226                Seventeenth pass
+2026-12-30  gridder_top       finish      -13.3      -78.6                   0         0                  Seventeenth pass
+2026-12-30  gridder_top       finish      -3.2       -5.5                    0                            Seventeenth pass
+2026-12-30  gridder_top       finish      -6.5       -14.4                   0         0                  Seventeenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -262,3 +269,13 @@ build: the tile and front end sign-off, the top's global route after
 repair and its extracted route at the ECO's start (both the flow's own
 figures), and the ECO's detailed route, which stayed at two shorts on M6
 (run record "Sixteenth pass").
+
+In the seventeenth pass the first seven rows are the clean-checkout run
+of commit 3cff94a from an empty build (run C): the tile and front end
+sign-off, the top's global route after repair (the flow's own figures),
+the ECO's detailed route at 20 iterations (226 violations on four boxed
+nets, stopped), and sign-off's timing checks on three later ECOs of the
+same route, at commits d802588, 4fcfa96 and 08e9f2d, whose TNS is
+sign-off's sum of the setup misses at SS. Hold passed in all three, and
+the flow read +13.2 to +13.5 ps at FF. DRC is sign-off's deck on the GDS,
+which was not read for the second of them (run record "Seventeenth pass").

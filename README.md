@@ -8,102 +8,88 @@ one visibility per 16 core cycles. It is built as one top level with its
 own logic and a black-box PLL, one front-end partition and four copies of
 an accumulator tile.
 
-![Routed top level, fifteenth pass, trial D](runs/gridder_top_final.png)
+![Routed top level, seventeenth pass, run D](runs/gridder_top_final.png)
 
-The design is **not signed off** at the top. The last clean-checkout
-`make -j3 signoff`, of commit 67f715a from an empty build, gave **SIGNOFF
-PASS** on `gridder_tile` and `gridder_frontend` with their scan shift and
-own targets, and built the top through routing (setup -4.0 ps after the
-route stage's repair), but the top's ECO could not route: its detailed
-route of the whole top stayed at two shorts on M6, so the top has no
-final database from that run and its sign-off, flat timing and hand-off
-views did not run (run record "Sixteenth pass"). The best top layout is
-still the fifteenth pass's trial D, an ECO trial on an older route (setup
-+9.9 ps, hold +12.7 ps, three pins up to 11.1 ps over the slew limit, and
-one flat-timing setup miss of 6.3 ps). The last signed-off design is
-Release 2.0, which has the input fault that the thirteenth pass mended.
-The RTL is frozen (specification, RTL freeze), with the two changes named
-there.
+The design is **not signed off**. The last clean-checkout `make -j3
+signoff`, of commit 38d7bd7 from an empty build (run D, run record
+"Seventeenth pass"), gave **SIGNOFF PASS** on `gridder_tile` and
+`gridder_frontend` with their scan shift and own targets, and finished
+the top with every timing, electrical, routing, IR and LVS check of its
+sign-off passing (setup +8.6 ps at SS, hold +12.8 ps, no slew pin over
+the limit). Its DRC, levels, goals and record checks, and the own checks after it (top scan shift and targets, floorplan check, four-state, the bench at two and four terms, flat timing, IR split, hand-off views), had not ended when these files were written, so run D is not judged yet. This is the last layout that finished. The last
+signed-off layout is Release 2.0 (commit 827a6ca), which still has the
+visibility input fault that the current RTL mends (specification, Input
+FIFO). The RTL is frozen (specification, RTL freeze), with the two changes
+named there.
 
 ## Targets and results
 
 Each figure names the run that gave it; the run records are in `runs/`.
-"Sixteenth pass" is `make -j3 signoff` from a clean checkout of commit
-67f715a, built from an empty `build/`, whose top stopped in its ECO. "Trial D" is
-the top's ECO of commit 899efb6 run by `make finish` on the route of
-the fourteenth pass's run, and judged by sign-off's timing checks, the
-own targets and flat timing. "Fourteenth pass" is `make -j3 signoff`
-from a clean checkout of commit 4660e02, whose partition stages came from
-a clean-checkout run of 8f799c2 with the same inputs. Figures that rest on the kit's
+"Run D" is `make -j3 signoff` from a clean checkout of commit 38d7bd7,
+built from an empty `build/` at 7 threads a level (run record
+"Seventeenth pass"). "Run C" is the same from a clean checkout of
+3cff94a, whose top's ECO was run again at later commits on the same route
+(attempt 4 at 08e9f2d, same record). "Fourteenth pass" is the
+clean-checkout run of 4660e02. Figures that rest on the kit's
 typical-only memory views (every path into or out of a table, bank or
 FIFO macro, and the macros' power) are estimates.
 
 | Target | Limit | Measured | Run (record, commit) |
 |---|---|---|---|
-| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Fourteenth pass, 4660e02) |
-| Bench, gate-level runs | every run passes | every bench and gate-level item on every level | sign-off `bench`, `gatesim` (Fourteenth pass) |
-| Bench at two and four terms | every run passes | 11 of 11 at each size, and all 11 at four terms fail with the planted fault | `make bench-terms`, sign-off `faults` (f178f19) |
-| Mutants, coverage | limits of the sign-off configuration | pass on every level; the survivors at the top and in the front end were traced at the ports, and none changes what the specification fixes there (verification document, Mutants) | sign-off `mutants`, `coverage` (Fourteenth pass) |
-| Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Fourteenth pass) |
-| Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +9.5 ps, hold +8.8 ps, IR 0.391% (estimate, bank power from the requirements) | `make -j3 signoff` (Sixteenth pass, 67f715a) |
-| Front-end sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +5.2 ps, hold +9.6 ps, IR 0.398% (estimate) | `make -j3 signoff` (Sixteenth pass, 67f715a) |
-| Top sign-off | SIGNOFF PASS | **not run**: the ECO's detailed route stayed at 2 shorts on M6, so no final database | `make -j3 signoff` (Sixteenth pass, 67f715a) |
-| Top sign-off, best layout | SIGNOFF PASS | **FAIL** (26 passed): setup +9.9 ps at SS, hold +12.7 ps, clocks, DRC and LVS met; **3 pins over the slew limit** (worst 331.1 ps at SS); `levels` failed because the trial's folder held no partition runs; record open | `signoff run` on Trial D (899efb6) |
-| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Fourteenth pass) |
-| Placed cells | about 118,000 | 131,393: tile 21,059 four times and front end 33,080 (Sixteenth pass), top 14,077 (Fourteenth pass); taps, fillers and macros not counted | final databases |
-| Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end) on the final netlists (Sixteenth pass), 49 of 49 (top, Fourteenth pass) | `make scan-shift` |
-| SLVT share | at most 35% per level | tile 22.9%, front end 23.3% (Sixteenth pass), top 6.8% (Trial D) | `make targets` |
-| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end (Sixteenth pass) and on the top (61.1 ps at slow, 52.7 ps at fast; Trial D) | `make targets` |
-| Top clock tree, own target | register skew 60 ps | core 44.7 ps, fabric 53.7 ps at slow | `make targets` (Trial D) |
-| Top IR drop | 1.5% | VDD 1.486% (estimate: macro powers from the requirements) | sign-off `ir` (Fourteenth pass) |
-| IR across levels | VDD 2%, VDDA 2% | VDD 1.977% (top 1.486% + tile 0.492%), VDDA 0.116% | `make ir-split` (Fourteenth pass) |
-| Flat timing | clean in both modes across both levels | **fail**: func setup -6.3 ps at slow (`vis_tvalid` into the front end's FIFO entry gate); every other group met, hold +7.7 ps (func) and +6.2 ps (shift) at fast. Not run on the front end with the 480 ps visibility budget, since no top was finished with it | `make flat-timing` (Trial D, 899efb6) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | +512.7 ps setup at SS, +44.6 ps hold at FF | `make flat-timing` (Trial D, 899efb6) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top (21 of 21) | `flow/checks/floorplan_check.tcl` (Fourteenth pass) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | built; check 111 of 111 | `make handoff`, `make handoff-check` (Fourteenth pass, 4660e02) |
-| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Fourteenth pass) |
+| Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Run D, 38d7bd7) |
+| Bench, gate-level runs | every run passes, `hold_entry` included | every bench item (16 of 16) and every gate-level item (22 of 22) at the top; every one on the partitions | sign-off `bench`, `gatesim` (Run D) |
+| Bench at two and four terms | every run passes | not run by the time of landing: the make was still in the top's sign-off (passed 11 of 11 at each size on the sixteenth pass's run of a441352) | `make bench-terms` (Run D) |
+| Mutants, coverage | limits of the sign-off configuration | pass on every level (coverage 3 of 3 at the top); the survivors are listed in the verification document, Mutants | sign-off `mutants`, `coverage` (Run D) |
+| Four-state reset check | no control output unknown after reset | not run by the time of landing: the make was still in the top's sign-off (9 of 9 on the sixteenth pass's run of a441352) | `make four-state` (Run D) |
+| Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +9.5 ps, hold +8.8 ps, IR 0.391% (estimate, bank power from the requirements) | `make -j3 signoff` (Run D) |
+| Front-end sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +5.2 ps, hold +9.5 ps, IR 0.398% (estimate) | `make -j3 signoff` (Run D) |
+| Top sign-off | SIGNOFF PASS | **not decided**: every check up to LVS passed (setup +8.6 ps at SS, hold +12.8 ps, slew, routing, IR, LVS); DRC, levels, goals and record had not ended | `make -j3 signoff` (Run D) |
+| Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Run D) |
+| Placed cells | about 118,000 | 129,837: tile 21,059 four times, front end 33,080, top 12,521 (counted on the top's final database); taps, fillers and macros not counted | sign-off `placed_cells` (partitions), final database (top) (Run D) |
+| Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), not yet run (top) on the final netlists | `make scan-shift` (Run D) |
+| SLVT share | at most 35% per level | tile 22.9%, front end 23.3%, top 7.2% (the ECO's own count) | `make targets` (Run D) |
+| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; not yet run on the top | `make targets` (Run D) |
+| Top clock tree, own target | register skew 60 ps | not yet run (the ECO read 41.1 ps on core_clk) | `make targets` (Run D) |
+| Top IR drop | 1.5% | VDD 1.48%, VDDA 0.12% (estimate: macro powers from the requirements) | sign-off `ir` (Run D) |
+| IR across levels | VDD 2%, VDDA 2% | not run by the time of landing: the make was still in the top's sign-off (top 1.48% + tile 0.391% = 1.87% on VDD from the two sign-off runs) | `make ir-split` (Run D) |
+| Flat timing | clean in both modes across both levels | **not run by the time of landing: the make was still in the top's sign-off** | `make flat-timing` (Run D) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | not run by the time of landing: the make was still in the top's sign-off | `make flat-timing` (Run D) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | not run by the time of landing: the make was still in the top's sign-off | `flow/checks/floorplan_check.tcl` (Run D) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | not run by the time of landing: the make was still in the top's sign-off | `make handoff`, `make handoff-check` (Run D) |
+| DRC, LVS | clean | tile and front end clean; the top's LVS clean, its DRC not ended | sign-off `drc`, `lvs` (Run D) |
 
 ## Closed and open
 
-Open, each with its figure in `signoff/pending`: the top's routing (the
-ECO's detailed route of the clean-checkout run of 67f715a ended no run,
-stuck at two shorts on M6), the top's slew (three pins on trial D), the
-record of its figures, and flat timing (one setup path into the front end
-on trial D, not run since). The sixteenth pass widened the front end's
-visibility budget to 480 ps for the derates that only flat timing sees,
-gave the tile's drain lane and control outputs `BUFx6f` port buffers, and
-added two guards to the top's flow after a clean-checkout run of a441352
-stopped in the top's clock tree stage. None of these has yet been judged
-on a finished top. Every own check of the partitions passed on the
-clean-checkout run of 67f715a; four-state and the bench at two and four
-terms passed on the clean-checkout run of a441352 (run record "Sixteenth
-pass").
+Closed on run D: the top's ECO route (no violation left, with no repair
+round), its slew (no pin over the limit) and its setup (the AHB address
+decode into the read data registers had missed by 6.5 ps on run C; run D
+met setup by 8.6 ps). Open, each in `signoff/pending`: the record of the
+top's figures, and flat timing, which has not run on a top with the
+input mend. The top's record was renewed by a full sign-off run with
+`--record` on run D's build (run record "Seventeenth pass"). The
+clock delay buffer that the top's ECO gives a port register whose setup
+still misses has not run on a layout, since run D needed none.
 
-Weaknesses found and not closed: every ECO run routes the whole top
-again, so small margins move between runs (the trials of the eleventh
-pass spread by about 18 ps of setup and 22 ps of hold), and the route
-stage leaves the middle and vertical channels full, so that nets which the
-ECO wires again can detour round the tiles. The ECO now boxes such nets'
-guides, but nets that the route stage itself detoured cannot be boxed
-(on trial C the detailed router still read 98 violations after 30
-passes), and the whole ECO took from 20 to 48 minutes on the trials.
-On the sixteenth pass the ECO's detailed route did not converge on either
-route that it was run on (2 shorts left on one, about 175 violations on
-the other). The top's clock tree stage does not repeat
-at 7 threads: two runs of the same placement gave different trees, and
-their routes read -313.6 and -444.6 ps after repair; the sixteenth pass's
-route read -4.0 ps. The front end's placement did not
-repeat exactly: two builds of the same inputs at the same thread count
-differed in `optimize_mirroring` (half-perimeter wire length 129,868.6 and
-129,868.7 um), and the layouts then went apart, so one commit can give two
-layouts. (The fourteenth pass's front end gave the same sign-off figures as
-the thirteenth pass's third run.) Sign-off's slew check does not judge the partitions' input pins.
-The partitions' timing views carry no on-chip variation on the partitions'
-own share of a path (`write_timing_model` leaves the derates out), which
-the top's ECO covers with a 60 ps margin on paths into partition inputs
-and flat timing checks. Nothing checks that the front end's table access
-serves a pending request in the first free cycle, since only an assertion
-inside the frozen RTL could see it (one mutant survives there).
+Weaknesses found and not closed. Every ECO run routes the whole top
+again, and the top's clock tree stage does not repeat at 7 threads (two
+builds of one placement give different trees), so the top's small
+margins move between runs: the route stage's repaired setup read -4.0 ps
+on one clean-checkout run and -35.4 ps on the next, from the same inputs.
+The front end's placement does not repeat exactly either
+(`optimize_mirroring` differs in the last digit of its wire length), so
+one commit can give two front-end layouts (33,080 and 33,083 placed
+cells). The route stage leaves the middle and vertical channels full, so
+nets that the ECO wires again can detour round the tiles. The ECO boxes
+such nets' guides and routes any net left with a violation again, which
+took its detailed route to zero violations on run C, at up to 50 minutes
+for the whole ECO. Sign-off's slew check does not judge the partitions'
+input pins. The partitions' timing views carry no on-chip variation on the
+partitions' own share of a path (`write_timing_model` leaves the derates
+out), which the top's ECO covers with a 60 ps margin on paths into
+partition inputs and flat timing checks. Nothing checks that the front
+end's table access serves a pending request in the first free cycle,
+since only an assertion inside the frozen RTL could see it (one mutant
+survives there).
 
 ## Release 2.0
 
@@ -130,7 +116,8 @@ taken and dropped, and a whole subgrid can vanish without `vis_lost`.
 The thirteenth pass mends it in the RTL (run record "Thirteenth pass").
 No layout since then is signed off at the top, so no release follows it
 yet. No ECO script of Release 2.0 has gone out of use: the current flow
-runs every one of them.
+runs every one of them, so no ECO script or patch stands outside the
+build.
 
 ## Release 1.0
 
