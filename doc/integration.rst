@@ -12,10 +12,10 @@ clean checkout of commit 827a6ca (run record "Twelfth pass"), which gave
 SIGNOFF PASS on every level with every own check passing. That layout's
 visibility input can take a beat in the first cycle of a hold or a fabric
 reset, which the current RTL prevents (specification, Input FIFO). The
-layouts of the thirteenth and fourteenth passes have the same outline, pins
-and bumps (the tables below come out the same from the fourteenth pass's
-routed top), but their tops are not signed off, and their timing figures
-are in the run records "Thirteenth pass" and "Fourteenth pass". The last
+later layouts, up to the seventeenth pass, are built by the same floorplan
+and power grid scripts (the tables below come out the same from the
+fourteenth pass's routed top), but their tops are not signed off, and
+their timing figures are in the run records. The last
 two sections say which figures are checked and which are estimates. The
 outline, pin and bump tables are generated from the routed top's database,
 and will move when the top is built again::

@@ -147,6 +147,10 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-30  gridder_top       finish      -13.3      -78.6                   0         0                  Seventeenth pass
 2026-12-30  gridder_top       finish      -3.2       -5.5                    0                            Seventeenth pass
 2026-12-30  gridder_top       finish      -6.5       -14.4                   0         0                  Seventeenth pass
+2026-12-30  gridder_tile      finish      +9.5       0           +8.8        0         0      2712        Seventeenth pass
+2026-12-30  gridder_frontend  finish      +5.2       0           +9.5        0         0      4161        Seventeenth pass
+2026-12-30  gridder_top       GR repair   -14.0      -748.3      -4.8        0                            Seventeenth pass
+2026-12-30  gridder_top       finish      +8.6       0           +12.8       0                            Seventeenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -278,4 +282,8 @@ nets, stopped), and sign-off's timing checks on three later ECOs of the
 same route, at commits d802588, 4fcfa96 and 08e9f2d, whose TNS is
 sign-off's sum of the setup misses at SS. Hold passed in all three, and
 the flow read +13.2 to +13.5 ps at FF. DRC is sign-off's deck on the GDS,
-which was not read for the second of them (run record "Seventeenth pass").
+which was not read for the second of them. The last four rows are the
+clean-checkout run of 38d7bd7 from an empty build (run D): the tile and
+front end sign-off, the top's global route after repair (the flow's own
+figures), and the top's sign-off timing, whose DRC had not ended when the
+row was written (run record "Seventeenth pass").
