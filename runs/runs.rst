@@ -150,7 +150,7 @@ Date        Level             Stage       WNS (ps)   TNS (ps)    Hold (ps)   Ove
 2026-12-30  gridder_tile      finish      +9.5       0           +8.8        0         0      2712        Seventeenth pass
 2026-12-30  gridder_frontend  finish      +5.2       0           +9.5        0         0      4161        Seventeenth pass
 2026-12-30  gridder_top       GR repair   -14.0      -748.3      -4.8        0                            Seventeenth pass
-2026-12-30  gridder_top       finish      +8.6       0           +12.8       0                            Seventeenth pass
+2026-12-30  gridder_top       finish      +8.6       0           +12.8       0         0      1755        Seventeenth pass
 ==========  ================  ==========  =========  ==========  ==========  ========  =====  ==========  ====================================
 
 In the fifth pass every level was built again from committed files. The
@@ -285,5 +285,5 @@ the flow read +13.2 to +13.5 ps at FF. DRC is sign-off's deck on the GDS,
 which was not read for the second of them. The last four rows are the
 clean-checkout run of 38d7bd7 from an empty build (run D): the tile and
 front end sign-off, the top's global route after repair (the flow's own
-figures), and the top's sign-off timing, whose DRC had not ended when the
-row was written (run record "Seventeenth pass").
+figures), and the top's sign-off, SIGNOFF OPEN only on the record check
+(run record "Seventeenth pass").

@@ -174,14 +174,17 @@ The late sizing alone took setup from -44.8 to +2.1 ps on the routed
 wires, so no port register needed the clock delay buffer of 38d7bd7,
 and that step is untried on a layout.
 
-The top's sign-off in run D passed every check that had ended when this
-record was written, DRC and the record check aside (see below)::
+The top's sign-off in run D passed every check but the record::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
     PASS  routing      6 of 6 items passed
     PASS  ir           3 of 3 items passed
-    PASS  lvs          7 of 7 items passed
+    PASS  lvs          7 of 7 items passed, 2195 s
+    PASS  drc          3 of 3 items passed, 5068 s
+    OPEN  record       17 of 18 items passed
+          fail cell_area_um2: 1755.5, recorded as 1836.5 (within 36.7)
+    SIGNOFF OPEN gridder_top (not signed off): 31 passed; open: record
 
 Setup is +8.6 ps in func at SS (the worst setup group is a crossing
 path), and hold +14.4 ps in func at FF and +12.8 ps in shift at SS. The
@@ -215,15 +218,13 @@ layouts differ by three placed cells.
 
 The top's figures in the record file were those of the twelfth pass, so
 the record check could only fail on run D, and the make's top sign-off is
-OPEN on its pending row at best. The figures were therefore renewed by a
-second full run of the top's sign-off, ``signoff run
-signoff/gridder_top.toml --record``, started beside the make's own on the
+OPEN on its pending row at best. To renew the figures, a second full run of the top's sign-off, ``signoff run
+signoff/gridder_top.toml --record``, was started beside the make's own on the
 same build from a second checkout of 38d7bd7 whose pending list had lost
 the record row.
 
-When these files were written the top's DRC, record and faults checks in
-both sign-off runs had not ended, and nor had the make's checks after the
-top's sign-off (top scan shift and targets, floorplan check, four-state,
-the bench at two and four terms, flat timing, IR split and hand-off
-views), so run D is not judged yet. The top's placed cells (12,521) were
-counted on its final database, without taps, fillers and macros.
+The top's scan shift passed (49 of 49). When these files were written
+the record run had not ended, nor had the make's checks after the top's
+scan shift (top targets, floorplan check, four-state, the bench at two
+and four terms, flat timing, IR split and hand-off views), so run D is
+not judged in full and the make's exit status is not known.

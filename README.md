@@ -14,9 +14,13 @@ The design is **not signed off**. The last clean-checkout `make -j3
 signoff`, of commit 38d7bd7 from an empty build (run D, run record
 "Seventeenth pass"), gave **SIGNOFF PASS** on `gridder_tile` and
 `gridder_frontend` with their scan shift and own targets, and finished
-the top with every timing, electrical, routing, IR and LVS check of its
-sign-off passing (setup +8.6 ps at SS, hold +12.8 ps, no slew pin over
-the limit). Its DRC, levels, goals and record checks, and the own checks after it (top scan shift and targets, floorplan check, four-state, the bench at two and four terms, flat timing, IR split, hand-off views), had not ended when these files were written, so run D is not judged yet. This is the last layout that finished. The last
+the top with **SIGNOFF OPEN** (31 passed): every check passed, DRC and
+LVS included (setup +8.6 ps at SS, hold +12.8 ps, no slew pin over the
+limit), but the record check, whose file still held the twelfth pass's
+top (cell area 1755.5 um2 against 1836.5 recorded). The own checks after
+the top's sign-off (targets, floorplan check, four-state, the bench at
+two and four terms, flat timing, IR split, hand-off views) had not ended
+when these files were written, and top scan shift had passed. This is the last layout that finished. The last
 signed-off layout is Release 2.0 (commit 827a6ca), which still has the
 visibility input fault that the current RTL mends (specification, Input
 FIFO). The RTL is frozen (specification, RTL freeze), with the two changes
@@ -43,10 +47,10 @@ FIFO macro, and the macros' power) are estimates.
 | Four-state reset check | no control output unknown after reset | not run by the time of landing: the make was still in the top's sign-off (9 of 9 on the sixteenth pass's run of a441352) | `make four-state` (Run D) |
 | Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +9.5 ps, hold +8.8 ps, IR 0.391% (estimate, bank power from the requirements) | `make -j3 signoff` (Run D) |
 | Front-end sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +5.2 ps, hold +9.5 ps, IR 0.398% (estimate) | `make -j3 signoff` (Run D) |
-| Top sign-off | SIGNOFF PASS | **not decided**: every check up to LVS passed (setup +8.6 ps at SS, hold +12.8 ps, slew, routing, IR, LVS); DRC, levels, goals and record had not ended | `make -j3 signoff` (Run D) |
+| Top sign-off | SIGNOFF PASS | **OPEN** (31 passed): setup +8.6 ps at SS, hold +12.8 ps, slew, routing, IR, DRC and LVS met; open only on record (cell area 1755.5 um2 against the twelfth pass's 1836.5) | `make -j3 signoff` (Run D) |
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Run D) |
-| Placed cells | about 118,000 | 129,837: tile 21,059 four times, front end 33,080, top 12,521 (counted on the top's final database); taps, fillers and macros not counted | sign-off `placed_cells` (partitions), final database (top) (Run D) |
-| Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), not yet run (top) on the final netlists | `make scan-shift` (Run D) |
+| Placed cells | about 118,000 | 129,837: tile 21,059 four times, front end 33,080, top 12,521 ; taps, fillers and macros not counted | sign-off `placed_cells` (partitions), final database (top) (Run D) |
+| Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), 49 of 49 (top) on the final netlists | `make scan-shift` (Run D) |
 | SLVT share | at most 35% per level | tile 22.9%, front end 23.3%, top 7.2% (the ECO's own count) | `make targets` (Run D) |
 | Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; not yet run on the top | `make targets` (Run D) |
 | Top clock tree, own target | register skew 60 ps | not yet run (the ECO read 41.1 ps on core_clk) | `make targets` (Run D) |
@@ -56,7 +60,7 @@ FIFO macro, and the macros' power) are estimates.
 | PLL pins | 150 ps setup, 40 ps hold on `cfg` | not run by the time of landing: the make was still in the top's sign-off | `make flat-timing` (Run D) |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | not run by the time of landing: the make was still in the top's sign-off | `flow/checks/floorplan_check.tcl` (Run D) |
 | Hand-off views | built from the final databases, the top's views agree with flat timing | not run by the time of landing: the make was still in the top's sign-off | `make handoff`, `make handoff-check` (Run D) |
-| DRC, LVS | clean | tile and front end clean; the top's LVS clean, its DRC not ended | sign-off `drc`, `lvs` (Run D) |
+| DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Run D) |
 
 ## Closed and open
 
@@ -65,8 +69,8 @@ round), its slew (no pin over the limit) and its setup (the AHB address
 decode into the read data registers had missed by 6.5 ps on run C; run D
 met setup by 8.6 ps). Open, each in `signoff/pending`: the record of the
 top's figures, and flat timing, which has not run on a top with the
-input mend. The top's record was renewed by a full sign-off run with
-`--record` on run D's build (run record "Seventeenth pass"). The
+input mend. A full sign-off run with `--record` on run D's build, to renew the
+top's record, had not ended at landing (run record "Seventeenth pass"). The
 clock delay buffer that the top's ECO gives a port register whose setup
 still misses has not run on a layout, since run D needed none.
 
