@@ -69,9 +69,9 @@ round), its slew (no pin over the limit) and its setup (the AHB address
 decode into the read data registers had missed by 6.5 ps on run C; run D
 met setup by 8.6 ps). Open, each in `signoff/pending`: the record of the
 top's figures, and flat timing, which has not run on a top with the
-input mend. A full sign-off run with `--record` on run D's build, to renew the
-top's record, had not ended at landing (run record "Seventeenth pass"). The
-clock delay buffer that the top's ECO gives a port register whose setup
+input mend. A full sign-off run with `--record` on run D's build, to
+renew the top's record, had not ended when these files were written (run
+record "Seventeenth pass"). The clock delay buffer that the top's ECO gives a port register whose setup
 still misses has not run on a layout, since run D needed none.
 
 Weaknesses found and not closed. Every ECO run routes the whole top
