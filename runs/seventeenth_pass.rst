@@ -223,8 +223,15 @@ signoff/gridder_top.toml --record``, was started beside the make's own on the
 same build from a second checkout of 38d7bd7 whose pending list had lost
 the record row.
 
-The top's scan shift passed (49 of 49). When these files were written
-the record run had not ended, nor had the make's checks after the top's
-scan shift (top targets, floorplan check, four-state, the bench at two
-and four terms, flat timing, IR split and hand-off views), so run D is
-not judged in full and the make's exit status is not known.
+The top's scan shift (49 of 49) and floorplan check passed. Its own
+targets missed at one clock pin, at typical and fast::
+
+    targets: MISS clock_slew:func:typical: 3456 clock network pins, worst 63.4 ps at wire3684/A (at most 60, typical target), 1 over
+    targets: MISS clock_slew:func:fast: 3456 clock network pins, worst 60.0 ps at wire3684/A (at most 60, fast target), 1 over
+
+The record run ended with SIGNOFF PASS (31 passed; record written, not
+compared). When these files were written the make's last checks
+(four-state, the bench at two and four terms, flat timing, IR split and
+hand-off views) had not ended, so the make's exit status is not known,
+and it would not be 0, since the top's sign-off in it was OPEN on the
+record row and its targets missed.

@@ -33,16 +33,16 @@ gridder_tile,wire_length_um,103929
 gridder_top,bench_core_cycles_per_visibility,16
 gridder_top,bench_drain_fabric_cycles,768
 gridder_top,bench_fill_core_cycles,55
-gridder_top,cell_area_um2,1836.48
+gridder_top,cell_area_um2,1755.46
 gridder_top,core_area_um2,76179.9
 gridder_top,die_area_um2,78634
 gridder_top,excepted_endpoints,483
 gridder_top,exceptions,11
-gridder_top,hold_slack_ns,0.006348
+gridder_top,hold_slack_ns,0.012803
 gridder_top,max_delays_ns,2.664
 gridder_top,period_ns,1
-gridder_top,power_mw,303.215
-gridder_top,setup_slack_ns,0.01558
-gridder_top,synth_cells,7209
-gridder_top,timed_endpoints,12004
-gridder_top,wire_length_um,243969
+gridder_top,power_mw,303.01
+gridder_top,setup_slack_ns,0.008621
+gridder_top,synth_cells,7252
+gridder_top,timed_endpoints,12006
+gridder_top,wire_length_um,244576

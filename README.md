@@ -17,10 +17,12 @@ signoff`, of commit 38d7bd7 from an empty build (run D, run record
 the top with **SIGNOFF OPEN** (31 passed): every check passed, DRC and
 LVS included (setup +8.6 ps at SS, hold +12.8 ps, no slew pin over the
 limit), but the record check, whose file still held the twelfth pass's
-top (cell area 1755.5 um2 against 1836.5 recorded). The own checks after
-the top's sign-off (targets, floorplan check, four-state, the bench at
-two and four terms, flat timing, IR split, hand-off views) had not ended
-when these files were written, and top scan shift had passed. This is the last layout that finished. The last
+top (cell area 1755.5 um2 against 1836.5 recorded). Top scan shift and the floorplan check passed, and the top's own targets
+missed at one clock pin (63.4 ps at typical against 60). A second full
+top sign-off with `--record` on the same build gave SIGNOFF PASS (31
+passed) and renewed `runs/signoff.csv`. Four-state, the bench at two and
+four terms, flat timing, IR split and the hand-off views had not ended
+when these files were written. This is the last layout that finished. The last
 signed-off layout is Release 2.0 (commit 827a6ca), which still has the
 visibility input fault that the current RTL mends (specification, Input
 FIFO). The RTL is frozen (specification, RTL freeze), with the two changes
@@ -51,14 +53,14 @@ FIFO macro, and the macros' power) are estimates.
 | Partition outlines | tile at most 8951 um2, front end at most 11139 um2 | 8950.5 um2, 11138.7 um2 | sign-off `goals` (Run D) |
 | Placed cells | about 118,000 | 129,837: tile 21,059 four times, front end 33,080, top 12,521 ; taps, fillers and macros not counted | sign-off `placed_cells` (partitions), final database (top) (Run D) |
 | Scan shift | every chain shifts | every chain and the flop count: 9 of 9 (tile), 9 of 9 (front end), 49 of 49 (top) on the final netlists | `make scan-shift` (Run D) |
-| SLVT share | at most 35% per level | tile 22.9%, front end 23.3%, top 7.2% (the ECO's own count) | `make targets` (Run D) |
-| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; not yet run on the top | `make targets` (Run D) |
-| Top clock tree, own target | register skew 60 ps | not yet run (the ECO read 41.1 ps on core_clk) | `make targets` (Run D) |
+| SLVT share | at most 35% per level | tile 22.9%, front end 23.3%, top 7.1% | `make targets` (Run D) |
+| Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; **top: one pin over** at typical and fast, `wire3684/A` 63.4 ps at typical and 60.0 ps at fast (71.1 ps at slow) | `make targets` (Run D) |
+| Top clock tree, own target | register skew 60 ps | core 41.1 ps, fabric 56.8 ps at slow | `make targets` (Run D) |
 | Top IR drop | 1.5% | VDD 1.48%, VDDA 0.12% (estimate: macro powers from the requirements) | sign-off `ir` (Run D) |
 | IR across levels | VDD 2%, VDDA 2% | not run by the time of landing: the make was still in the top's sign-off (top 1.48% + tile 0.391% = 1.87% on VDD from the two sign-off runs) | `make ir-split` (Run D) |
 | Flat timing | clean in both modes across both levels | **not run by the time of landing: the make was still in the top's sign-off** | `make flat-timing` (Run D) |
 | PLL pins | 150 ps setup, 40 ps hold on `cfg` | not run by the time of landing: the make was still in the top's sign-off | `make flat-timing` (Run D) |
-| Keep-out and VDDA | ring empty, VDDA only at the PLL | not run by the time of landing: the make was still in the top's sign-off | `flow/checks/floorplan_check.tcl` (Run D) |
+| Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Run D) |
 | Hand-off views | built from the final databases, the top's views agree with flat timing | not run by the time of landing: the make was still in the top's sign-off | `make handoff`, `make handoff-check` (Run D) |
 | DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Run D) |
 
@@ -67,11 +69,10 @@ FIFO macro, and the macros' power) are estimates.
 Closed on run D: the top's ECO route (no violation left, with no repair
 round), its slew (no pin over the limit) and its setup (the AHB address
 decode into the read data registers had missed by 6.5 ps on run C; run D
-met setup by 8.6 ps). Open, each in `signoff/pending`: the record of the
-top's figures, and flat timing, which has not run on a top with the
-input mend. A full sign-off run with `--record` on run D's build, to
-renew the top's record, had not ended when these files were written (run
-record "Seventeenth pass"). The clock delay buffer that the top's ECO gives a port register whose setup
+met setup by 8.6 ps). The top's record is renewed from run D. Open, each in
+`signoff/pending`: the top's clock slew target at one pin, and flat
+timing, which has not run on a top with the input mend (run record
+"Seventeenth pass"). The clock delay buffer that the top's ECO gives a port register whose setup
 still misses has not run on a layout, since run D needed none.
 
 Weaknesses found and not closed. Every ECO run routes the whole top
