@@ -230,8 +230,8 @@ targets missed at one clock pin, at typical and fast::
     targets: MISS clock_slew:func:fast: 3456 clock network pins, worst 60.0 ps at wire3684/A (at most 60, fast target), 1 over
 
 The record run ended with SIGNOFF PASS (31 passed; record written, not
-compared). When these files were written the make's last checks
-(four-state, the bench at two and four terms, flat timing, IR split and
+compared). The four-state check passed (9 of 9). When these files were
+written the make's last checks (the bench at two and four terms, flat timing, IR split and
 hand-off views) had not ended, so the make's exit status is not known,
 and it would not be 0, since the top's sign-off in it was OPEN on the
 record row and its targets missed.

@@ -17,11 +17,11 @@ signoff`, of commit 38d7bd7 from an empty build (run D, run record
 the top with **SIGNOFF OPEN** (31 passed): every check passed, DRC and
 LVS included (setup +8.6 ps at SS, hold +12.8 ps, no slew pin over the
 limit), but the record check, whose file still held the twelfth pass's
-top (cell area 1755.5 um2 against 1836.5 recorded). Top scan shift and the floorplan check passed, and the top's own targets
-missed at one clock pin (63.4 ps at typical against 60). A second full
+top (cell area 1755.5 um2 against 1836.5 recorded). Top scan shift and
+the floorplan check passed, and the top's own targets missed at one clock pin (63.4 ps at typical against 60). A second full
 top sign-off with `--record` on the same build gave SIGNOFF PASS (31
-passed) and renewed `runs/signoff.csv`. Four-state, the bench at two and
-four terms, flat timing, IR split and the hand-off views had not ended
+passed) and renewed `runs/signoff.csv`. Four-state passed. The bench at two
+and four terms, flat timing, IR split and the hand-off views had not ended
 when these files were written. This is the last layout that finished. The last
 signed-off layout is Release 2.0 (commit 827a6ca), which still has the
 visibility input fault that the current RTL mends (specification, Input
@@ -44,9 +44,9 @@ FIFO macro, and the macros' power) are estimates.
 |---|---|---|---|
 | Throughput | at most 16 core cycles per visibility | 16.00 | sign-off `bench`, `test=workload` (Run D, 38d7bd7) |
 | Bench, gate-level runs | every run passes, `hold_entry` included | every bench item (16 of 16) and every gate-level item (22 of 22) at the top; every one on the partitions | sign-off `bench`, `gatesim` (Run D) |
-| Bench at two and four terms | every run passes | not run by the time of landing: the make was still in the top's sign-off (passed 11 of 11 at each size on the sixteenth pass's run of a441352) | `make bench-terms` (Run D) |
+| Bench at two and four terms | every run passes | not ended when these files were written (passed 11 of 11 at each size on the sixteenth pass's run of a441352) | `make bench-terms` (Run D) |
 | Mutants, coverage | limits of the sign-off configuration | pass on every level (coverage 3 of 3 at the top); the survivors are listed in the verification document, Mutants | sign-off `mutants`, `coverage` (Run D) |
-| Four-state reset check | no control output unknown after reset | not run by the time of landing: the make was still in the top's sign-off (9 of 9 on the sixteenth pass's run of a441352) | `make four-state` (Run D) |
+| Four-state reset check | no control output unknown after reset | 9 of 9 | `make four-state` (Run D) |
 | Tile sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +9.5 ps, hold +8.8 ps, IR 0.391% (estimate, bank power from the requirements) | `make -j3 signoff` (Run D) |
 | Front-end sign-off | SIGNOFF PASS | **PASS** (29 passed): setup +5.2 ps, hold +9.5 ps, IR 0.398% (estimate) | `make -j3 signoff` (Run D) |
 | Top sign-off | SIGNOFF PASS | **OPEN** (31 passed): setup +8.6 ps at SS, hold +12.8 ps, slew, routing, IR, DRC and LVS met; open only on record (cell area 1755.5 um2 against the twelfth pass's 1836.5) | `make -j3 signoff` (Run D) |
@@ -57,11 +57,11 @@ FIFO macro, and the macros' power) are estimates.
 | Clock slew, own target | 75 ps at slow, 60 ps at typical and fast at every tree pin | met on the tile and the front end; **top: one pin over** at typical and fast, `wire3684/A` 63.4 ps at typical and 60.0 ps at fast (71.1 ps at slow) | `make targets` (Run D) |
 | Top clock tree, own target | register skew 60 ps | core 41.1 ps, fabric 56.8 ps at slow | `make targets` (Run D) |
 | Top IR drop | 1.5% | VDD 1.48%, VDDA 0.12% (estimate: macro powers from the requirements) | sign-off `ir` (Run D) |
-| IR across levels | VDD 2%, VDDA 2% | not run by the time of landing: the make was still in the top's sign-off (top 1.48% + tile 0.391% = 1.87% on VDD from the two sign-off runs) | `make ir-split` (Run D) |
-| Flat timing | clean in both modes across both levels | **not run by the time of landing: the make was still in the top's sign-off** | `make flat-timing` (Run D) |
-| PLL pins | 150 ps setup, 40 ps hold on `cfg` | not run by the time of landing: the make was still in the top's sign-off | `make flat-timing` (Run D) |
+| IR across levels | VDD 2%, VDDA 2% | not ended when these files were written (top 1.48% + tile 0.391% = 1.87% on VDD from the two sign-off runs) | `make ir-split` (Run D) |
+| Flat timing | clean in both modes across both levels | **not ended when these files were written** | `make flat-timing` (Run D) |
+| PLL pins | 150 ps setup, 40 ps hold on `cfg` | not ended when these files were written | `make flat-timing` (Run D) |
 | Keep-out and VDDA | ring empty, VDDA only at the PLL | every floorplan item on the routed top | `flow/checks/floorplan_check.tcl` (Run D) |
-| Hand-off views | built from the final databases, the top's views agree with flat timing | not run by the time of landing: the make was still in the top's sign-off | `make handoff`, `make handoff-check` (Run D) |
+| Hand-off views | built from the final databases, the top's views agree with flat timing | not ended when these files were written | `make handoff`, `make handoff-check` (Run D) |
 | DRC, LVS | clean | clean on every level | sign-off `drc`, `lvs` (Run D) |
 
 ## Closed and open
